@@ -1,0 +1,33 @@
+include = "signoff/pmon_accum.limits.toml"
+design = "designs/pmon_accum.json"
+
+[files]
+synth = "build/pmon_accum/synth/pmon_accum.v"
+odb = "build/pmon_accum/final/pmon_accum.odb"
+gds = "build/pmon_accum/final/pmon_accum.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pmon_accum.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmon_accum.shift.sdc"]
+
+# budgets against the top's hop and return registers
+[[timing.port]]
+name = "*"
+input_ns = [0.05, 0.5]
+output_ns = [0.05, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the flow after placement"
