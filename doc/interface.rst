@@ -90,7 +90,7 @@ Top ports
      - out
      - 1
      - ``reg_clk``
-     - access done; held until ``reg_req`` falls
+     - access done, held until ``reg_req`` falls
    * - ``reg_rdata``
      - out
      - 32
@@ -105,14 +105,14 @@ Top ports
      - in
      - 1
      - static in ``func``
-     - scan shift enable; test enable of every clock gate
+     - scan shift enable and test enable of every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20 each
      - ``clk`` or ``reg_clk``
-     - chains 0 and 1 on the rising edge of ``clk``, chain 2 on its falling
-       edge, chain 3 on ``reg_clk``; chains ``4+4*K`` to ``7+4*K`` are those
-       of ``u_accumK``
+     - Chains 0 and 1 on the rising edge of ``clk``, chain 2 on its falling
+       edge and chain 3 on ``reg_clk``. Chains ``4+4*K`` to ``7+4*K`` are
+       those of ``u_accumK``.
 
 Partition ports
 ---------------
@@ -222,8 +222,8 @@ registers are ignored. Every access is acknowledged.
      - ``WINDOW``
      - RW
      - 4096
-     - bits 20:0 window length in ``clk`` cycles; a write below 4096 stores
-       4096 and above 1048576 stores 1048576
+     - Bits 20:0 window length in ``clk`` cycles. A write below 4096 stores
+       4096, and a write above 1048576 stores 1048576.
    * - 0x0003
      - ``ENTROPY``
      - RW
@@ -233,8 +233,8 @@ registers are ignored. Every access is acknowledged.
      - ``INJECT``
      - RW
      - 0
-     - bits 5:0 point, bits 11:8 lane (0 to ``4*LANES-1``); each write
-       arms one injection, a lane outside the range arms none
+     - Bits 5:0 point, bits 11:8 lane (0 to ``4*LANES-1``). Each write
+       arms one injection, and a lane outside the range arms none.
    * - 0x0005
      - ``STATUS``
      - RO
@@ -281,9 +281,9 @@ registers are ignored. Every access is acknowledged.
      - ``RESULT``
      - RO
      - undefined
-     - ``0x1000 + 2*(64*pol + point) + half``; half 0 returns bits 31:0 of
-       the result word and captures bits 63:32; half 1 returns the captured
-       bits, whatever its own address
+     - Address ``0x1000 + 2*(64*pol + point) + half``. Half 0 returns bits
+       31:0 of the result word and captures bits 63:32. Half 1 returns the
+       captured bits, whatever its own address.
    * - 0x2000 to 0x203f
      - ``PRIOR[point]``
      - RW
@@ -295,8 +295,250 @@ registers are ignored. Every access is acknowledged.
      - undefined
      - bits 31:0 of the rate table
 
+Register port
+-------------
+
+Every signal of the register port is launched and sampled on the rising
+edge of ``reg_clk``. An access is one four-phase handshake:
+
+1. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` valid, and keeps all four stable until it samples
+   ``reg_ack`` high.
+2. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` holds the data while ``reg_ack`` is high. For a write it
+   is zero.
+3. The requester lowers ``reg_req``. ``reg_ack`` falls at the first
+   ``reg_clk`` edge that samples ``reg_req`` low.
+4. The requester raises ``reg_req`` again only after it has sampled
+   ``reg_ack`` low.
+
+``reg_rdata`` is zero whenever ``reg_ack`` is low. A request is never
+withdrawn before its acknowledge, except by ``reg_rst_n``.
+
+The time from request to acknowledge is not fixed, because the access
+crosses to ``clk`` and back through two-flop synchronizers and may wait
+for a window pair (see below). With both domains out of reset, ``reg_ack``
+rises within 100 ``reg_clk`` cycles of the edge that first samples
+``reg_req`` high. The longest waits are those of a memory access or of a
+write that clears ``enable`` while a pair is in progress, and a pair ends
+at most 700 ``clk`` cycles after its X close.
+
 Timing at the ports
 -------------------
 
-``rate_valid`` follows the X close at the pins by at most 700 ``clk``
-cycles.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay outside the block
+   * - ``sym_valid``, ``sym_point``, ``sym_err_i``, ``sym_err_q``
+     - ``clk``
+     - input, at most 400 ps, at least 0 ps
+   * - ``rate_valid``, ``rate_x``, ``rate_y``
+     - ``clk``
+     - output, at most 550 ps, at least 0 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input, at most 4.5 ns, at least 0 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - output, at most 4.5 ns, at least 0 ns
+
+The delays count from the mean clock arrival at the block's registers on
+the port paths. The clock uncertainty is 30 ps for setup and 10 ps for
+hold. Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every
+output as loaded with 10 fF. ``rst_n`` and ``reg_rst_n`` are asynchronous.
+``test_mode`` and ``scan_en`` are static in the ``func`` mode. In the
+``shift`` mode both clocks run at 100 MHz and the scan ports are timed on
+the clock of their chain.
+
+The symbol bus is sampled at every ``clk`` edge and is never stalled.
+Symbols at the pins in the 64 cycles after a close of their polarization
+are dropped and counted in ``DROPPED_X`` or ``DROPPED_Y``.
+
+``rate_x`` and ``rate_y`` change only in the cycle in which ``rate_valid``
+is high, and keep their values until the next pulse. ``rate_valid``
+follows the X close at the pins by at most 700 ``clk`` cycles. It is
+asserted once for every measured window pair, whatever ``hold`` is, and
+never for the pair that setting ``enable`` discards or while ``enable`` is
+clear. Measured pairs start at least 4,096 cycles apart.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is
+given below, or that the order is free. Where the order is free a
+testbench must accept either outcome. Two register accesses never meet,
+because the handshake carries one at a time.
+
+Register access and statistics pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The statistics pass has priority on the three top memories. An access to
+``RESULT``, ``PRIOR`` or ``RATE_TABLE`` that reaches the main side while a
+window pair is in progress (``STATUS`` bit 4) waits until the pair has
+ended, and is then performed and acknowledged. An access that reaches the
+main side before the pair starts is performed first. The pass is never
+delayed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - use by a pair
+     - outcome of a register access
+   * - result memory (``RESULT``)
+     - Each pass that is not held writes one word for every point of its
+       polarization.
+     - A read returns the word as it stood before the pair or as it stands
+       after it, never from the middle of the pair. Which one depends on when the
+       read reaches the main side, and the order is free.
+   * - prior table (``PRIOR``)
+     - Both passes read the entry of every point.
+     - A write is performed before the pair or after it, so both passes of
+       a pair use one table. A read waits alike and returns the stored
+       entry.
+   * - rate table (``RATE_TABLE``)
+     - The rate step reads two entries of the active segment.
+     - As for the prior table.
+
+Lane macros
+~~~~~~~~~~~
+
+A lane macro would see a read and a write of one address on one edge when
+an operation follows another on the same point two cycles later. The
+macro's output is then undefined. The design never uses that read, because
+the operand is forwarded from L3 (Frydek-PMON specification, section Lane
+pipeline). A model of the macro may return any value in that case.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+A write to ``WINDOW`` or ``ENTROPY`` during a window is copied to the
+active value at the next X close and takes effect at the next window. A
+write performed in the cycle of an X close may be copied at that close or
+at the next one, and the order is free. A write made while ``enable`` is
+clear is copied at the close that setting ``enable`` makes. Of two writes
+in one window the later one counts.
+
+A write to ``INJECT`` arms one injection. It fires on the lane's first
+symbol on that point in a later cycle than the one in which it reaches the
+partition. The host cannot see that cycle, so which symbol fires it is
+free. A drain neither fires nor clears it, and a second write for the same
+lane before it fires replaces the first. Poison written while ``enable``
+is clear is cleared by the discarded drain when ``enable`` is set.
+
+Enable and hold
+~~~~~~~~~~~~~~~
+
+A write that sets ``enable`` while it is clear closes X at once and Y 64
+cycles later, and both drains are discarded. ``STATUS`` bit 5 then reads
+1, and the first measured pair closes ``N`` cycles after the discarded one.
+Writing 1 while ``enable`` is already set changes nothing. The write cannot
+meet the partitions' clearing sweep, because the port performs no access
+after ``rst_n`` until the sweep has ended.
+
+A write that clears ``enable`` while a pair is in progress waits until the
+pair has ended, including its ``rate_valid``, and is then performed and
+acknowledged. With no pair in progress it is performed at once, and the
+window under way ends without a close.
+
+``hold`` is sampled at the start of each pass. A pass that samples it set
+writes none of its polarization's results (its ``RESULT`` words, ring and
+effective SNRs, its two bits among ``STATUS`` bits 0 to 3, ``SYMBOLS`` and
+``DROPPED``). ``RATE`` and ``WINDOW_COUNT`` follow the Y pass. A write to
+``hold`` during a pass takes effect at the next pass. The X and Y passes of
+a pair sample ``hold`` separately, so a write that sets ``hold`` between
+them keeps the X results of that pair beside the Y results of the pair
+before.
+
+64-bit results
+~~~~~~~~~~~~~~
+
+A read of the lower half of a ``RESULT`` word returns its bits 31:0 and
+captures bits 63:32 in one capture register. Every lower-half read
+overwrites the capture register. A read of an upper-half address returns
+the capture register, whatever the address, and does not wait for a pair.
+A pass that rewrites the word between the two reads does not change the
+upper half returned, so the halves come from one word when the upper half
+is read right after its own lower half. The capture register is in the
+main domain. It is zero after ``rst_n``, and ``reg_rst_n`` leaves it
+unchanged.
+
+Result registers
+~~~~~~~~~~~~~~~~
+
+A read of a result register returns its value from before or after an
+update by a pass, never a mix of the two, and the order is free. Registers
+that different passes update can come from different windows unless
+``hold`` is set.
+
+Resets
+------
+
+``rst_n`` resets the main domain and the partitions, and ``reg_rst_n`` the
+register side of the bridge. Each is asserted asynchronously, alone or with
+the other in any order, and must stay asserted for at least its minimum
+length with its clock running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - reason
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - two synchronizer stages, two reset pipeline stages, the hop to the
+       partitions and one clocked edge at every flop, with ``clk`` running
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - two synchronizer stages, two reset pipeline stages, with ``reg_clk``
+       running
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - while ``rst_n`` is asserted
+     - while ``reg_rst_n`` is asserted
+   * - symbol bus
+     - ignored
+     - taken as usual
+   * - ``rate_valid``, ``rate_x``, ``rate_y``
+     - low and zero
+     - as usual
+   * - ``reg_req``, ``reg_ack``, ``reg_rdata``
+     - a request waits, and nothing is acknowledged
+     - ``reg_req`` ignored, ``reg_ack`` low, ``reg_rdata`` zero
+
+After ``rst_n`` alone, every register of the register map holds its reset
+value. ``enable`` and ``hold`` are clear, so no window closes until the
+host sets ``enable`` again. The three top memories keep their contents,
+but a pass cut short by the reset may have rewritten only part of the
+result memory. The partitions run their 64-cycle clearing sweep, during
+which symbols are dropped and not counted, and the port performs no access
+until the sweep has ended.
+
+After ``reg_rst_n`` alone, no register or memory changes. Windows, passes
+and ``rate_valid`` go on as before.
+
+An access that meets a reset has the following outcome:
+
+- An access acknowledged on the port is performed exactly once.
+- An access pending when ``rst_n`` asserts, and not yet acknowledged, is
+  performed after the main domain leaves reset, then acknowledged. Its
+  effect before the reset, if any, is cleared by that reset, except a
+  memory write, which is written again with the same data.
+- An access pending when ``reg_rst_n`` asserts is abandoned. The main side
+  drops it if it has not yet been performed.
+- While the main domain is in reset, the port acknowledges nothing. While
+  the register domain is in reset, ``reg_ack`` is low and ``reg_req`` is
+  ignored.
+
+A request raised in the first ``reg_clk`` cycle after ``reg_rst_n`` is
+removed, or held high through ``rst_n``, waits until the bridge is ready
+and then completes as usual.

@@ -94,17 +94,18 @@ Lane pipeline
    * - stage
      - work
    * - L0
-     - partition input register (``sym_*``, ``ctl_*``); the drain sequencer
-       substitutes its operation here; point compares against L1 and L2;
-       ``e_i*e_i + e_q*e_q`` computed into L1
+     - Partition input register (``sym_*``, ``ctl_*``). The drain sequencer
+       substitutes its operation here. The point is compared against L1 and
+       L2, and ``e_i*e_i + e_q*e_q`` is computed into L1.
    * - L1
-     - macro read data arrives; operand taken from L2, L3 or the macros;
-       sums formed; parity of the macro words checked
+     - Macro read data arrives. The operand is taken from L2, L3 or the
+       macros, the sums are formed, and the parity of the macro words is
+       checked.
    * - L2
-     - new words and their parity; written to the macros at the end of
-       the cycle
+     - New words and their parity, written to the macros at the end of the
+       cycle.
    * - L3
-     - copy of the words written one cycle earlier
+     - Copy of the words written one cycle earlier.
 
 Macro inputs (read and write addresses, enables and write data) are
 registered on the falling edge of ``clk`` and so reach the macros half a
@@ -117,9 +118,127 @@ An operation in L1 takes its operand from L2 when L2 holds a valid
 operation on the same point, else from L3 when L3 holds a valid operation
 on the same point, else from the macros. L2 wins over L3. The macro read
 of an operation happens on the same edge as the write of the operation two
-ahead of it, and the macro's output for a read and a write of one address
-on one edge is undefined; the L3 source covers exactly that case, so the
+ahead of it. The macro's output for a read and a write of one address on
+one edge is undefined. The L3 source covers exactly that case, so the
 design never uses such a read.
+
+The source is chosen one cycle early. While an operation is in L0, its
+point is compared with the points in L1 and L2, and the result is
+registered as the select of the L1 operand mux. The only single-cycle loop
+is therefore the L2 register, a mux with a registered select, the 40-bit
+adder and the L2 register again.
+
+Forwarding example
+~~~~~~~~~~~~~~~~~~
+
+The table follows one lane through ten cycles. Symbols s0, s1, s3 and s6
+are on point P and the others on points Q, R and S. Symbol s1 follows s0 on
+P at a distance of one cycle, s3 follows s1 at a distance of two, and s6
+follows s3 at a distance of three. A row gives the stage registers during
+one cycle. A read or write edge is the rising edge that starts the cycle,
+the macro inputs having been launched by the falling-edge registers half a
+cycle before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - L0
+     - L1
+     - L2
+     - L3
+     - macro read
+     - macro write
+     - operand of L1
+   * - 0
+     - s0 (P)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 1
+     - s1 (P)
+     - s0 (P)
+     -
+     -
+     - s0
+     -
+     - macros
+   * - 2
+     - s2 (Q)
+     - s1 (P)
+     - s0 (P)
+     -
+     - s1
+     -
+     - L2, holding s0
+   * - 3
+     - s3 (P)
+     - s2 (Q)
+     - s1 (P)
+     - s0 (P)
+     - s2
+     - s0
+     - macros
+   * - 4
+     - s4 (R)
+     - s3 (P)
+     - s2 (Q)
+     - s1 (P)
+     - s3
+     - s1
+     - L3, holding s1
+   * - 5
+     - s5 (S)
+     - s4 (R)
+     - s3 (P)
+     - s2 (Q)
+     - s4
+     - s2
+     - macros
+   * - 6
+     - s6 (P)
+     - s5 (S)
+     - s4 (R)
+     - s3 (P)
+     - s5
+     - s3
+     - macros
+   * - 7
+     -
+     - s6 (P)
+     - s5 (S)
+     - s4 (R)
+     - s6
+     - s4
+     - macros, holding s3
+   * - 8
+     -
+     -
+     - s6 (P)
+     - s5 (S)
+     -
+     - s5
+     -
+   * - 9
+     -
+     -
+     -
+     - s6 (P)
+     -
+     - s6
+     -
+
+At distance one (s1 in cycle 2) the macro read at edge 2 still returns the
+words from before s0, because s0 is written at edge 3. L2 holds s0 and
+supplies the operand. At distance two (s3 in cycle 4) the read of P and the
+write of s1 to P fall on edge 4, so the macro output is undefined. L2 holds
+s2 on another point, and L3 supplies s1, which already contains s0. At
+distance three (s6 in cycle 7) s3 was written at edge 6, one edge before
+the read, and the macros supply the operand. A drain operation takes its
+operand by the same rule.
 
 Parity and poison
 ~~~~~~~~~~~~~~~~~
@@ -129,7 +248,7 @@ has a parity error. An operation is poisoned when either word has a parity
 error or the forwarded operand was poisoned. The new words of a poisoned
 operation are written with both parity bits inverted, so the error stays in
 the table until the drain reads it. Poison travels with a forwarded
-operand. A drain operation is never poisoned on the write side: it writes
+operand. A drain operation is never poisoned on the write side. It writes
 zero words with correct parity.
 
 Error injection
@@ -162,8 +281,8 @@ that cycle.
 After ``rst_n`` the partition runs the same 64-cycle sweep with
 ``drain_valid`` held low, because macro contents are undefined at power-up.
 Symbols that arrive during the sweep are dropped and not counted. A
-``ctl_close`` that arrives while a drain or sweep is running is ignored; the
-top never sends one.
+``ctl_close`` that arrives while a drain or sweep is running is ignored.
+The top never sends one.
 
 Top ``pmon``
 ------------
@@ -174,9 +293,11 @@ Symbol path
 The symbol bus passes three registers from pin to lane register: a capture
 register at the west edge, a hop register beside each partition, and the
 partition's L0. A symbol presented at the pins in cycle ``t`` is in L0 in
-cycle ``t+2``. ``ctl_close`` and ``ctl_inject_*`` are driven into the hop
-registers in step with the symbols, so that a window closes exactly between
-two symbol cycles as seen at the pins.
+cycle ``t+2``. Here a register's cycle is the clock edge that loads it, so
+the capture register takes the symbol at the edge of cycle ``t``, the hop
+register at ``t+1`` and L0 at ``t+2``. ``ctl_close`` and ``ctl_inject_*``
+are driven into the hop registers in step with the symbols, so that a
+window closes exactly between two symbol cycles as seen at the pins.
 
 Window controller
 ~~~~~~~~~~~~~~~~~
@@ -199,7 +320,7 @@ close, so a configuration write during a window takes effect at the next
 window.
 
 A write that clears ``enable`` is performed only when no window pair is
-in progress: after the Y pass of the current pair, including its
+in progress, that is after the Y pass of the current pair, including its
 ``rate_valid``, has finished. From then on no window closes.
 
 Statistics
@@ -331,13 +452,13 @@ piecewise-linear base-2 logarithm of ``snr_eff``:
 
 The grid is therefore 0.25 of a binary order (about 0.75 dB) per entry,
 from 0 dB. The table contents, and the unit of the rate, are the host's
-choice; the intended unit is 1/4096 bit per symbol.
+choice. The intended unit is 1/4096 bit per symbol.
 
 Pass
 ^^^^
 
 The X pass starts when the X partitions' drain arrives and writes the 64 X
-results; the Y pass follows at once with the Y drain. After each pass the
+results. The Y pass follows at once with the Y drain. After each pass the
 ring SNRs, the effective SNR, the status bits and the window counters of
 that polarization are updated. After the Y pass, ``rate_x`` and ``rate_y``
 are updated together and ``rate_valid`` is asserted for one cycle. The
@@ -349,6 +470,119 @@ result register (ring SNRs, effective SNRs, status, counters, window
 counter, ``RATE``). The rate ports and ``rate_valid`` are not held.
 ``WINDOW_COUNT`` counts completed pairs that were not held, and is zero
 until the first.
+
+Close timeline
+~~~~~~~~~~~~~~
+
+The table follows one window pair. Cycle 0 is the cycle in which the last X
+symbol of the window is at the pins, counted as in the symbol path. Rows
+marked "about" depend on pipeline depths that the RTL sets and are not yet
+measured. The others are fixed by this specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - The last X symbol of the window is at the pins, with the X close.
+   * - 1 to 64
+     - X symbols at the pins are dropped and counted.
+   * - 2
+     - ``ctl_close`` is in L0 of ``u_accum0`` and ``u_accum1``.
+   * - 3 to 66
+     - X drain operations for points 0 to 63 are in L0.
+   * - 64
+     - The last Y symbol of the window is at the pins, with the Y close.
+   * - 65
+     - The first X symbol of the next window is at the pins.
+   * - 65 to 128
+     - Y symbols at the pins are dropped and counted.
+   * - 66
+     - ``ctl_close`` is in L0 of ``u_accum2`` and ``u_accum3``.
+   * - 67 to 130
+     - Y drain operations for points 0 to 63 are in L0.
+   * - 129
+     - The first Y symbol of the next window is at the pins.
+   * - about 8 to 71
+     - The X drain reaches the statistics pipeline, one point per cycle,
+       and the X pass runs.
+   * - about 72 to 135
+     - The Y drain follows without a gap, and the Y pass runs.
+   * - about 250
+     - ``rate_valid`` is asserted (at most 700, see the interface
+       description).
+   * - ``N``
+     - The next X close.
+
+The X and Y streams at the statistics pipeline never overlap, because both
+pairs of partitions have the same drain latency and Y closes exactly 64
+cycles after X. The pair ends with ``rate_valid``, at most 700 cycles after
+its X close. While ``enable`` stays set the next X close comes ``N``, at
+least 4,096, cycles after it, and a write that clears ``enable`` waits for
+the pair to end, so pairs never overlap.
+
+The pair started by setting ``enable`` follows the same timeline up to the
+Y drain. Both drains are discarded, no pass runs and ``rate_valid`` stays
+low. That pair ends with the ``drain_done`` of its Y drain, about 135 cycles
+after its X close.
+
+Statistics accuracy
+~~~~~~~~~~~~~~~~~~~
+
+The sampling spread of the estimates is far larger than the rounding of
+the arithmetic. A variance estimated from ``n`` symbols of two-dimensional
+noise has a relative spread of about ``1/sqrt(n)``. A polarization
+collects at most ``8*(N-64)`` symbols per window with ``LANES = 4``, which
+is 32,256 symbols (0.56%, 0.024 dB) in the shortest window and 8,388,096
+symbols (0.035%, 0.0015 dB) in the longest.
+
+Each step of the variance mantissa truncates by less than ``2**-15``. The
+leading 16 bits of ``num`` and ``den`` are truncated, the quotient is
+floored, and the shift of a quotient at or above ``2**16`` drops one more
+bit. Every step keeps at least 15 significant bits, so ``m * 2**(x-16)``
+lies within ``-3*2**-15`` and ``+2**-15`` of ``num/den`` (-9.2e-5 to
++3.1e-5, below 0.0004 dB). The ring sums use this 16-bit mantissa.
+
+The result word keeps only 8 bits of the mantissa below its leading one.
+``F`` truncates, so the stored variance is low by less than ``2**-8``
+(0.39%, 0.017 dB). This affects only the per-point results read by the
+host, not the ring SNRs or the rate.
+
+Ring and effective SNRs have 8 fractional bits, a step of 1/256 in linear
+SNR. That is 0.017 dB at 0 dB and 0.00017 dB at 20 dB. They saturate at
+``2**24-1``, an SNR of 65,536 (48.2 dB).
+
+The rate lookup uses ``lsnr``, a piecewise-linear base-2 logarithm that is
+exact at every power of two. Between powers it takes ``log2(1+t)`` of the
+mantissa ``1+t`` as ``t``, so it lies low by up to 0.086 octave (0.26 dB)
+at ``t = 0.44``. The 8-bit ``f`` truncates the SNR by less than ``2**-8``
+more (0.017 dB). Entries are 64 ``lsnr`` steps apart,
+so entry ``j`` sits at the linear SNR ``2**floor(j/4) * (1 + (j mod 4)/4)``.
+The steps between entries are then 0.97, 0.79, 0.67 and 0.58 dB within
+each octave, 0.75 dB on average. Within an octave ``lsnr`` is linear in the
+SNR, so the interpolation between two entries is linear in the SNR.
+
+For a rate curve of the shape ``log2(1 + SNR)`` bit per symbol, the
+interpolation error depends on the SNRs at which the entries are computed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - table filled at
+     - largest rate error
+     - where
+   * - the grid SNRs above, ``2**floor(j/4) * (1 + (j mod 4)/4)``
+     - 0.0088 bit (36 units of 1/4096 bit)
+     - between entries 28 and 29, near 21.6 dB
+   * - the exact powers ``2**(j/4)``
+     - 0.086 bit (350 units of 1/4096 bit)
+     - near 22.7 dB
+
+The host therefore fills entry ``j`` with the rate at the grid SNR of the
+first row. For such a curve the rate then carries less than 0.01 bit of
+interpolation error and one unit of rounding. SNRs below 0 dB read as entry 0 and SNRs
+above 7.75 octaves (23.3 dB) as entry 31.
 
 Register bridge
 ~~~~~~~~~~~~~~~
@@ -383,18 +617,12 @@ Main side:
 3. If ``xreq`` falls before the access is performed, the access is dropped.
 4. ``xack`` falls after ``xreq`` is seen low.
 
-Consequences, stated for verification:
+The main side also keeps ``xrdy`` low after ``rst_n`` until the partitions'
+clearing sweep has ended, so that no access, and in particular no write
+that sets ``enable``, is performed during the sweep.
 
-- An access acknowledged on the port is performed exactly once.
-- An access pending when ``rst_n`` asserts, and not yet acknowledged, is
-  performed after the main domain leaves reset, then acknowledged. Its
-  effect before the reset, if any, is cleared by that reset, except a
-  memory write, which is written again with the same data.
-- An access pending when ``reg_rst_n`` asserts is abandoned. The main side
-  drops it if it has not yet been performed.
-- While the main domain is in reset, the port acknowledges nothing. While
-  the register domain is in reset, ``reg_ack`` is low and ``reg_req`` is
-  ignored.
+What the port shows after a reset of either domain alone is stated in the
+interface description, with the minimum length of each reset.
 
 Resets
 ~~~~~~
@@ -406,21 +634,6 @@ passes two ordinary flops before it reaches any synchronous reset or
 clock-gate enable, so that assertion is synchronous too. Every functional
 register has a synchronous reset. The partitions take the main reset from
 the top's reset pipeline, registered once more beside each partition.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - minimum length
-     - reason
-   * - ``rst_n``
-     - 8 ``clk`` cycles
-     - two synchronizer stages, two reset pipeline stages, the hop to the
-       partitions and one clocked edge at every flop, with ``clk`` running
-   * - ``reg_rst_n``
-     - 4 ``reg_clk`` cycles
-     - two synchronizer stages, two reset pipeline stages, with ``reg_clk``
-       running
 
 After ``rst_n`` is removed the partitions run their 64-cycle clearing
 sweep. The register port needs no further wait, because accesses are held
@@ -442,3 +655,203 @@ Every functional flop is a scan flop except the two reset synchronizers.
 Chains stay within one clock and one edge, and each level has its own
 chains. The scan ports are present in the RTL with ``scan_out`` driven low,
 and the flow stitches the chains after placement.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The die is about 260 by 200 um, a 1.3:1 rectangle. The four partitions,
+about 55 by 140 um each, stand in one row along the south edge in lane
+order, ``u_accum0`` at the west end. The channels between them are at most
+12 um wide. A strip at least 48 um deep runs along the north edge. It holds
+the three top memories, the top logic and the hop registers, each
+partition's hop registers directly above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - ``sym_*``, ``clk``, ``rst_n``
+     - west, at the north strip
+   * - ``rate_*``, ``reg_*``
+     - north, in the middle, above the statistics pipeline
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - east
+
+The symbol bus enters at the west end of the strip and runs east in it to
+the hop registers. Every partition pin lies on the partition's north edge,
+below its hop registers, so no signal runs down the channels. The clock
+enters on the west edge, and a balanced trunk in the strip feeds the four
+partition clock pins. The top's flops and memories have a tree of their
+own, which shares only the root with the trunk.
+
+``fakeram7_256x32`` is 8.36 by 42 um, with its pins on M4 at its west edge,
+and cannot be rotated. It stands upright in the strip. ``fakeram7_128x64``
+(16.72 by 21.6 um) and ``fakeram7_64x28`` (14.63 by 6 um) sit beside it,
+near the statistics pipeline.
+
+Partition
+~~~~~~~~~
+
+A partition is four horizontal lane bands, each about 35 um high, with
+lane 0 at the north. Each band holds its lane's two ``fakeregfile_64x64``
+macros (8.36 by 28 um, pins on M4 at the west edge). One stands at the west
+edge of the partition mirrored (MY) and the other at the east edge in R0,
+so both pin edges face the lane logic between them. The drain tree sits in
+the middle of the top band, next to the drain pins. Every pin is on the
+north edge.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power. The static IR drop limit of 2.5% per rail is shared as 0.5% inside a
+partition and 2.0% at the top, because the drops of the two levels add.
+
+Clocking
+--------
+
+``clk`` drives every flop and memory clock pin of the main domain, on the
+rising edge and, for the macro input registers, the falling edge.
+``reg_clk`` drives only the register side of the bridge, at the north edge.
+Every target below is at SS, 0.63 V, 100 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - target
+     - tolerance
+   * - ``clk`` port to each partition's ``clk`` pin
+     - 140 ps
+     - ±5 ps
+   * - partition ``clk`` pin to every flop and macro clock pin
+     - 160 ps
+     - ±20 ps
+   * - partition ``clk`` pin to its boundary registers
+     - 160 ps
+     - ±10 ps
+   * - ``clk`` port to every top flop and macro clock pin
+     - 300 ps
+     - ±25 ps
+   * - ``clk`` port to the top's port registers (symbol capture, rates,
+       hops)
+     - 300 ps
+     - ±10 ps
+
+Every main-domain sink then lies between 275 and 325 ps after the port,
+partition sinks at ``140 ± 5 + 160 ± 20`` ps and top sinks at ``300 ± 25``
+ps. The skew limit is judged with the 5% OCV applied late on the latest
+sink and early on the earliest. That gives ``325 * 1.05 = 341`` ps against
+``275 * 0.95 = 261`` ps, a window of 80 ps against the 100 ps limit, with
+the macro clock pins included. The latest sink at 341 ps leaves 259 ps
+below the 600 ps insertion cap.
+
+The partition's tolerance of ±20 ps covers the ``wclk`` and ``rclk`` pins
+of its eight macros, whose internal clock delay differs from a flop's. The
+partition's boundary registers and the top's port registers get ±10 ps,
+because sign-off holds the registers on port paths to a narrow window
+around their mean and because the hop paths between the two levels lie
+exactly where the trees meet. Insertion near 300 ps needs clock wiring on
+M5 and above and strong buffers. The clock gates sit inside the trees and
+count in their delay.
+
+Sizes and margins
+-----------------
+
+Table widths
+~~~~~~~~~~~~
+
+A window holds at most ``2**20`` cycles, 64 of which are drain cycles, and a
+lane takes at most one symbol per cycle. A lane count is therefore below
+``2**20`` and fits 21 bits. An error lies in -512 to 511, so an error sum
+lies in ``-2**29`` to ``511*2**20`` and fits 30 bits. A squared error is at
+most ``2*512**2 = 2**19``, so the squared-error sum stays below ``2**39``
+and fits 40 bits. Word A then holds 61 bits of fields and word B 60, each
+below its parity bit.
+
+A partition adds ``LANES`` lane values. Up to eight lanes need 3 more bits,
+which covers the six lanes allowed, so the drain carries 24, 33 and 43
+bits. The merge adds two partitions and one more bit, giving 25, 34 and 44
+bits. A drain drops at most 64 symbols per lane, 256 per partition (384 at
+six lanes), within the 10 bits of ``drain_dropped``. ``W`` sums 64 priors
+of 16 bits and needs 22 bits. The unbiased variance is below ``2**20``
+LSB squared for ``n >= 2``, so a point adds below ``2**16 * 2**20 * 2**8 =
+2**44`` to ``N`` and 64 points stay below ``2**50``, within 56 bits.
+
+Drain length
+~~~~~~~~~~~~
+
+Each lane table has 64 points behind one read port and one write port. A
+sweep that reads and clears every point therefore takes 64 cycles, all
+lanes at once. The lanes are busy for those cycles, so 64 symbol cycles of
+every window are dropped. That is 1.6% of a 4,096-cycle window and 0.006%
+of the longest. Closing Y 64 cycles after X makes the two drain streams
+follow each other, so one statistics pipeline and the single-port result
+memory serve both polarizations at one point per cycle.
+
+Macros
+~~~~~~
+
+Each lane has two ``fakeregfile_64x64``, and the top has three memories,
+which gives ``2 * 4 * LANES + 3 = 8*LANES + 3`` macros, 35 with
+``LANES = 4``.
+
+Outlines and pins
+~~~~~~~~~~~~~~~~~
+
+The partition height is four lane bands of 35 um, each a 28 um macro and
+7 um of room, so 140 um. The width follows from the 54% utilization,
+counted as cells and macros over the core. A 55 by 140 um outline (7,700 um
+squared) at 54% holds 4,160 um squared, of which the eight macros take
+1,873 um squared. The remaining 2,290 um squared carries the estimated
+24,000 cells at 0.095 um squared each. Trial synthesis gives the real cell
+area, and the width is then ``(cell area + 1,873) / (0.54 * 140)`` um.
+
+Each partition has 280 pins with ``LANES = 4`` (105 symbol, 11 control,
+152 drain and 12 clock, reset and test pins). On M5 at one pin every second
+track (0.096 um) they take 27 um of the 55 um north edge.
+
+The top is four partitions and three channels wide, ``4 * 55 + 3 * 12 =
+256`` um within 260 um. It is 140 um of partitions and 48 um of strip high,
+188 um within 200 um, which leaves 12 um for the gap between them and the
+edges. ``260 / 200`` is the required 1.3.
+
+The north strip must take ``fakeram7_256x32`` upright, so it is 42 um of
+macro plus 3 um of halo above and below, 48 um. Beside the three memories
+(800 um squared) it has about 11,700 um squared for the top's 15,000
+estimated cells, which need about 1,400 um squared at the partition's mean
+cell size. The 417 symbol-bus pins, spread over M4 and M6 at one pin every
+second track, take about 23 um of the west edge within the strip.
+
+IR drop
+~~~~~~~
+
+2.5% of 0.63 V is 15.75 mV per rail. A partition may drop 0.5% (3.15 mV)
+from its own supply pins, and the top 2.0% (12.6 mV) from the block's
+supply pins to the partitions' pins and its own cells. The top gets the
+larger share because its grid carries the current of all four partitions
+across the die. The estimated macro power is 12 mW per partition
+(8 * 1.5 mW) and 4.3 mW at the top (2 + 1.5 + 0.8 mW). The standard-cell
+power comes from the workload run and is not yet measured.
+
+Symbol-bus latency
+~~~~~~~~~~~~~~~~~~
+
+The symbol bus passes three registers from pin to lane register (capture,
+hop and L0) against a limit of four. The spare register is kept for the
+path from the capture registers at the west edge to the hop registers of
+``u_accum3``, about 250 um east. Its delay is not yet measured.
+
+Rate latency
+~~~~~~~~~~~~
+
+The requirement allows 1,000 cycles from window close to ``rate_valid``.
+The interface limit of 700 cycles from the X close keeps 300 cycles of
+that in reserve. The Y drain has reached the statistics pipeline by about cycle 135, so
+the ring, effective-SNR and rate steps have about 565 cycles within the
+limit. The plan puts ``rate_valid`` at about 250 cycles, which is not yet
+measured.
