@@ -2,7 +2,7 @@ Frydek-PMON interface
 =====================
 
 ``LANES`` is set once, in ``pmon_pkg``, and both levels take it from there.
-It is 4 in this release, so the top has 16 lanes. Addresses are word
+It is 6 in this release, so the top has 24 lanes. Addresses are word
 addresses on the register port.
 
 Top ports
@@ -233,7 +233,7 @@ registers are ignored. Every access is acknowledged.
      - ``INJECT``
      - RW
      - 0
-     - Bits 5:0 point, bits 11:8 lane (0 to ``4*LANES-1``). Each write
+     - Bits 5:0 point, bits 12:8 lane (0 to ``4*LANES-1``). Each write
        arms one injection, and a lane outside the range arms none.
    * - 0x0005
      - ``STATUS``

@@ -14,8 +14,9 @@ Overview
 The decision stage presents ``4*LANES`` symbol lanes every ``clk`` cycle
 with one valid for all lanes. Lanes ``0`` to ``2*LANES-1`` carry polarization
 X and the upper half polarization Y. Partition ``u_accumK`` takes lanes
-``K*LANES`` to ``K*LANES+LANES-1``. ``LANES`` is 4, which gives 16 lanes and
-a sustained rate of 16 symbols per cycle with no back-pressure.
+``K*LANES`` to ``K*LANES+LANES-1``. ``LANES`` is 6, which gives 24 lanes and
+a sustained rate of 24 symbols per cycle with no back-pressure. The value
+was chosen at the first synthesis, as recorded in the run records.
 
 Each lane accumulates, for each of the 64 constellation points, the number
 of symbols, the sums of the I and Q errors and the sum of the squared error

@@ -1,7 +1,7 @@
 package pmon_pkg;
 
   // lanes per partition; the top has four partitions
-  localparam int LANES = 4;
+  localparam int LANES = 6;
   localparam int TOP_LANES = 4 * LANES;
 
   // lane table word widths
