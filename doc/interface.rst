@@ -491,7 +491,8 @@ length with its clock running.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - two synchronizer stages, two reset pipeline stages, the hop to the
-       partitions and one clocked edge at every flop, with ``clk`` running
+       partitions, the partition's pin register and one clocked edge at
+       every flop (seven edges), with ``clk`` running
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - two synchronizer stages, two reset pipeline stages, with ``reg_clk``

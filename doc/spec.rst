@@ -634,7 +634,9 @@ two-flop synchronizer with asynchronous clear, the only flops without scan.
 passes two ordinary flops before it reaches any synchronous reset or
 clock-gate enable, so that assertion is synchronous too. Every functional
 register has a synchronous reset. The partitions take the main reset from
-the top's reset pipeline, registered once more beside each partition.
+the top's reset pipeline, registered once more beside each partition and
+once more at the partition's pin, because the pin leaves too little of the
+cycle to reach every flop.
 
 After ``rst_n`` is removed the partitions run their 64-cycle clearing
 sweep. The register port needs no further wait, because accesses are held
