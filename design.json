@@ -2,7 +2,34 @@
   "top": "pmon",
   "files": [
     "rtl/pmon_pkg.sv",
-    "rtl/pmon_clock_gate.sv"
+    "rtl/pmon_clock_gate.sv",
+    "rtl/pmon_parity.sv",
+    "rtl/pmon_regfile_64x64.sv",
+    "rtl/pmon_accum_sequencer.sv",
+    "rtl/pmon_accum_lane.sv",
+    "rtl/pmon_accum_tree.sv",
+    "rtl/pmon_accum.sv",
+    "rtl/pmon_ram_128x64.sv",
+    "rtl/pmon_ram_256x32.sv",
+    "rtl/pmon_ram_64x28.sv",
+    "rtl/pmon_square.sv",
+    "rtl/pmon_compress.sv",
+    "rtl/pmon_normalize.sv",
+    "rtl/pmon_mean_divider.sv",
+    "rtl/pmon_variance_divider.sv",
+    "rtl/pmon_merge.sv",
+    "rtl/pmon_point_stats.sv",
+    "rtl/pmon_ring_weight.sv",
+    "rtl/pmon_ring_snr.sv",
+    "rtl/pmon_rate_interp.sv",
+    "rtl/pmon_stats.sv",
+    "rtl/pmon_reset_sync.sv",
+    "rtl/pmon_sync2.sv",
+    "rtl/pmon_symbol_hop.sv",
+    "rtl/pmon_reg_front.sv",
+    "rtl/pmon_reg_main.sv",
+    "rtl/pmon_window_ctrl.sv",
+    "rtl/pmon.sv"
   ],
   "inc": [],
   "clocks": [
@@ -40,7 +67,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forward",
+      "+test=parity",
+      "+test=edge",
+      "+test=hold",
+      "+test=enable",
+      "+test=reset_main",
+      "+test=reset_reg",
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=config",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

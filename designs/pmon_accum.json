@@ -26,6 +26,27 @@
   "bench": {
     "top": "pmon_tb",
     "files": [
+      "rtl/pmon_ram_128x64.sv",
+      "rtl/pmon_ram_256x32.sv",
+      "rtl/pmon_ram_64x28.sv",
+      "rtl/pmon_square.sv",
+      "rtl/pmon_compress.sv",
+      "rtl/pmon_normalize.sv",
+      "rtl/pmon_mean_divider.sv",
+      "rtl/pmon_variance_divider.sv",
+      "rtl/pmon_merge.sv",
+      "rtl/pmon_point_stats.sv",
+      "rtl/pmon_ring_weight.sv",
+      "rtl/pmon_ring_snr.sv",
+      "rtl/pmon_rate_interp.sv",
+      "rtl/pmon_stats.sv",
+      "rtl/pmon_reset_sync.sv",
+      "rtl/pmon_sync2.sv",
+      "rtl/pmon_symbol_hop.sv",
+      "rtl/pmon_reg_front.sv",
+      "rtl/pmon_reg_main.sv",
+      "rtl/pmon_window_ctrl.sv",
+      "rtl/pmon.sv",
       "tb/pmon_tb.sv"
     ],
     "inc": [],
@@ -35,7 +56,17 @@
     "instance": "dut.u_accum0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forward",
+      "+test=parity",
+      "+test=edge",
+      "+test=hold",
+      "+test=enable",
+      "+test=reset_main",
+      "+test=reset_reg",
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=config",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",
