@@ -363,13 +363,17 @@ module pmon_stats (
       no_valid_ring_x <= 1'b0;
       no_valid_ring_y <= 1'b0;
     end else begin
-      if (ring_write && !engine_hold) begin
-        if (engine_pol) begin
-          ring_snr_y[ring_index*24 +: 24] <= ring_snr;
-          ring_valid_y[ring_index] <= ring_ok;
-        end else begin
-          ring_snr_x[ring_index*24 +: 24] <= ring_snr;
-          ring_valid_x[ring_index] <= ring_ok;
+      // one compare per ring, because a variable part-select write reaches
+      // the mutant netlist as a shift from a signed index
+      for (int ring = 0; ring < 9; ring++) begin
+        if (ring_write && !engine_hold && ring_index == ring) begin
+          if (engine_pol) begin
+            ring_snr_y[ring*24 +: 24] <= ring_snr;
+            ring_valid_y[ring] <= ring_ok;
+          end else begin
+            ring_snr_x[ring*24 +: 24] <= ring_snr;
+            ring_valid_x[ring] <= ring_ok;
+          end
         end
       end
       if (eff_write && !engine_hold) begin

@@ -1,0 +1,9 @@
+run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+accum-synth-1,pmon_accum,synthesis (LANES 4),,,,,,2091,15376
+top-synth-0,pmon,synthesis (LANES 6; first),,,,,,,48146
+accum-synth-2,pmon_accum,synthesis (LANES 6; registers kept),,,,,,3110,22557
+top-synth-1,pmon,synthesis (LANES 6; partitions black boxes),,,,,,6675,47628
+accum-place-1,pmon_accum,global placement (LANES 4),-382.6,-147555.5,10.0,,,2321,16814
+accum-place-2,pmon_accum,global placement (detailed placement failed),-1584.4,-1404261.1,10.2,,,3603,25997
+accum-place-3,pmon_accum,detailed placement,-2.6,-4.1,10.2,0,,3564,25260
+accum-place-4,pmon_accum,detailed placement,16.4,0.0,10.2,0,,3565,25259
