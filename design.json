@@ -83,6 +83,7 @@
   "spec": "doc/spec.rst",
   "model": "model/pmon_model.py",
   "macros": [
+    "pmon_accum",
     "fakeregfile_64x64",
     "fakeram7_128x64",
     "fakeram7_256x32",

@@ -33,13 +33,15 @@ for tool in signoff yosys openroad verilator iverilog python3 make; do
   fi
 done
 
-step "bench pmon" signoff run signoff/pmon.toml --only lock,design,bench --out build/ci/pmon.bench
-step "bench pmon_accum" signoff run signoff/pmon_accum.toml --only lock,design,bench --out build/ci/pmon_accum.bench
+step "bench pmon" signoff run signoff/pmon.toml --only lock,design,bench,mutants --out build/ci/pmon.bench
+step "bench pmon_accum" signoff run signoff/pmon_accum.toml --only lock,design,bench,mutants --out build/ci/pmon_accum.bench
 step "flow pmon_accum" make THREADS="$threads" ci-flow
 step "early pmon_accum" signoff run signoff/pmon_accum.toml --early build/pmon_accum/3_place.odb --out build/ci/pmon_accum.early
 step "synth pmon" make THREADS="$threads" synth-top
 step "early pmon" signoff run signoff/pmon.toml --early build/pmon/synth/pmon.v --out build/ci/pmon.early
 step "floorplan and scan targets" python3 scripts/check_floorplan.py --level pmon_accum
+step "scan shift pmon_accum" python3 scripts/scan_shift.py --netlist build/pmon_accum/3_place.v --top pmon_accum \
+  --chains 4 --models tb/macros/fakeregfile_64x64.sv --build build/ci/scan_accum
 
 echo
 for name in "${failures[@]}"; do

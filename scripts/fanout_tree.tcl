@@ -50,7 +50,7 @@ proc fanout_tree {net leaf_cell tile branch_cell band} {
   set prefix [regsub -all {[^A-Za-z0-9]+} $name _]
   dict for {key pins} [fanout_groups $loads $tile $tile] {
     insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell $leaf_cell \
-      -location [fanout_centre $pins] -buffer_name ${prefix}_leaf -net_name ${prefix}_leaf
+      -location [fanout_centre $pins] -buffer_name ${prefix}_leaf_buffer -net_name ${prefix}_leaf
     lappend leaves [fanout_driver_input [lindex $pins 0]]
     incr index
   }
@@ -59,7 +59,7 @@ proc fanout_tree {net leaf_cell tile branch_cell band} {
   set core_width [expr {[[$block getCoreArea] dx] / double([$block getDbUnitsPerMicron])}]
   dict for {key pins} [fanout_groups $leaves [expr {2 * $core_width}] $band] {
     insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell $branch_cell \
-      -location [fanout_centre $pins] -buffer_name ${prefix}_branch -net_name ${prefix}_branch
+      -location [fanout_centre $pins] -buffer_name ${prefix}_branch_buffer -net_name ${prefix}_branch
     incr branches
   }
   return [list [llength $loads] $index $branches]

@@ -93,6 +93,38 @@ proc scan_port_net {name} {
 
 # Links the flops of one chain from scan_in[index] to scan_out[index]. The
 # old driver of scan_out, a tie cell, is removed once it drives nothing.
+# The old driver of a scan output, a tie cell behind the buffers that
+# synthesis and port buffering put there, drives nothing once the chain
+# takes the port. Each dead buffer and tie is removed, then its net, because
+# the dead net keeps the port's name and would read as a second driver.
+proc scan_remove_dead {net} {
+  while {$net != "NULL" && [llength [$net getBTerms]] == 0} {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength $drivers] != 1} {
+      return
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master [[$inst getMaster] getName]
+    set next "NULL"
+    if {[string match BUF* $master]} {
+      set next [[$inst findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      return
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc scan_link {index flops} {
   set block [ord::get_db_block]
   set previous [scan_port_net "scan_in\[$index\]"]
@@ -107,15 +139,7 @@ proc scan_link {index flops} {
   $port disconnect
   $port connect $previous
   if {$old != "NULL"} {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    scan_remove_dead $old
   }
 }
 
