@@ -7,3 +7,9 @@ accum-place-1,pmon_accum,global placement (LANES 4),-382.6,-147555.5,10.0,,,2321
 accum-place-2,pmon_accum,global placement (detailed placement failed),-1584.4,-1404261.1,10.2,,,3603,25997
 accum-place-3,pmon_accum,detailed placement,-2.6,-4.1,10.2,0,,3564,25260
 accum-place-4,pmon_accum,detailed placement,16.4,0.0,10.2,0,,3565,25259
+top-place-1,pmon,global placement (rows down the whole margins; 21875 cells beside the partitions),,,,,,,
+top-place-2,pmon,global placement (detailed placement failed; 51.8% of tiles overflowed),,,,,,,
+top-place-3,pmon,detailed placement,-1.9,-1.9,9.7,0,,7749,50883
+top-place-4,pmon,detailed placement (test_mode buffered),-3.6,-5.6,9.9,0,,7749,50870
+top-place-5,pmon,detailed placement (routability mode off),-0.1,-0.1,10.2,0,,7712,50544
+top-place-6,pmon,detailed placement (make place-top after a new top synthesis),-4.2,-10.7,9.9,0,,7732,50514

@@ -1,0 +1,56 @@
+# top level: partition abstract, floorplan, power grid and placement
+
+TOP_THREADS ?= 6
+ACCUM_ABSTRACT := $(ACCUM)/abstract
+TOP_SDC_FILE := constraints/pmon.func.sdc
+TOP_ENV := LEVEL=pmon BUILD_DIR=$(TOP) THREADS=$(TOP_THREADS) TOP_THREADS=$(TOP_THREADS) \
+  ABSTRACT_DIR=$(ACCUM_ABSTRACT)
+
+# The partition's abstract: its LEF, and one timing view per corner, each written in a session
+# of its own, because with both corners loaded the fast view gets the slow clock-to-output; and
+# its power at the typical corner, for the top's drop analysis.
+ACCUM_ABSTRACT_KEY := $(call key,flow/top/corner.tcl flow/top/abstract.tcl,$(ACCUM_detail_place_KEY))
+ACCUM_ABSTRACT_STAMP := $(ACCUM_ABSTRACT)/stamps/abstract.$(ACCUM_ABSTRACT_KEY)
+$(ACCUM_ABSTRACT_STAMP): | $(ACCUM_detail_place_STAMP)
+	@mkdir -p $(ACCUM_ABSTRACT)/stamps $(ACCUM_ABSTRACT)/logs
+	@rm -f $(ACCUM_ABSTRACT)/stamps/abstract.*
+	@echo "pmon_accum abstract"
+	for corner in SS FF TT; do \
+	  TOP_THREADS=$(TOP_THREADS) CORNER=$$corner ABSTRACT_DIR=$(ACCUM_ABSTRACT) \
+	    ACCUM_ODB=$(ACCUM_PLACE_ODB) ACCUM_SDC=$(ACCUM_PLACE_SDC) \
+	    $(OPENROAD) -no_init -no_splash -exit flow/top/abstract.tcl \
+	    > $(ACCUM_ABSTRACT)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -30 $(ACCUM_ABSTRACT)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+# top stages: stage, stage before, own inputs
+TOP_synth_KEY := $(pmon_SYNTH_KEY)$(ACCUM_ABSTRACT_KEY)
+TOP_synth_STAMP := $(pmon_SYNTH_STAMP) $(ACCUM_ABSTRACT_STAMP)
+
+define top_stage
+TOP_$(1)_KEY := $$(call key,$(FLOW_SHARED) flow/top/level.tcl flow/top/$(1).tcl $(3),$$(TOP_$(2)_KEY))
+TOP_$(1)_STAMP := $(TOP)/stamps/$(1).$$(TOP_$(1)_KEY)
+$$(TOP_$(1)_STAMP): | $$(TOP_$(2)_STAMP)
+	@mkdir -p $(TOP)/stamps $(TOP)/logs $(TOP)/reports
+	@rm -f $(TOP)/stamps/$(1).*
+	@echo "pmon $(1)"
+	$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/$(1).tcl \
+	  > $(TOP)/logs/$(1).log 2>&1 || { tail -30 $(TOP)/logs/$(1).log; exit 1; }
+	@touch $$@
+endef
+
+$(eval $(call top_stage,floorplan,synth,$(TOP_SDC_FILE)))
+$(eval $(call top_stage,pdn,floorplan,))
+$(eval $(call top_stage,place,pdn,scripts/scan.tcl flow/top/scan.tcl))
+$(eval $(call top_stage,drop,place,flow/top/corner.tcl))
+
+.PHONY: abstract-accum floorplan-top place-top check-floorplan
+abstract-accum: $(ACCUM_ABSTRACT_STAMP)
+floorplan-top: $(TOP_pdn_STAMP)
+place-top: $(TOP_place_STAMP) $(TOP_drop_STAMP)
+
+# floorplan and scan targets of both levels, on their placed databases
+check-floorplan:
+	python3 scripts/check_floorplan.py --level pmon_accum
+	python3 scripts/check_floorplan.py --level pmon
