@@ -45,7 +45,7 @@ the top's own flops and macros, so every sink lies in 275 to 325 ps. With
 ``325 * 1.05 = 341.25`` ps against ``275 * 0.95 = 261.25`` ps, a window of
 80 ps within the 100 ps skew limit.
 
-The partition's ±20 ps covers the ``wclk`` and ``rclk`` pins of its eight
+The partition's ±20 ps covers the ``wclk`` and ``rclk`` pins of its twelve
 macros, whose clock delay inside the macro differs from a flop's. Its
 boundary registers (L0 and the ``drain_*`` output registers) get ±10 ps,
 which puts them at 285 to 315 ps from the ``clk`` port against the hop
@@ -130,9 +130,10 @@ partition pin must take at least ``50 + 36.75 = 86.75`` ps. A top register
 that takes a ``drain_*`` output may clock 37.25 ps after the mean, so its
 path from the partition pin must take at least ``50 + 37.25 = 87.25`` ps
 plus its hold time. At the fast corner the tree and these offsets shrink
-together. Those paths are the 116 inputs and 152 outputs of each partition,
-about 1,070 in all. Whether they need delay cells, and their share of the
-10% hold-buffer limit, is not yet measured.
+together. Those paths are the 320 signal pins of each partition with
+``LANES = 6`` (157 symbol and 11 control inputs, 152 drain outputs), 1,280
+in all. Whether they need delay cells, and their share of the 10%
+hold-buffer limit, is not yet measured.
 
 IR drop
 -------
@@ -158,12 +159,18 @@ add, so the budgets must add to the limit.
      - 2.5%
      - 15.75 mV
 
-The partition's current flows only across its own 55 by 140 um, from
+The partition's current flows only across its own 56.16 by 212.76 um, from
 supply pins spread over its area. The top's grid carries the current of
 all four partitions and of its own logic across the die, so it takes the
-larger share. The estimated macro power is 12 mW per partition (eight
-``fakeregfile_64x64`` at 1.5 mW), about 19 mA at 0.63 V. The standard-cell
-power comes from the workload run, and neither drop is yet measured.
+larger share. The estimated macro power is 18 mW per partition (twelve
+``fakeregfile_64x64`` at 1.5 mW), about 29 mA at 0.63 V.
+
+The placed partition's drop is estimated at 0.53% on VDD and 0.50% on VSS,
+at the slow corner with vectorless activity and M5 straps at a 1.35 um
+pitch (Partition power grid record). That is 0.03% over the share on VDD,
+and it rests on the abstract ``fakeregfile`` model. The standard-cell power
+of the workload, and with it the sign-off drop of either level, is not yet
+measured.
 
 Symbol-bus latency
 ------------------

@@ -8,8 +8,10 @@ No requirement was eased. A second review, of the window control, the
 register bridge and the resets as refined in the specification, found
 three more cases (R1 to R3).
 
-Testbench runs are named by their ``+test`` value. The testbench and the
-flow are not complete, so no covering run has been run yet.
+Testbench runs are named by their ``+test`` value and were run with
+``signoff run signoff/pmon.toml --only design,bench,mutants``, where all
+eleven passed. Flow runs are named as in the run table. The clock tree has
+not been built, so the clock rows are not covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ flow are not complete, so no covering run has been run yet.
        bit per ring, effective SNR over valid rings only, SNR clamped to
        the table segment, and a status bit and rate 0 when a polarization
        has no valid ring.
-     - ``sparse``, not yet run
+     - ``edge``, passes
    * - DR2
      - Reading 128 results takes about 15 us of register accesses while
        4,096-cycle windows end every 4.2 us, so the halves of one word and
@@ -40,7 +42,7 @@ flow are not complete, so no covering run has been run yet.
      - ``hold`` stops passes from writing results, ``WINDOW_COUNT``
        identifies the window (zero before the first pass), and a
        lower-half read captures the upper half.
-     - ``hold``, not yet run
+     - ``hold``, passes
    * - DR3
      - ``reg_rst_n`` during a prior-table write that waits for a pass. The
        register side restarts, takes the low ``reg_ack`` as idle and
@@ -50,7 +52,7 @@ flow are not complete, so no covering run has been run yet.
      - The main side drops an access whose request falls before it is
        performed, and the register side starts only after it sees
        ``xrdy`` high and ``xack`` low.
-     - ``reset_main``, ``reset_reg``, ``reset_min``, not yet run
+     - ``reset_main``, ``reset_reg``, ``reset_both``, pass
    * - DR4
      - Registers with synchronous reset behind clock gates whose enables
        are low in reset keep their power-up values, so ``ctl_close`` and
@@ -59,7 +61,7 @@ flow are not complete, so no covering run has been run yet.
      - serious
      - The clock-gate wrapper ORs its domain's synchronized reset into the
        enable.
-     - ``reset_main``, ``reset_reg``, ``reset_min``, not yet run
+     - ``reset_main``, ``reset_reg``, ``reset_both``, pass
    * - DR5
      - A clock window of 355 to 445 ps spreads to about 130 ps with 5% OCV
        against the 100 ps skew limit, because the top and partition trees
@@ -68,22 +70,22 @@ flow are not complete, so no covering run has been run yet.
      - Insertion near 300 ps with tolerances of ±5 ps on the trunk, ±20 ps
        in a partition and ±25 ps at the top, and skew judged with OCV
        applied. The window is then 80 ps.
-     - clock report of the placed and routed design, not yet run
+     - clock report of the design with its clock trees, not yet run
    * - DR6
      - ``fakeram7_256x32`` (8.36 by 42 um, pins on M4 at its west edge)
        cannot be rotated and does not fit a 38 um north strip.
      - serious
      - Partitions about 140 um tall and a north strip at least 48 um deep.
-     - top floorplan run (placement of ``pmon``), not yet run
+     - top placement run top-place-6: the north strip is 48 um deep and
+       ``fakeram7_256x32`` stands upright in it
    * - DR7
      - With ``LANES = 6`` and a fixed 16-lane bus, X and Y lanes share a
        partition and its drain stream, or 8 lanes and 16 macros sit idle.
      - moderate
      - The bus carries ``4*LANES`` lanes, the lower half X, and the block
        has ``8*LANES+3`` macros.
-     - ``LANES`` derives the bus width (design.json and synthesis),
-       and ``workload`` measures 16 symbols per cycle. Synthesis and
-       ``workload`` not yet run.
+     - ``LANES`` derives the bus width, and with ``LANES = 6`` the
+       ``workload`` run measures 24 symbols per cycle, passes
    * - DR8
      - Rewriting the prior table takes at least 3.8 us and the rate table
        15 us, so a window close falls inside the update and a pass runs on
@@ -92,14 +94,14 @@ flow are not complete, so no covering run has been run yet.
      - moderate
      - ``enable`` is clear after reset. While it is clear no window
        closes, no pass runs and ``rate_valid`` stays low.
-     - ``enable``, not yet run
+     - ``enable``, passes
    * - DR9
      - Symbol capture registers at 430 ps and rate registers at 366 ps meet
        a ±35 ps top budget but lie 59 ps apart, wider than sign-off allows
        the registers on port paths to spread around their mean.
      - moderate
      - The top's port registers get their own ±10 ps budget.
-     - port-register budget in the SDC and the clock tree, not yet run
+     - port-register budget in the clock tree, not yet run
    * - DR10
      - Squaring in series with the 40-bit accumulate in L1 takes about
        1,000 ps in RVT at SS against about 855 ps. The parity tree from L2
@@ -108,8 +110,8 @@ flow are not complete, so no covering run has been run yet.
      - moderate
      - The square moves to L0. The parity half-cycle path is budgeted with
        low-threshold cells, with no third forwarding source.
-     - placement timing run of ``pmon_accum``, and ``forwarding``, not yet
-       run
+     - placement run accum-place-4 (WNS +16.4 ps, the parity paths met
+       with LVT cells) and ``forward``, passes
    * - R1
      - The tables kept accumulating while ``enable`` was clear, so the
        first window's rates covered far more than the configured length
@@ -117,7 +119,7 @@ flow are not complete, so no covering run has been run yet.
      - serious
      - Setting ``enable`` closes X at once and Y 64 cycles later, and both
        drains are discarded.
-     - ``enable``, not yet run
+     - ``enable``, passes
    * - R2
      - A reset of the main domain alone could repeat an acknowledged
        register write or leave a pending access hanging.
@@ -126,7 +128,7 @@ flow are not complete, so no covering run has been run yet.
        after reset. The register side holds ``reg_ack`` itself, and
        withdraws and reissues an unacknowledged request when ``xrdy``
        falls.
-     - ``reset_main``, not yet run
+     - ``reset_main``, passes
    * - R3
      - A reset asserted asynchronously and taken straight into synchronous
        reset logic and clock-gate enables could tear a multi-bit request
@@ -134,4 +136,4 @@ flow are not complete, so no covering run has been run yet.
      - serious
      - Two ordinary flops after each reset synchronizer, counted in the
        minimum reset length.
-     - ``reset_min``, not yet run
+     - ``reset_both`` (minimum lengths, random start), passes

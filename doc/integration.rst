@@ -1,18 +1,22 @@
 Integration notes
 =================
 
-``pmon`` is delivered as one hard block of about 260 by 200 um in ASAP7. It
-contains four copies of the hardened partition ``pmon_accum`` and 35
-memories, and it faces the decision stage on its west edge. The block is
-not yet signed off.
+``pmon`` is delivered as one hard block of 340.85 by 262.17 um in ASAP7. It
+contains four copies of the hardened partition ``pmon_accum`` and 51
+memories (48 ``fakeregfile_64x64`` in the partitions and three at the top),
+and it faces the decision stage on its west edge. The block is larger than
+the 260 by 200 um first planned, because the six-lane partitions are
+213 um tall. It is placed at both levels but has no clock trees, routing or
+GDS yet, and it is not signed off.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout under
-``build/pmon/``, with the routed database and the GDS in
-``build/pmon/final/``. The Makefile and its hand-off target are not yet
-written, so no view has been built.
+The Makefile builds the views from a clean checkout under ``build/pmon/``,
+with the routed database and the GDS to go in ``build/pmon/final/``. So far
+it builds the netlist, and the constraints are written. The other views
+need the clock trees, routing and extraction, which have not been run at
+either level, so they are not yet built.
 
 .. list-table::
    :header-rows: 1
@@ -33,17 +37,17 @@ written, so no view has been built.
        an SDC without a driving cell on the clock port
      - not yet built
    * - netlist
-     - final Verilog netlist of ``pmon``, with ``pmon_accum`` and the
-       memories as instances
-     - not yet built
+     - Verilog netlist of ``pmon``, with ``pmon_accum`` and the memories as
+       instances
+     - synthesized netlist built by ``make synth-top``, final netlist not
+       yet built
    * - SPEF
      - parasitics of the routed block, extracted with the kit's single RC
        set
      - not yet built
    * - SDC
-     - ``constraints/pmon.func.sdc`` and the constraints of the ``shift``
-       mode
-     - not yet written
+     - ``constraints/pmon.func.sdc`` and ``constraints/pmon.shift.sdc``
+     - written
 
 The views of ``pmon_accum`` are used only inside the block and are not
 handed over.
@@ -88,9 +92,10 @@ signals, so chip signals should not cross the block. The block is built to
 keep its static IR drop within 2.5% of the supply, measured from its own
 M9 pins.
 The drop of the chip grid up to those pins comes on top. The estimated
-memory power is 52.3 mW (32 ``fakeregfile_64x64`` at 1.5 mW, and 2, 1.5
-and 0.8 mW for the three top memories). The block's total power comes from
-the workload run and is not yet measured.
+memory power is 76.3 mW (48 ``fakeregfile_64x64`` at 1.5 mW, and 2, 1.5
+and 0.8 mW for the three top memories). The placed partition's own drop is
+estimated at 0.53% on VDD, against its share of 0.5%. The block's total
+power comes from the workload run and is not yet measured.
 
 Scan
 ----
@@ -100,17 +105,26 @@ at the east edge, with ``scan_en`` and ``test_mode``. Their clocks and
 edges are listed with the top ports in the interface description. Every
 flop is on a chain except the two reset synchronizers, and every clock
 gate takes its test enable from ``scan_en``. The chains are stitched after
-placement, so their lengths are not yet known.
+placement. Each partition's four chains hold 737, 737 and 737 rising-edge
+flops and 906 falling-edge flops (run accum-place-4), so chains 4 to 19
+have those lengths. The lengths of the top's own chains 0 to 3 are not
+yet reported.
 
 Open items
 ----------
 
-- No hand-off view has been built.
+- Of the hand-off views only the netlist and the constraints exist.
+  Clock trees, routing and GDS have not been run at either level.
 - The clock report of insertion and skew per partition and per memory has
   not been run.
-- Timing, power and IR drop are not yet measured. The memories are the
-  kit's abstract ``fakeram7`` and ``fakeregfile`` models with a single
-  Liberty corner, so every figure that rests on them will be an estimate.
-- Trial synthesis has not yet confirmed the partition outline and
-  ``LANES = 4``.
+- Timing, power and IR drop are estimates from placement, with ideal
+  clocks and flat activity. The memories are the kit's abstract
+  ``fakeram7`` and ``fakeregfile`` models with a single Liberty corner, so
+  every figure that rests on them will stay an estimate.
+- The top's own logic is 47,628 cells at synthesis (run top-synth-1),
+  about three times the estimate of 15,000, and is over its size limit.
+- The top has -4.2 ps of setup slack after placement with ideal clocks
+  (run top-place-6).
+- The partition's static IR drop is estimated at 0.53% on VDD, over its
+  0.5% share.
 - Flat sign-off has not been run.

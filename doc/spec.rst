@@ -15,7 +15,8 @@ The decision stage presents ``4*LANES`` symbol lanes every ``clk`` cycle
 with one valid for all lanes. Lanes ``0`` to ``2*LANES-1`` carry polarization
 X and the upper half polarization Y. Partition ``u_accumK`` takes lanes
 ``K*LANES`` to ``K*LANES+LANES-1``. ``LANES`` is 6, which gives 24 lanes and
-a sustained rate of 24 symbols per cycle with no back-pressure. The value
+a sustained rate of 24 symbols per cycle with no back-pressure (24.000 in
+the workload test of the bench). The value
 was chosen at the first synthesis, as recorded in the run records.
 
 Each lane accumulates, for each of the 64 constellation points, the number
@@ -478,7 +479,8 @@ Close timeline
 The table follows one window pair. Cycle 0 is the cycle in which the last X
 symbol of the window is at the pins, counted as in the symbol path. Rows
 marked "about" depend on pipeline depths that the RTL sets and are not yet
-measured. The others are fixed by this specification.
+measured. The ``rate_valid`` row is the figure measured by the bench, and
+the others are fixed by this specification.
 
 .. list-table::
    :header-rows: 1
@@ -510,9 +512,9 @@ measured. The others are fixed by this specification.
        and the X pass runs.
    * - about 72 to 135
      - The Y drain follows without a gap, and the Y pass runs.
-   * - about 250
-     - ``rate_valid`` is asserted (at most 700, see the interface
-       description).
+   * - at most 634
+     - ``rate_valid`` is asserted, as measured in the workload test of the
+       bench (the limit is 700, see the interface description).
    * - ``N``
      - The next X close.
 
@@ -534,9 +536,9 @@ Statistics accuracy
 The sampling spread of the estimates is far larger than the rounding of
 the arithmetic. A variance estimated from ``n`` symbols of two-dimensional
 noise has a relative spread of about ``1/sqrt(n)``. A polarization
-collects at most ``8*(N-64)`` symbols per window with ``LANES = 4``, which
-is 32,256 symbols (0.56%, 0.024 dB) in the shortest window and 8,388,096
-symbols (0.035%, 0.0015 dB) in the longest.
+collects at most ``2*LANES*(N-64) = 12*(N-64)`` symbols per window, which
+is 48,384 symbols (0.45%, 0.020 dB) in the shortest window and 12,582,144
+symbols (0.028%, 0.0012 dB) in the longest.
 
 Each step of the variance mantissa truncates by less than ``2**-15``. The
 leading 16 bits of ``num`` and ``den`` are truncated, the quotient is
@@ -665,12 +667,15 @@ Floorplan
 Top
 ~~~
 
-The die is about 260 by 200 um, a 1.3:1 rectangle. The four partitions,
-about 55 by 140 um each, stand in one row along the south edge in lane
-order, ``u_accum0`` at the west end. The channels between them are at most
-12 um wide. A strip at least 48 um deep runs along the north edge. It holds
-the three top memories, the top logic and the hop registers, each
-partition's hop registers directly above it.
+The die is 340.848 by 262.170 um, a 1.30:1 rectangle. It is larger than
+the 260 by 200 um first planned, because the six-lane partitions are
+213 um tall. The four partitions, 56.16 by 212.76 um each, stand in one row
+along the south edge in lane order, ``u_accum0`` at the west end, with
+channels of 12 um between them. A strip 48.06 um deep runs along the north
+edge. It holds the three top memories, the top logic and the hop
+registers, each partition's hop registers directly above it. The margins
+of about 40 um west and east of the row carry top logic too, beside the
+upper 60 um of the partitions only.
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +683,7 @@ partition's hop registers directly above it.
    * - pins
      - edge
    * - ``sym_*``, ``clk``, ``rst_n``
-     - west, at the north strip
+     - west, at the north strip and the top of the west margin
    * - ``rate_*``, ``reg_*``
      - north, in the middle, above the statistics pipeline
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -699,13 +704,13 @@ near the statistics pipeline.
 Partition
 ~~~~~~~~~
 
-A partition is four horizontal lane bands, each about 35 um high, with
-lane 0 at the north. Each band holds its lane's two ``fakeregfile_64x64``
-macros (8.36 by 28 um, pins on M4 at the west edge). One stands at the west
-edge of the partition mirrored (MY) and the other at the east edge in R0,
-so both pin edges face the lane logic between them. The drain tree sits in
-the middle of the top band, next to the drain pins. Every pin is on the
-north edge.
+A partition is six horizontal lane bands, each 35.1 um high, with lane 0
+at the north. Each band holds its lane's two ``fakeregfile_64x64`` macros
+(8.36 by 28 um, pins on M4 at the west edge), twelve in all. The macro of
+word A stands at the west edge of the partition mirrored (MY) and that of
+word B at the east edge in R0, so both pin edges face the lane logic
+between them. The drain tree sits in the middle of the top band, next to
+the drain pins. Every pin is on the north edge.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -754,7 +759,7 @@ the macro clock pins included. The latest sink at 341 ps leaves 259 ps
 below the 600 ps insertion cap.
 
 The partition's tolerance of ±20 ps covers the ``wclk`` and ``rclk`` pins
-of its eight macros, whose internal clock delay differs from a flop's. The
+of its twelve macros, whose internal clock delay differs from a flop's. The
 partition's boundary registers and the top's port registers get ±10 ps,
 because sign-off holds the registers on port paths to a narrow window
 around their mean and because the hop paths between the two levels lie
@@ -779,8 +784,8 @@ below its parity bit.
 A partition adds ``LANES`` lane values. Up to eight lanes need 3 more bits,
 which covers the six lanes allowed, so the drain carries 24, 33 and 43
 bits. The merge adds two partitions and one more bit, giving 25, 34 and 44
-bits. A drain drops at most 64 symbols per lane, 256 per partition (384 at
-six lanes), within the 10 bits of ``drain_dropped``. ``W`` sums 64 priors
+bits. A drain drops at most 64 symbols per lane, ``64 * 6 = 384`` per
+partition, within the 10 bits of ``drain_dropped``. ``W`` sums 64 priors
 of 16 bits and needs 22 bits. The unbiased variance is below ``2**20``
 LSB squared for ``n >= 2``, so a point adds below ``2**16 * 2**20 * 2**8 =
 2**44`` to ``N`` and 64 points stay below ``2**50``, within 56 bits.
@@ -800,35 +805,57 @@ Macros
 ~~~~~~
 
 Each lane has two ``fakeregfile_64x64``, and the top has three memories,
-which gives ``2 * 4 * LANES + 3 = 8*LANES + 3`` macros, 35 with
-``LANES = 4``.
+which gives ``2 * 4 * LANES + 3 = 8*LANES + 3`` macros. With ``LANES = 6``
+that is 48 lane macros, twelve in each partition, and 51 in all.
 
 Outlines and pins
 ~~~~~~~~~~~~~~~~~
 
-The partition height is four lane bands of 35 um, each a 28 um macro and
-7 um of room, so 140 um. The width follows from the 54% utilization,
-counted as cells and macros over the core. A 55 by 140 um outline (7,700 um
-squared) at 54% holds 4,160 um squared, of which the eight macros take
-1,873 um squared. The remaining 2,290 um squared carries the estimated
-24,000 cells at 0.095 um squared each. Trial synthesis gives the real cell
-area, and the width is then ``(cell area + 1,873) / (0.54 * 140)`` um.
+The partition height is six lane bands of 130 rows (35.1 um), each a 28 um
+macro and 7.1 um of room, so the core is ``6 * 35.1 = 210.6`` um high. The
+width follows from the 54% utilization, counted as cells and macros over
+the core:
 
-Each partition has 280 pins with ``LANES = 4`` (105 symbol, 11 control,
-152 drain and 12 clock, reset and test pins). On M5 at one pin every second
-track (0.096 um) they take 27 um of the 55 um north edge.
+.. code-block:: text
 
-The top is four partitions and three channels wide, ``4 * 55 + 3 * 12 =
-256`` um within 260 um. It is 140 um of partitions and 48 um of strip high,
-188 um within 200 um, which leaves 12 um for the gap between them and the
-edges. ``260 / 200`` is the required 1.3.
+   width = (cell area + macro area) / (0.54 * 210.6 um)
+
+The twelve macros take ``12 * 8.36 * 28 = 2,809`` um squared. At synthesis
+the partition has 22,557 cells (run accum-synth-2), 6% under the estimate of
+24,000, and 3,331 um squared with each flop counted at the size of its scan
+twin. That gives ``6,140 / 113.7 = 53.99`` um, rounded up to a 54.0 um core,
+and with a 1.08 um margin on each side a die of 56.16 by 212.76 um. Scan,
+buffer trees and repair bring the placed partition to 25,259 cells and
+56.6% utilization (run accum-place-4).
+
+Each partition has 332 pins with ``LANES = 6`` (157 symbol, 11 control, 152
+drain and 12 clock, reset and test pins), all on the north edge on M5. At
+one pin every second track (0.096 um) they would need 32 um of the 54 um
+core width. The flow spreads them evenly at every third track (0.144 um),
+so they take 47.7 um.
+
+The height of the top binds. The core margin and one row (1.35 um), the
+partitions (212.76 um) and the north strip (at least 48 um) give 262.11 um,
+262.17 um on the row grid. The 1.3:1 outline then makes the die
+``1.3 * 262.17 = 340.85`` um wide. The row of partitions needs only
+``4 * 56.16 + 3 * 12 = 260.64`` um, so the channels stay at their 12 um limit
+and the rest of the width forms margins of about 40 um west and east of
+the row.
 
 The north strip must take ``fakeram7_256x32`` upright, so it is 42 um of
-macro plus 3 um of halo above and below, 48 um. Beside the three memories
-(800 um squared) it has about 11,700 um squared for the top's 15,000
-estimated cells, which need about 1,400 um squared at the partition's mean
-cell size. The 417 symbol-bus pins, spread over M4 and M6 at one pin every
-second track, take about 23 um of the west edge within the strip.
+macro plus 3 um of halo above and below, 48 um, and 48.06 um as placed.
+Beside the three memories (800 um squared) it has about 12,000 um squared of
+free rows. The top's own logic is 47,628 cells and 6,675 um squared at
+synthesis (run top-synth-1), about three times the estimate of 15,000 cells,
+and the statistics pipeline holds 5,199 of its flops. Rows in the margins
+beside the upper 60 um of the partitions take the rest, and the placed
+top's 50,514 cells fill 43.5% of the rows (run top-place-6). The margins
+carry no rows lower down, so that no top logic strays far from the strip.
+
+The 625 symbol-bus pins, with ``clk`` and ``rst_n`` in their middle,
+alternate between M4 and M6 at 0.096 um, so each layer has a pin every
+0.192 um. The 627 pins take 60 um of the west edge, from just below the
+north edge through the strip and about 14 um down the west margin.
 
 IR drop
 ~~~~~~~
@@ -837,9 +864,12 @@ IR drop
 from its own supply pins, and the top 2.0% (12.6 mV) from the block's
 supply pins to the partitions' pins and its own cells. The top gets the
 larger share because its grid carries the current of all four partitions
-across the die. The estimated macro power is 12 mW per partition
-(8 * 1.5 mW) and 4.3 mW at the top (2 + 1.5 + 0.8 mW). The standard-cell
-power comes from the workload run and is not yet measured.
+across the die. The estimated macro power is 18 mW per partition
+(12 * 1.5 mW) and 4.3 mW at the top (2 + 1.5 + 0.8 mW). The partition's
+drop is estimated at 0.53% on VDD and 0.50% on VSS from vectorless
+activity, 0.03% over its share on VDD (Partition power grid record). The
+standard-cell power of the workload, on which the sign-off figure rests, is
+not yet measured.
 
 Symbol-bus latency
 ~~~~~~~~~~~~~~~~~~
@@ -847,7 +877,8 @@ Symbol-bus latency
 The symbol bus passes three registers from pin to lane register (capture,
 hop and L0) against a limit of four. The spare register is kept for the
 path from the capture registers at the west edge to the hop registers of
-``u_accum3``, about 250 um east. Its delay is not yet measured.
+``u_accum3``, which stand 245 to 301 um east of it. Its delay is not yet
+measured with a clock tree and routing.
 
 Rate latency
 ~~~~~~~~~~~~
@@ -856,5 +887,6 @@ The requirement allows 1,000 cycles from window close to ``rate_valid``.
 The interface limit of 700 cycles from the X close keeps 300 cycles of
 that in reserve. The Y drain has reached the statistics pipeline by about cycle 135, so
 the ring, effective-SNR and rate steps have about 565 cycles within the
-limit. The plan puts ``rate_valid`` at about 250 cycles, which is not yet
-measured.
+limit. In the workload test of the bench ``rate_valid`` came at most 634
+cycles after the X close, within the 128 to 700 cycles that the bench
+accepts, so 66 cycles of the interface limit remain.
