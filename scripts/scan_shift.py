@@ -53,15 +53,26 @@ def read_netlist(path, top):
         if not match:
             continue
         cell, name, pins = match.groups()
-        cells.append((cell, name, {pin: net_name(net) for pin, net in PIN.findall(pins)}))
+        connections = {}
+        for pin, net in PIN.findall(pins):
+            net = net.strip()
+            if net.startswith("{"):
+                parts = [part for part in net.strip("{}").split(",")]
+                for index, part in enumerate(parts):
+                    connections[f"{pin}[{len(parts) - 1 - index}]"] = net_name(part)
+            else:
+                connections[pin] = net_name(net)
+        cells.append((cell, name, connections))
     return cells
 
 
-def trace_chains(cells, chains):
+def trace_chains(cells, chains, blocks=None):
+    # blocks: hardened module name -> its own traced chains
+    blocks = blocks or {}
     loads = {}
     for cell, name, pins in cells:
         for pin, net in pins.items():
-            if pin in ("A", "SI"):
+            if pin in ("A", "SI") or (cell in blocks and pin.startswith("scan_in[")):
                 loads.setdefault(net, []).append((cell, name, pin, pins))
 
     def next_stage(net, target, depth=0):
@@ -70,8 +81,8 @@ def trace_chains(cells, chains):
             return [], None
         found = []
         for cell, name, pin, pins in loads.get(net, []):
-            if pin == "SI":
-                found.append(([], (cell, name, pins)))
+            if pin == "SI" or cell in blocks:
+                found.append(([], (cell, name, pin, pins)))
             elif depth < 6 and (cell.startswith(("BUF", "INV", "HB")) or cell == "assign"):
                 below = next_stage(pins.get("Y"), target, depth + 1)
                 if below is not None:
@@ -100,7 +111,17 @@ def trace_chains(cells, chains):
             inversions += sum(1 for cell in path if cell.startswith("INV"))
             if flop is None:
                 break
-            cell, name, pins = flop
+            cell, name, pin, pins = flop
+            if cell in blocks:
+                index = int(pin[len("scan_in["):-1])
+                block_flops, block_inverted, block_edge = blocks[cell][index]
+                flops += block_flops
+                inversions += block_inverted
+                edges.add(block_edge)
+                net = pins.get(f"scan_out[{index}]")
+                if net is None:
+                    fail(f"chain {chain}: {name} has no scan_out[{index}]")
+                continue
             flops += 1
             inversions += 1
             edges.add("fall" if cell.startswith("SDFL") else "rise")
@@ -224,10 +245,17 @@ def main():
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--build", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--block", nargs="*", default=[], help="MODULE=NETLIST:CHAINS of a hardened level")
     args = parser.parse_args()
 
+    blocks = {}
+    for entry in args.block:
+        module, rest = entry.split("=")
+        netlist, count = rest.rsplit(":", 1)
+        blocks[module] = trace_chains(read_netlist(netlist, module), int(count))
+        args.netlist.append(netlist)
     cells = read_netlist(args.netlist[0], args.top)
-    found = trace_chains(cells, args.chains)
+    found = trace_chains(cells, args.chains, blocks)
     for chain, (flops, inverted, edge) in enumerate(found):
         print(f"chain {chain}: {flops} flops, {edge} edge, {'inverting' if inverted else 'not inverting'}")
     if min(flops for flops, _, _ in found) == 0:
