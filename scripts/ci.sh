@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# landing checks: bench, mutants, partition flow through global placement,
-# early sign-off of both levels, floorplan and scan targets
 set -u
 cd "$(dirname "$0")/.."
 

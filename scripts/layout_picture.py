@@ -1,8 +1,4 @@
-"""Draw a placed or routed database as a PNG for the run records.
-
-Run with openroad -python: macros dark, standard cells grey by density,
-taps left out, the core outline in blue.
-"""
+# run with openroad -python
 
 import argparse
 import struct

@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Shift a pattern through every scan chain of a stitched netlist in Icarus.
-
-The chains are traced in the netlist from each scan_in port to its scan_out
-port, through buffers and inverters. A random pattern is then shifted through
-all chains at once with scan_en and test_mode high, and every bit that leaves
-a chain is compared with the bit that entered it, delayed by the traced
-length and inverted as often as the chain inverts.
-"""
 
 import argparse
 import os
