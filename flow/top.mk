@@ -40,10 +40,10 @@ $$(TOP_$(1)_STAMP): | $$(TOP_$(2)_STAMP)
 	@touch $$@
 endef
 
-$(eval $(call top_stage,floorplan,synth,$(TOP_SDC_FILE)))
+$(eval $(call top_stage,floorplan,synth,))
 $(eval $(call top_stage,pdn,floorplan,))
-$(eval $(call top_stage,place,pdn,scripts/scan.tcl flow/top/scan.tcl))
-$(eval $(call top_stage,drop,place,flow/top/corner.tcl))
+$(eval $(call top_stage,place,pdn,scripts/scan.tcl scripts/fanout_tree.tcl flow/top/scan.tcl $(TOP_SDC_FILE)))
+$(eval $(call top_stage,drop,place,flow/top/corner.tcl $(TOP_SDC_FILE)))
 
 .PHONY: abstract-accum floorplan-top place-top check-floorplan
 abstract-accum: $(ACCUM_ABSTRACT_STAMP)

@@ -13,3 +13,4 @@ top-place-3,pmon,detailed placement,-1.9,-1.9,9.7,0,,7749,50883
 top-place-4,pmon,detailed placement (test_mode buffered),-3.6,-5.6,9.9,0,,7749,50870
 top-place-5,pmon,detailed placement (routability mode off),-0.1,-0.1,10.2,0,,7712,50544
 top-place-6,pmon,detailed placement (make place-top after a new top synthesis),-4.2,-10.7,9.9,0,,7732,50514
+top-place-7,pmon,detailed placement (views without clock tree paths; drop at activity 0.1),-4.2,-10.7,9.9,0,,7731,50506

@@ -63,7 +63,7 @@ over the pin it serves, and it is legalized with the rest afterwards.
    * - 3
      - top 60 um
      - fixed over their pins
-     - placed, setup -1.9 ps, global route without overflow
+     - placed, setup -1.9 ps, global route without overflow (-4.2 ps in the last run)
 
 Synthesis of the top gave each blackboxed partition a stray parameter
 (``pmon_accum #(.i(...))``), which OpenROAD's Verilog reader rejects with

@@ -4,8 +4,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 suppress_message STA 1111
 
-# kit cells and memories of one corner; the memories have one typical view, which stands in at every corner
-proc read_corner_libraries { corner } {
+# kit cells and memories of one corner; the memories have one typical view, which stands in at
+# every corner
+proc read_corner_libraries {corner} {
   global platform
   set dir $platform/lib/NLDM
   foreach vt {LVT RVT SLVT} {
@@ -20,7 +21,7 @@ proc read_corner_libraries { corner } {
   }
 }
 
-proc set_parasitic_layers { } {
+proc set_parasitic_layers {} {
   global platform
   source $platform/setRC.tcl
 

@@ -5,13 +5,9 @@ set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 read_corner_libraries TT
 read_db $build_dir/3_place.odb
-if {[info exists ::env(TOP_SDC)]} {
-  read_sdc $::env(TOP_SDC)
-} else {
-  read_sdc constraints/pmon.func.sdc
-}
+read_sdc constraints/pmon.func.sdc
 set_parasitic_layers
-set_power_activity -input -activity 0.2
+set_power_activity -input -activity 0.1
 set block [ord::get_db_block]
 
 # the partitions and memories have no power in their views: the partition's own estimate from its

@@ -6,10 +6,6 @@ foreach corner {slow fast} kit_corner {SS FF} {
   read_liberty -corner $corner $abstract_dir/pmon_accum_$kit_corner.lib
 }
 
-if { [info exists ::env(TOP_SDC)] } {
-  set sdc_file $::env(TOP_SDC)
-}
-
 # the top routes signals up to M7; M8 and M9 carry power only
 proc set_top_layers {} {
   set_routing_layers -signal M2-M7 -clock M2-M7
