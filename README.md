@@ -21,17 +21,17 @@ with ideal clocks carrying the budgeted latency. Run names refer to
 | target | required | measured | run |
 |---|---|---|---|
 | main clock, partition | 1.0 GHz, slack >= 0 | WNS +16.4 ps, TNS 0 (repair margin 20 ps) | accum-place-4 |
-| main clock, top | 1.0 GHz, slack >= 0 | WNS -4.2 ps, TNS -10.7 ps | top-place-6 |
-| hold at FF | slack >= 0 | +10.2 ps partition, +9.9 ps top, ideal clocks only | accum-place-4, top-place-6 |
+| main clock, top | 1.0 GHz, slack >= 0 | WNS -4.2 ps, TNS -10.7 ps | top-place-7 |
+| hold at FF | slack >= 0 | +10.2 ps partition, +9.9 ps top, ideal clocks only | accum-place-4, top-place-7 |
 | sustained throughput | 16 symbols per cycle at least | 24.000 (24 lanes) | bench, workload |
 | window close to `rate_valid` | at most 1,000 cycles | 634 | bench, workload |
 | symbol bus, pin to lane register | at most 4 cycles | 3 (capture, hop, L0) | bench and RTL |
 | partition utilization | 54% | 54.0% at the floorplan, 56.6% placed | accum-place-4 |
-| top outline | 1.3:1, channels at most 12 um | 340.8 x 262.2 um, channels 12 um | top-place-6 |
+| top outline | 1.3:1, channels at most 12 um | 340.8 x 262.2 um, channels 12 um | top-place-7 |
 | layers | partitions M1 to M6, top to M7, M8 and M9 power | as set in the flow, held by `scripts/check_floorplan.py` | ci |
-| SLVT share | at most 28% of cells | 13.7% partition, 9.4% top | accum-place-4, top-place-6 |
-| full scan | every flop but the two synchronizers | partition: 3,117 flops in four chains, shifted end to end; top chains stitched, not simulated | runs/scan-shift.rst |
-| static IR drop | 2.5% (0.5% partition, 2.0% top) | partition 0.53% on VDD, estimate; top not measured | runs/accum-grid.rst |
+| SLVT share | at most 28% of cells | 13.7% partition, 9.4% top | accum-place-4, top-place-7 |
+| full scan | every flop but the two synchronizers | partition: 3,117 flops in four chains, shifted end to end; top: 20 chains traced by the floorplan check, not yet simulated | runs/scan-shift.rst, top-place-7 |
+| static IR drop | 2.5% (0.5% partition, 2.0% top) | estimates: partition 0.53% on VDD, top 1.12% VDD and 1.16% VSS at TT with 0.1 activity | runs/accum-grid.rst, top-place-7 |
 | insertion delay and skew | 600 ps, 100 ps | not measured: no clock tree yet | |
 | hold buffers | at most 10% of cell area | not measured | |
 | size | partition 24,000 cells, top 15,000 (estimates) | partition 22,557, top 47,628 at synthesis | runs/lanes.rst, top-synth-1 |
@@ -83,8 +83,9 @@ registers and their behaviour, `doc/budgets.rst` the partition budgets,
 ## Open
 
 - Clock trees, routing, GDS and the whole `signoff run` of both levels.
-- Flat timing across both levels, the clock report, hold-buffer area and
-  the top's IR drop.
+- Flat timing across both levels, the clock report, hold-buffer area, and
+  IR drop with workload activity.
 - The top's size against its bar (`signoff/pending`).
 - The partition's IR drop estimate is 0.03 points over its 0.5% share.
 - The top's scan chains have not been simulated.
+- The top misses setup by 4.2 ps after placement, on the reset fanout.
