@@ -37,3 +37,15 @@ After both fixes, on the database that ``make ci-flow`` builds:
    scan_shift: PASS
 
 The top's chains have not been simulated yet.
+
+Top level
+---------
+
+The same script traced the 20 chains of the placed top (written from run
+top-place-7), following chains 4 to 19 through the partitions' traced
+chains: 4,120 and 4,120 rising-edge flops on chains 0 and 1, 151
+falling-edge flops on chain 2, 125 ``reg_clk`` flops on chain 3, and
+737, 737, 737 and 906 flops in each partition. The Icarus simulation of the
+whole design, 4,184 shift cycles, did not finish within the script's
+30-minute limit, so the top's chains are not shown to shift. A faster
+simulator for this run, or shorter top chains, is still to be chosen.
