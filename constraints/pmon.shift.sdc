@@ -61,16 +61,24 @@ set answers [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -max 4500 $answers
 set_output_delay {*}$reg_outside -min 0 $answers
 
-# scan chains: 0 and 1 and each partition's first three on the rising edge
-# of clk, 2 and each partition's last on its falling edge, 3 on reg_clk
+# scan chains: the top's first 14 and each partition's first three on the
+# rising edge of clk, the top's chain 14 and each partition's last on its
+# falling edge, the top's chain 15 on reg_clk
+set top_chains 16
 set rising {}
 set falling {}
-foreach chain {0 1 4 5 6 8 9 10 12 13 14 16 17 18} {
+for {set chain 0} {$chain < $top_chains - 2} {incr chain} {
   lappend rising "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-foreach chain {2 7 11 15 19} {
-  lappend falling "scan_in\[$chain\]" "scan_out\[$chain\]"
+lappend falling "scan_in\[[expr {$top_chains - 2}]\]" "scan_out\[[expr {$top_chains - 2}]\]"
+for {set partition 0} {$partition < 4} {incr partition} {
+  set first [expr {$top_chains + 4 * $partition}]
+  foreach chain [list $first [expr {$first + 1}] [expr {$first + 2}]] {
+    lappend rising "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  lappend falling "scan_in\[[expr {$first + 3}]\]" "scan_out\[[expr {$first + 3}]\]"
 }
+set reg_chain [expr {$top_chains - 1}]
 set_input_delay {*}$clk_outside -max 400 [get_ports $rising -filter "direction == input"]
 set_input_delay {*}$clk_outside -min 0 [get_ports $rising -filter "direction == input"]
 set_output_delay {*}$clk_outside -max 400 [get_ports $rising -filter "direction == output"]
@@ -79,7 +87,7 @@ set_input_delay {*}$clk_outside -clock_fall -max 400 [get_ports $falling -filter
 set_input_delay {*}$clk_outside -clock_fall -min 0 [get_ports $falling -filter "direction == input"]
 set_output_delay {*}$clk_outside -clock_fall -max 400 [get_ports $falling -filter "direction == output"]
 set_output_delay {*}$clk_outside -clock_fall -min 0 [get_ports $falling -filter "direction == output"]
-set_input_delay {*}$reg_outside -max 400 [get_ports {scan_in[3]}]
-set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$reg_outside -max 400 [get_ports {scan_out[3]}]
-set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[3]}]
+set_input_delay {*}$reg_outside -max 400 [get_ports "scan_in\[$reg_chain\]"]
+set_input_delay {*}$reg_outside -min 0 [get_ports "scan_in\[$reg_chain\]"]
+set_output_delay {*}$reg_outside -max 400 [get_ports "scan_out\[$reg_chain\]"]
+set_output_delay {*}$reg_outside -min 0 [get_ports "scan_out\[$reg_chain\]"]

@@ -59,15 +59,15 @@ module pmon
   logic [4*DROPPED_W-1:0]     accum_drain_dropped;
   logic [3:0]                 accum_drain_done;
 
-  logic [3:0]                 drain_valid;
-  logic [4*6-1:0]             drain_point;
+  logic [1:0]                 drain_valid;
+  logic [2*6-1:0]             drain_point;
   logic [4*DRAIN_COUNT_W-1:0] drain_count;
   logic [4*DRAIN_SUM_W-1:0]   drain_sum_i;
   logic [4*DRAIN_SUM_W-1:0]   drain_sum_q;
   logic [4*DRAIN_SQ_W-1:0]    drain_sum_sq;
   logic [3:0]                 drain_error;
   logic [4*DROPPED_W-1:0]     drain_dropped;
-  logic [3:0]                 drain_done;
+  logic [1:0]                 drain_done;
 
   // bridge
   logic        xreq;
@@ -346,6 +346,8 @@ module pmon
   );
 
   // drain outputs, registered once before the statistics pipeline
+  // The second partition of each polarization drains in step with the first,
+  // so only the first one's valid, point and done are registered.
   always_ff @(posedge clk) begin
     if (!main_rst_n) begin
       drain_valid <= '0;
@@ -358,15 +360,15 @@ module pmon
       drain_dropped <= '0;
       drain_done <= '0;
     end else begin
-      drain_valid <= accum_drain_valid;
-      drain_point <= accum_drain_point;
+      drain_valid <= {accum_drain_valid[2], accum_drain_valid[0]};
+      drain_point <= {accum_drain_point[2*6 +: 6], accum_drain_point[0 +: 6]};
       drain_count <= accum_drain_count;
       drain_sum_i <= accum_drain_sum_i;
       drain_sum_q <= accum_drain_sum_q;
       drain_sum_sq <= accum_drain_sum_sq;
       drain_error <= accum_drain_error;
       drain_dropped <= accum_drain_dropped;
-      drain_done <= accum_drain_done;
+      drain_done <= {accum_drain_done[2], accum_drain_done[0]};
     end
   end
 

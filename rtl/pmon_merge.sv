@@ -5,7 +5,7 @@ module pmon_merge (
   input  logic               in_pol,
   input  logic               in_first,
   input  logic               in_last,
-  input  logic [4*6-1:0]     drain_point,
+  input  logic [2*6-1:0]     drain_point,
   input  logic [4*24-1:0]    drain_count,
   input  logic [4*33-1:0]    drain_sum_i,
   input  logic [4*33-1:0]    drain_sum_q,
@@ -28,7 +28,6 @@ module pmon_merge (
 );
 
   logic [5:0]  point;
-  logic [11:0] unused_point;
   logic [23:0] count_a;
   logic [23:0] count_b;
   logic [32:0] sum_i_a;
@@ -44,9 +43,8 @@ module pmon_merge (
   logic [33:0] sum_i;
   logic [33:0] sum_q;
 
-  // partitions 0 and 1 carry X, 2 and 3 carry Y
-  assign point = in_pol ? drain_point[2*6 +: 6] : drain_point[0 +: 6];
-  assign unused_point = {drain_point[3*6 +: 6], drain_point[1*6 +: 6]};
+  // partitions 0 and 1 carry X, 2 and 3 carry Y, and the point comes from 0 or 2
+  assign point = in_pol ? drain_point[6 +: 6] : drain_point[0 +: 6];
   assign count_a = in_pol ? drain_count[2*24 +: 24] : drain_count[0 +: 24];
   assign count_b = in_pol ? drain_count[3*24 +: 24] : drain_count[1*24 +: 24];
   assign sum_i_a = in_pol ? drain_sum_i[2*33 +: 33] : drain_sum_i[0 +: 33];

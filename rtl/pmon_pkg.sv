@@ -1,7 +1,7 @@
 package pmon_pkg;
 
   // lanes per partition; the top has four partitions
-  localparam int LANES = 6;
+  localparam int LANES = 4;
   localparam int TOP_LANES = 4 * LANES;
 
   // lane table word widths
@@ -17,7 +17,7 @@ package pmon_pkg;
 
   // scan chains
   localparam int ACCUM_CHAINS = 4;
-  localparam int TOP_CHAINS = 4;
+  localparam int TOP_CHAINS = 16;
   localparam int ALL_CHAINS = TOP_CHAINS + 4 * ACCUM_CHAINS;
 
 endpackage

@@ -29,7 +29,7 @@ module pmon_rate_interp (
   logic [6:0]  fraction_q;
   logic [15:0] low_q;
   logic signed [16:0] difference_q;
-  logic signed [21:0] scaled_q;
+  logic [15:0] correction;
 
   logic [4:0]  exponent;
   logic [30:0] padded;
@@ -37,8 +37,7 @@ module pmon_rate_interp (
   logic [10:0] position;
   logic [4:0]  index;
   logic [6:0]  fraction;
-  logic [15:0] correction;
-  logic [5:0]  unused_fraction;
+  logic signed [21:0] scaled;
 
   // piecewise-linear log2 of the SNR: exponent and the eight bits below the leading one
   always_comb begin
@@ -66,6 +65,9 @@ module pmon_rate_interp (
 
   assign index = (position[10:6] == 5'd31) ? 5'd30 : position[10:6];
   assign fraction = {1'b0, position[5:0]} + ((position[10:6] == 5'd31) ? 7'd64 : 7'd0);
+
+  // floor((r1 - r0) * fraction / 64), needed modulo 2**16 only
+  assign scaled = difference_q * $signed({1'b0, fraction_q});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,7 +103,7 @@ module pmon_rate_interp (
       difference_q <= $signed({1'b0, table_data}) - $signed({1'b0, low_q});
     end
     if (step == MULTIPLY) begin
-      scaled_q <= difference_q * $signed({1'b0, fraction_q});
+      correction <= scaled[21:6];
     end
     if (step == ADD) begin
       rate <= zero_q ? 16'b0 : low_q + correction;
@@ -111,9 +113,6 @@ module pmon_rate_interp (
   // table words are read one per cycle, the macro answers in the next cycle
   assign table_read = (step == READ_LOW) || (step == READ_HIGH);
   assign table_address = {entropy, index_q + ((step == READ_HIGH) ? 5'd1 : 5'd0)};
-
-  // floor((r1 - r0) * fraction / 64), needed modulo 2**16 only
-  assign {correction, unused_fraction} = scaled_q;
 
   assign busy = (step != IDLE);
   assign done = (step == FINISH);

@@ -63,6 +63,9 @@ module pmon_reg_main
   // clk cycles from reset to xrdy, covering the partitions' clearing sweep
   localparam int SETTLE_W = 7;
 
+  // readable registers
+  localparam int WORDS = 32;
+
   typedef enum logic [1:0] {
     IDLE,
     PENDING,
@@ -113,11 +116,11 @@ module pmon_reg_main
   logic [3:0]          inject_target;
 
   logic [31:0]         upper_q;
-  logic [63:0]         read_select;
+  logic [WORDS-1:0]    read_select;
   logic                upper_select;
   logic [31:0]         register_read;
   logic [31:0]         read_data;
-  logic [31:0]         read_word [64];
+  logic [31:0]         read_word [WORDS];
 
   // request synchronizer
   pmon_sync2 u_xreq_sync (
@@ -342,13 +345,22 @@ module pmon_reg_main
   assign inject_lane = 3'(int'(inject_lane_q) % LANES);
   assign inject_point = inject_point_q;
 
+  // word addresses 0 to 13, the X rings at 16 and the Y rings at 32
+  function automatic logic [5:0] word_address(int word);
+    if (word < 14) begin
+      return 6'(word);
+    end
+    if (word < 23) begin
+      return 6'(word + 2);
+    end
+    return 6'(word + 9);
+  endfunction
+
   // read data
   // The address is decoded into registered selects first, so that the wide
-  // AND-OR of the read sources starts from flops one cycle later.
+  // AND-OR of the read sources starts from flops one cycle later. Addresses
+  // without a register have no select and read as zero.
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      read_word[i] = 32'd0;
-    end
     read_word[0] = ID_VALUE;
     read_word[1] = {30'd0, ctrl_hold, ctrl_enable};
     read_word[2] = {11'd0, window_length};
@@ -364,25 +376,27 @@ module pmon_reg_main
     read_word[12] = {8'd0, snr_eff_x};
     read_word[13] = {8'd0, snr_eff_y};
     for (int r = 0; r < 9; r++) begin
-      read_word[16 + r] = {ring_valid_x[r], 7'd0, ring_snr_x[r*24 +: 24]};
-      read_word[32 + r] = {ring_valid_y[r], 7'd0, ring_snr_y[r*24 +: 24]};
+      read_word[14 + r] = {ring_valid_x[r], 7'd0, ring_snr_x[r*24 +: 24]};
+      read_word[23 + r] = {ring_valid_y[r], 7'd0, ring_snr_y[r*24 +: 24]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_select <= 64'd0;
+      read_select <= '0;
       upper_select <= 1'b0;
     end else begin
-      read_select <= register_space ? (64'd1 << access_addr[5:0]) : 64'd0;
+      for (int word = 0; word < WORDS; word++) begin
+        read_select[word] <= register_space & (access_addr[5:0] == word_address(word));
+      end
       upper_select <= result_space;
     end
   end
 
   always_comb begin
     register_read = upper_select ? upper_q : 32'd0;
-    for (int i = 0; i < 64; i++) begin
-      register_read = register_read | (read_select[i] ? read_word[i] : 32'd0);
+    for (int word = 0; word < WORDS; word++) begin
+      register_read = register_read | (read_select[word] ? read_word[word] : 32'd0);
     end
   end
 

@@ -227,9 +227,12 @@ module pmon_ring_snr (
     end
   end
 
-  // qualified by state
+  // ring sums, cleared while the engine is idle
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (!rst_n) begin
+      weighted <= '0;
+      weight_total <= '0;
+    end else if (state == IDLE) begin
       weighted <= '0;
       weight_total <= '0;
     end else begin
@@ -240,7 +243,10 @@ module pmon_ring_snr (
         weighted <= weighted + product;
       end
     end
+  end
 
+  // qualified by state
+  always_ff @(posedge clk) begin
     if (state == LOAD) begin
       divisor_q <= noise_select;
       weight_ring <= weight_select;

@@ -2,15 +2,15 @@ module pmon_stats (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
-  input  logic [3:0]          drain_valid,
-  input  logic [4*6-1:0]      drain_point,
+  input  logic [1:0]          drain_valid,
+  input  logic [2*6-1:0]      drain_point,
   input  logic [4*24-1:0]     drain_count,
   input  logic [4*33-1:0]     drain_sum_i,
   input  logic [4*33-1:0]     drain_sum_q,
   input  logic [4*43-1:0]     drain_sum_sq,
   input  logic [3:0]          drain_error,
   input  logic [4*10-1:0]     drain_dropped,
-  input  logic [3:0]          drain_done,
+  input  logic [1:0]          drain_done,
   input  logic                discard_x,
   input  logic                discard_y,
   input  logic [2:0]          entropy,
@@ -55,7 +55,6 @@ module pmon_stats (
 
   logic        pipe_clk;
   logic        active;
-  logic        unused_drain;
 
   // pass control
   logic        x_in;
@@ -154,16 +153,13 @@ module pmon_stats (
   logic [7:0]  rate_addr;
   logic [31:0] rate_rdata;
 
-  // the second partition of each polarization drains in step with the first
-  assign unused_drain = ^{drain_valid[3], drain_valid[1], drain_done[3], drain_done[1]};
-
-  // incoming points; the two streams never overlap
+  // incoming points from partitions 0 (X) and 2 (Y), whose streams never overlap
   assign x_in = drain_valid[0] & ~discard_x;
-  assign y_in = drain_valid[2] & ~discard_y;
+  assign y_in = drain_valid[1] & ~discard_y;
   assign in_valid = x_in | y_in;
-  assign in_pol = drain_valid[2];
+  assign in_pol = drain_valid[1];
   assign in_first = in_pol ? ~open_y : ~open_x;
-  assign in_last = in_pol ? drain_done[2] : drain_done[0];
+  assign in_last = in_pol ? drain_done[1] : drain_done[0];
 
   // pipeline clock, open while any pass work is in flight
   assign active = in_valid | merge_valid | point_busy | weight_busy | copy_pending | copy | engine_busy | rate_busy;
@@ -188,7 +184,7 @@ module pmon_stats (
         open_x <= ~drain_done[0];
       end
       if (y_in) begin
-        open_y <= ~drain_done[2];
+        open_y <= ~drain_done[1];
       end
       if (x_in && !open_x) begin
         hold_x <= hold;
@@ -437,7 +433,7 @@ module pmon_stats (
   end
 
   // pulses run on the free clock so that they end when the gate closes
-  assign discard_done = drain_valid[2] & drain_done[2] & discard_y;
+  assign discard_done = drain_valid[1] & drain_done[1] & discard_y;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -27,7 +27,7 @@ model = ["tb/macros/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "pmon_accum"
-lef = "build/pmon_accum/abstract/pmon_accum.lef"
+lef = "build/pmon_accum/views/pmon_accum.lef"
 gds = "build/pmon_accum/final/pmon_accum.gds"
 lib = { slow = "build/pmon_accum/views/pmon_accum_SS.lib", typical = "build/pmon_accum/views/pmon_accum_TT.lib", fast = "build/pmon_accum/views/pmon_accum_FF.lib" }
 
@@ -108,5 +108,5 @@ reason = "reg_rst_n is released into reg_clk through its two-flop synchronizer"
 scheme = "static"
 from = ["u_accum*.drain_dropped"]
 to = ["drain_dropped"]
-reason = "the dropped count steps by six lanes, so bit 0 of each partition's count is tied to zero"
+reason = "the dropped count steps by four lanes, so bits 0 and 1 of each partition's count are tied to zero"
 

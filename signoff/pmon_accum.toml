@@ -49,8 +49,8 @@ model = ["tb/macros/fakeram7_64x28.sv"]
 # always zero. The port keeps the full count width that the top adds up.
 [[allow]]
 what = "constant_output"
-names = ["drain_dropped[0]"]
-reason = "the count steps by six lanes, so bit 0 is always zero; the top's sum keeps the full width"
+names = ["drain_dropped[0]", "drain_dropped[1]"]
+reason = "the count steps by four lanes, so bits 0 and 1 are always zero; the top's sum keeps the full width"
 
 # test_mode reaches the partition for a uniform test interface, but the partition has no reset
 # synchronizer to bypass

@@ -5,7 +5,7 @@ module pmon_tb;
   localparam int LANES = pmon_pkg::LANES;
   localparam int LANE_COUNT = 4 * LANES;
   localparam int POL_LANES = 2 * LANES;
-  localparam int SCAN_CHAINS = 20;
+  localparam int SCAN_CHAINS = pmon_pkg::ALL_CHAINS;
   localparam int PATTERN_WORDS = 2048;
   localparam logic [31:0] CHECK_WORD = 32'h504d4f4e;
 
