@@ -7,7 +7,10 @@ finding below came with a failing case, and the plan was fixed for each.
 No requirement was eased. A second review, of the window control, the
 register bridge and the resets as refined in the specification, found
 three more cases (R1 to R3). The clock trees as built could not follow the
-plan's latency split, and the change that followed is R4.
+plan's latency split, and the change that followed is R4. After the first
+full pass, the lane count, the outline and the clock window were reviewed
+again in the same way, against the requirements and the figures of that
+pass (DR11 to DR14).
 
 Testbench runs are named by their ``+test`` value and were run with
 ``signoff run signoff/pmon.toml --only design,bench,mutants``, where all
@@ -155,3 +158,47 @@ eleven passed. Flow runs are named as in the run table.
        433 ps against 426 ps); after routing the top's own registers spread
        over 125 ps and the flat window is 191.6 ps, not met
        (``runs/top-route.rst``)
+   * - DR11
+     - The flat clock report of the first pass moves the early arrivals
+       7.2% below nominal and the late ones 7.9% above it (top flops
+       378.6 ps nominal to 351.2 ps early, 503.3 ps to 542.8 ps late), not
+       5%, because the derated slews compound down the tree. At 400 ps of
+       insertion only 44 ps of nominal spread then fits the 100 ps window,
+       not 60 ps.
+     - serious
+     - The window is taken as ``0.147 * L + 0.93 * s``. Insertion is kept
+       near 300 ps, and the 60 ps of spread that allows is shared as 25 ps
+       inside a partition, 5 ps between the partition pins and 25 ps
+       between the top's sinks and the partitions' mean.
+     - the flat clock report
+   * - DR12
+     - The signed-off partition's sinks spread from 175.5 to 247.6 ps after
+       its pin, 72 ps, so the flat window fails whatever the top's tree
+       does, and the partition's own sign-off does not see it.
+     - serious
+     - The partition's tree is rebuilt to its 25 ps share, with the
+       boundary registers within 10 ps of their mean. The project's clock
+       report checks both at the partition and fails over them, before the
+       top is balanced.
+     - the partition's clock report on its routed database
+       (``scripts/clock_report.tcl``)
+   * - DR13
+     - ``LANES = 6`` was chosen as the count nearest 24,000 cells a
+       partition at synthesis, which builds 24 lanes and 51 macros for the
+       16 lanes that the decision stage hands over. The 111,000 cells are
+       stated as placed, and routing added about 25% over synthesis, so
+       ``LANES = 4`` lands near 130,000 to 137,000 cells and ``LANES = 3``
+       would come nearer in cells.
+     - serious
+     - ``LANES`` rests on the 16 lanes of the decision stage and the 35
+       macros, which only ``LANES = 4`` gives. The cell count is stated as
+       placed against the estimate.
+     - ``runs/lanes.rst``
+   * - DR14
+     - The outline counted the top's own cells at their synthesis area
+       (6,675 um2). Routed they took 8,648 um2, 30% more, so a die at 54%
+       is about 56,100 um2, not 53,000 um2.
+     - moderate
+     - The outline is sized from the routed area, about 270 by 208 um. The
+       58,000 um2 limit on the die stands, with about 3% to spare.
+     - ``scripts/check_floorplan.py`` and sign-off's ``die_area_um2``

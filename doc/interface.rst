@@ -2,8 +2,9 @@ Frydek-PMON interface
 =====================
 
 ``LANES`` is set once, in ``pmon_pkg``, and both levels take it from there.
-It is 6 in this release, so the top has 24 lanes. Addresses are word
-addresses on the register port.
+It is 4 in this release, so the top has 16 lanes and the widths below that
+depend on it are given for that value too. Addresses are word addresses on
+the register port.
 
 Top ports
 ---------
@@ -33,17 +34,17 @@ Top ports
      - all lanes carry a symbol this cycle
    * - ``sym_point``
      - in
-     - ``4*LANES*6``
+     - ``4*LANES*6`` (96)
      - ``clk``
      - decided point, lane ``n`` in bits ``n*6+5:n*6``
    * - ``sym_err_i``
      - in
-     - ``4*LANES*10``
+     - ``4*LANES*10`` (160)
      - ``clk``
      - I error, lane ``n`` in bits ``n*10+9:n*10``
    * - ``sym_err_q``
      - in
-     - ``4*LANES*10``
+     - ``4*LANES*10`` (160)
      - ``clk``
      - Q error, lane ``n`` in bits ``n*10+9:n*10``
    * - ``rate_valid``
@@ -108,11 +109,12 @@ Top ports
      - scan shift enable and test enable of every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20 each
+     - 32 each
      - ``clk`` or ``reg_clk``
-     - Chains 0 and 1 on the rising edge of ``clk``, chain 2 on its falling
-       edge and chain 3 on ``reg_clk``. Chains ``4+4*K`` to ``7+4*K`` are
-       those of ``u_accumK``.
+     - Chains 0 to 13 on the rising edge of ``clk``, chain 14 on its falling
+       edge and chain 15 on ``reg_clk``. Chains ``16+4*K`` to ``19+4*K`` are
+       those of ``u_accumK``, the first three on the rising edge of ``clk``
+       and the last on its falling edge.
 
 Partition ports
 ---------------
@@ -134,7 +136,7 @@ Partition ports
      - synchronous reset from the top, active low
    * - ``sym_valid``, ``sym_point``, ``sym_err_i``, ``sym_err_q``
      - in
-     - 1, ``LANES*6``, ``LANES*10``, ``LANES*10``
+     - 1, ``LANES*6`` (24), ``LANES*10`` (40), ``LANES*10`` (40)
      - symbols, as at the top, for the partition's lanes
    * - ``ctl_close``
      - in
@@ -147,7 +149,7 @@ Partition ports
    * - ``ctl_inject_lane``
      - in
      - 3
-     - lane within the partition
+     - lane within the partition, 0 to ``LANES-1``
    * - ``ctl_inject_point``
      - in
      - 6
@@ -233,8 +235,9 @@ registers are ignored. Every access is acknowledged.
      - ``INJECT``
      - RW
      - 0
-     - Bits 5:0 point, bits 12:8 lane (0 to ``4*LANES-1``). Each write
-       arms one injection, and a lane outside the range arms none.
+     - Bits 5:0 point, bits 12:8 lane (0 to ``4*LANES-1``, which is 0 to
+       15). Each write arms one injection, and a lane outside the range
+       arms none.
    * - 0x0005
      - ``STATUS``
      - RO

@@ -14,10 +14,11 @@ Overview
 The decision stage presents ``4*LANES`` symbol lanes every ``clk`` cycle
 with one valid for all lanes. Lanes ``0`` to ``2*LANES-1`` carry polarization
 X and the upper half polarization Y. Partition ``u_accumK`` takes lanes
-``K*LANES`` to ``K*LANES+LANES-1``. ``LANES`` is 6, which gives 24 lanes and
-a sustained rate of 24 symbols per cycle with no back-pressure (24.000 in
-the workload test of the bench). The value
-was chosen at the first synthesis, as recorded in the run records.
+``K*LANES`` to ``K*LANES+LANES-1``. ``LANES`` is 4, which gives the 16
+lanes that the decision stage hands over and a sustained rate of 16 symbols
+per cycle with no back-pressure. The workload test of the bench measures
+that rate. The reason for the value, and the cell count it gives, are in
+the lane count record.
 
 Each lane accumulates, for each of the 64 constellation points, the number
 of symbols, the sums of the I and Q errors and the sum of the squared error
@@ -514,7 +515,8 @@ the others are fixed by this specification.
      - The Y drain follows without a gap, and the Y pass runs.
    * - at most 634
      - ``rate_valid`` is asserted, as measured in the workload test of the
-       bench (the limit is 700, see the interface description).
+       bench with ``LANES = 6`` (the limit is 700, see the interface
+       description).
    * - ``N``
      - The next X close.
 
@@ -536,9 +538,9 @@ Statistics accuracy
 The sampling spread of the estimates is far larger than the rounding of
 the arithmetic. A variance estimated from ``n`` symbols of two-dimensional
 noise has a relative spread of about ``1/sqrt(n)``. A polarization
-collects at most ``2*LANES*(N-64) = 12*(N-64)`` symbols per window, which
-is 48,384 symbols (0.45%, 0.020 dB) in the shortest window and 12,582,144
-symbols (0.028%, 0.0012 dB) in the longest.
+collects at most ``2*LANES*(N-64) = 8*(N-64)`` symbols per window, which
+is 32,256 symbols (0.56%, 0.024 dB) in the shortest window and 8,388,096
+symbols (0.035%, 0.0015 dB) in the longest.
 
 Each step of the variance mantissa truncates by less than ``2**-15``. The
 leading 16 bits of ``num`` and ``den`` are truncated, the quotient is
@@ -661,21 +663,116 @@ Chains stay within one clock and one edge, and each level has its own
 chains. The scan ports are present in the RTL with ``scan_out`` driven low,
 and the flow stitches the chains after placement.
 
+The block has 32 chains. The top's own 16 come first: its rising-edge flops
+of ``clk`` are split by their x position into 14 columns of about equal
+count, one chain each, so that no top chain is much longer than a
+partition's. Chain 14 takes the top's falling-edge flops of ``clk`` and
+chain 15 the flops of ``reg_clk``. Each partition has four chains, three on
+the rising edge of ``clk`` and one on its falling edge, and those of
+``u_accumK`` are chains ``16+4*K`` to ``19+4*K`` of the block.
+
 Floorplan
 ---------
+
+Partition
+~~~~~~~~~
+
+A partition is four horizontal lane bands, lane 0 at the north. Each band
+is 130 rows (35.1 um) high, which is the 28 um ``fakeregfile_64x64`` and
+7.1 um of room for the rows above and below it. The band holds its lane's
+two macros (8.36 by 28 um, pins on M4 at the west edge), eight in the
+partition. The macro of word A stands at the west edge of the partition
+mirrored (MY) and that of word B at the east edge in R0, so both pin edges
+face the lane logic between them. The drain tree sits in the middle of the
+top band, next to the drain pins. Every pin is on the north edge.
+
+The core is ``4 * 35.1 = 140.4`` um high, and with a margin of 1.08 um on
+each side the partition is 142.56 um high. The width follows from the 54%
+utilization, counted as cells and macros over the core:
+
+.. code-block:: text
+
+   core width = (cell area + macro area) / (0.54 * 140.4 um)
+
+The cell area counts each flop at the size of its scan twin, because scan
+is stitched after placement. ``flow/accum/floorplan.tcl`` computes it from
+the synthesized netlist and rounds the width up to the site grid, so the
+exact width is the one that its report gives. The eight macros take
+``8 * 8.36 * 28 = 1,873`` um squared. With ``LANES = 4`` synthesis gave
+2,091 um squared of cells (run accum-synth-1), and scan twins added 7% at
+six lanes (3,110 to 3,331 um squared, run accum-synth-2). That is about
+2,240 um squared of cells and a core about 54 um wide, so the partition is
+about 56 by 142.56 um.
 
 Top
 ~~~
 
-The die is 340.848 by 262.170 um, a 1.30:1 rectangle. It is larger than
-the 260 by 200 um first planned, because the six-lane partitions are
-213 um tall. The four partitions, 56.16 by 212.76 um each, stand in one row
-along the south edge in lane order, ``u_accum0`` at the west end, with
-channels of 12 um between them. A strip 48.06 um deep runs along the north
-edge. It holds the three top memories, the top logic and the hop
-registers, each partition's hop registers directly above it. The margins
-of about 40 um west and east of the row carry top logic too, beside the
-upper 60 um of the partitions only.
+The four partitions stand in one row along the south edge in lane order,
+``u_accum0`` at the west end, one row above the core's lower edge. Plain
+channels of 12 um separate them, and the width left over is split between
+the west and east ends of the row, so no margin beside the row is wider
+than a channel. The strip above the partitions is the die height less the
+partitions' 142.56 um and the 1.35 um below them, and runs the whole width
+of the die. It holds the top logic, the three top memories and the hop
+registers, each partition's hop registers directly above it.
+
+``fakeram7_256x32`` is 8.36 by 42 um, with its pins on M4 at its west edge,
+and cannot be rotated. It stands upright in the strip, which must therefore
+be at least 48 um deep (42 um of macro, its halos and the core margin). ``fakeram7_128x64``
+(16.72 by 21.6 um) and ``fakeram7_64x28`` (14.63 by 6 um) sit beside it,
+near the statistics pipeline.
+
+The strip's area sets the die. The top's own cells must be counted as
+routed, with the clock tree, hold buffers and taps. In the first full pass,
+with ``LANES = 6``, they took 8,648 um squared after global route (run
+top-route-1) against 6,675 um squared at synthesis (run top-synth-1), 30%
+more. With four lanes about 8,500 um squared are expected, and with the
+three memories (800 um squared) they need about 17,200 um squared of rows
+at 54%. With the partitions and channels, a 1.3:1 die of about 270 by
+208 um gives the strip that room:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - size (um)
+     - area (um squared)
+     - share of the die
+   * - die
+     - 270 by 208
+     - 56,160
+     - 100%
+   * - four partitions
+     - 4 times about 56 by 142.56
+     - 31,930
+     - 57%
+   * - three channels
+     - 3 times 12 by 142.56
+     - 5,130
+     - 9%
+   * - ends of the row
+     - 2 times about 3.9 by 142.56
+     - 1,120
+     - 2%
+   * - north strip, within the core
+     - 267.84 by 63.0
+     - 16,880
+     - 30%
+   * - core margin and the row below the partitions
+     -
+     - 1,100
+     - 2%
+
+The strip is 64.1 um deep from the partitions to the die edge, so area
+binds and the 48 um that ``fakeram7_256x32`` needs does not. The top's
+cells and memories fill ``(8,500 + 800) / 16,880 = 55%`` of the strip
+after clock tree synthesis and hold repair, and 56% at the 8,648 um
+squared of the six-lane top. The specification's limit on the die is
+58,000 um squared, about 275 by 211 um in 1.3:1, which leaves about 3%
+over this outline.
+
+Pins
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -683,34 +780,61 @@ upper 60 um of the partitions only.
    * - pins
      - edge
    * - ``sym_*``, ``clk``, ``rst_n``
-     - west, at the north strip and the top of the west margin
+     - west, on the strip, lane 0 at the north and ``clk`` in the middle
    * - ``rate_*``, ``reg_*``
      - north, in the middle, above the statistics pipeline
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - east
+     - east, on the strip
 
 The symbol bus enters at the west end of the strip and runs east in it to
 the hop registers. Every partition pin lies on the partition's north edge,
-below its hop registers, so no signal runs down the channels. The clock
-enters on the west edge, and a balanced trunk in the strip feeds the four
-partition clock pins. The top's flops and memories have a tree of their
-own, which shares only the root with the trunk.
+below its hop registers, so no signal runs down the channels. The west and
+east pins stay on the strip's 64.1 um of edge for the same reason.
 
-``fakeram7_256x32`` is 8.36 by 42 um, with its pins on M4 at its west edge,
-and cannot be rotated. It stands upright in the strip. ``fakeram7_128x64``
-(16.72 by 21.6 um) and ``fakeram7_64x28`` (14.63 by 6 um) sit beside it,
-near the statistics pipeline.
+A pin takes at least every second track of its layer, a pitch of 0.096 um
+on M4 and M5 and 0.128 um on M6. M4 and M6 run east to west and carry the
+pins of the west and east edges, and M5 those of the north edge.
 
-Partition
-~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-A partition is six horizontal lane bands, each 35.1 um high, with lane 0
-at the north. Each band holds its lane's two ``fakeregfile_64x64`` macros
-(8.36 by 28 um, pins on M4 at the west edge), twelve in all. The macro of
-word A stands at the west edge of the partition mirrored (MY) and that of
-word B at the east edge in R0, so both pin edges face the lane logic
-between them. The drain tree sits in the middle of the top band, next to
-the drain pins. Every pin is on the north edge.
+   * - edge
+     - pins
+     - layers
+     - edge available
+     - pitch needed
+     - pitch used and length taken
+   * - west
+     - 419 (16 lanes of 26 bits, ``sym_valid``, ``clk``, ``rst_n``)
+     - M4 and M6 alternating
+     - 64.1 um
+     - 0.153 um
+     - 0.096 um, so 0.192 um on each layer, 40.1 um
+   * - north
+     - 118 (33 rate, 85 register port)
+     - M5
+     - 270 um
+     - 2.29 um
+     - 0.768 um, 89.9 um
+   * - east
+     - 66 (``test_mode``, ``scan_en``, 32 chains in and out)
+     - M4
+     - 64.1 um
+     - 0.971 um
+     - 0.96 um, 62.4 um
+
+On the west edge one layer alone, at every second M4 track, would take
+40.2 um, and M4 and M6 together at their least pitches 23 um. The flow
+alternates the two layers at 0.096 um, which takes 40.1 um and puts each
+pin four M4 tracks or three M6 tracks from the next one on its layer, so
+the wires have room to leave the edge.
+
+The partition has 280 pins with ``LANES = 4`` (105 symbol, 11 control, 152
+drain and 12 clock, reset and test pins), all on its north edge on M5. At
+every second track they would need 26.9 um of the core width of about
+54 um. The flow gives every pin the same whole number of M5 tracks across
+the core width, at least two, which at this width is three or four tracks
+(0.144 or 0.192 um).
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -725,47 +849,119 @@ Clocking
 ``clk`` drives every flop and memory clock pin of the main domain, on the
 rising edge and, for the macro input registers, the falling edge.
 ``reg_clk`` drives only the register side of the bridge, at the north edge.
-Every target below is at SS, 0.63 V, 100 C.
+The clock enters on the west edge. A balanced trunk in the strip feeds the
+four partition clock pins, and the top's flops and memories have a tree of
+their own, which shares only the root with the trunk. Every figure below is
+at SS, 0.63 V, 100 C.
+
+The requirements limit the insertion delay to 600 ps from the ``clk`` port
+to every flop and memory clock pin, and the skew to 100 ps across the main
+domain, memory clock pins included. The skew is judged as a window, from
+the early arrival at the earliest sink to the late arrival at the latest,
+with the 5% OCV applied.
+
+Window with OCV
+~~~~~~~~~~~~~~~
+
+The derate slows or speeds every stage of the tree, and the slews it
+changes compound down the tree, so the arrivals move by more than 5%. In
+the flat clock report of the first full pass the top's flops moved from
+378.6 to 351.2 ps early (-7.2%) and from 503.3 to 542.8 ps late (+7.9%),
+and the partitions' sinks by -7.1% and +7.4% (Flat clock report record).
+With early arrivals 7.2% below nominal and late ones 7.5% above, a latest
+nominal arrival ``L`` and a nominal spread ``s`` give:
+
+.. code-block:: text
+
+   window = 1.075 * L - 0.928 * (L - s) = 0.147 * L + 0.93 * s
+
+For the first pass (``L = 503.3``, ``s = 124.7`` ps) this gives 189.7 ps
+against the 191.6 ps measured. The nominal spread that fits the 100 ps
+window falls as the insertion delay grows:
 
 .. list-table::
    :header-rows: 1
 
-   * - path
-     - target
-     - tolerance
-   * - ``clk`` port to each partition's ``clk`` pin
-     - 140 ps
-     - ±5 ps
-   * - partition ``clk`` pin to every flop and macro clock pin
-     - 160 ps
-     - ±20 ps
-   * - partition ``clk`` pin to its boundary registers
-     - 160 ps
-     - ±10 ps
-   * - ``clk`` port to every top flop and macro clock pin
-     - 300 ps
-     - ±25 ps
-   * - ``clk`` port to the top's port registers (symbol capture, rates,
-       hops)
-     - 300 ps
-     - ±10 ps
+   * - latest nominal arrival
+     - nominal spread allowed
+   * - 300 ps
+     - 60 ps
+   * - 400 ps
+     - 44 ps
+   * - 500 ps
+     - 29 ps
+   * - 600 ps
+     - 13 ps
 
-Every main-domain sink then lies between 275 and 325 ps after the port,
-partition sinks at ``140 ± 5 + 160 ± 20`` ps and top sinks at ``300 ± 25``
-ps. The skew limit is judged with the 5% OCV applied late on the latest
-sink and early on the earliest. That gives ``325 * 1.05 = 341`` ps against
-``275 * 0.95 = 261`` ps, a window of 80 ps against the 100 ps limit, with
-the macro clock pins included. The latest sink at 341 ps leaves 259 ps
-below the 600 ps insertion cap.
+The insertion delay is therefore kept near 300 ps, half the 600 ps cap.
+Every 10 ps more costs 1.6 ps of spread. The first pass reached the
+partition pins at 214 to 224 ps and spent 176 to 248 ps inside the
+partition, so both the trunk and the partition's tree must be shorter than
+they were. Insertion near 300 ps needs clock wiring on M5 and above and
+strong buffers. The clock gates sit inside the trees and count in their
+delay.
 
-The partition's tolerance of ±20 ps covers the ``wclk`` and ``rclk`` pins
-of its twelve macros, whose internal clock delay differs from a flop's. The
-partition's boundary registers and the top's port registers get ±10 ps,
-because sign-off holds the registers on port paths to a narrow window
-around their mean and because the hop paths between the two levels lie
-exactly where the trees meet. Insertion near 300 ps needs clock wiring on
-M5 and above and strong buffers. The clock gates sit inside the trees and
-count in their delay.
+Spread
+~~~~~~
+
+The nominal spread is shared out between the trees. Each share is measured
+without OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - measured from
+     - share
+     - measured by
+   * - every flop of a partition and all sixteen register-file clock pins
+       (``wclk`` and ``rclk`` of its eight macros)
+     - the partition's ``clk`` pin
+     - 25 ps from the earliest to the latest
+     - ``scripts/clock_report.tcl`` on the partition's routed database
+   * - the partition's boundary registers (L0 and the ``drain_*`` output
+       registers)
+     - the partition's ``clk`` pin
+     - within 10 ps of their mean
+     - ``scripts/clock_report.tcl`` on the partition's routed database
+   * - the four partition ``clk`` pins
+     - the ``clk`` port
+     - 5 ps from the earliest to the latest
+     - ``scripts/clock_report.tcl`` at the top and flat
+   * - the top's own sinks, its flops and the clock pins of its three
+       memories
+     - the ``clk`` port
+     - within 25 ps of the mean of the partitions' sinks
+     - the flat clock report
+   * - every sink of the main domain
+     - the ``clk`` port
+     - window with OCV at most 100 ps, late arrival at most 600 ps
+     - the flat clock report
+
+The partitions' sinks then span at most 30 ps, and the top's sinks lie
+within 25 ps of their mean, so the main domain spreads by at most 55 ps,
+5 ps under the 60 ps that 300 ps allows. With all 55 ps spent the window
+reaches 100 ps at a latest nominal arrival of 333 ps.
+
+The partition's share covers the ``wclk`` and ``rclk`` pins of its eight
+macros, whose internal clock delay differs from a flop's. The boundary
+registers get the narrower share because the hop paths between the two
+levels lie exactly where the trees meet. The top's port registers (symbol
+capture, hop, drain return and rate registers) are among its own sinks, so
+they lie within 50 ps of one another and inside sign-off's port-register
+skew of 50 ps around their mean.
+
+The partition is built first. ``scripts/clock_report.tcl``, run on the
+partition's own routed database, measures every sink from the partition's
+``clk`` pin and fails when the spread is over 25 ps or a boundary register
+lies more than 10 ps from their mean. The partition's own sign-off does not
+hold it to either share. The top's tree is then balanced against the
+partition's measured insertion delay, on the global-route estimate before
+detailed routing, because the balance that the first pass made on the
+placement estimate did not survive routing. At the top and flat the same
+script fails when the partition pins spread over 5 ps. The flat clock
+report, with the extracted parasitics of both levels, fails on the window
+and on the 600 ps cap.
 
 Sizes and margins
 -----------------
@@ -784,11 +980,12 @@ below its parity bit.
 A partition adds ``LANES`` lane values. Up to eight lanes need 3 more bits,
 which covers the six lanes allowed, so the drain carries 24, 33 and 43
 bits. The merge adds two partitions and one more bit, giving 25, 34 and 44
-bits. A drain drops at most 64 symbols per lane, ``64 * 6 = 384`` per
-partition, within the 10 bits of ``drain_dropped``. ``W`` sums 64 priors
-of 16 bits and needs 22 bits. The unbiased variance is below ``2**20``
-LSB squared for ``n >= 2``, so a point adds below ``2**16 * 2**20 * 2**8 =
-2**44`` to ``N`` and 64 points stay below ``2**50``, within 56 bits.
+bits. A drain drops at most 64 symbols per lane, ``64 * LANES`` per
+partition, which is 256 with four lanes and 384 with six, within the 10
+bits of ``drain_dropped``. ``W`` sums 64 priors of 16 bits and needs 22
+bits. The unbiased variance is below ``2**20`` LSB squared for ``n >= 2``,
+so a point adds below ``2**16 * 2**20 * 2**8 = 2**44`` to ``N`` and 64
+points stay below ``2**50``, within 56 bits.
 
 Drain length
 ~~~~~~~~~~~~
@@ -805,57 +1002,8 @@ Macros
 ~~~~~~
 
 Each lane has two ``fakeregfile_64x64``, and the top has three memories,
-which gives ``2 * 4 * LANES + 3 = 8*LANES + 3`` macros. With ``LANES = 6``
-that is 48 lane macros, twelve in each partition, and 51 in all.
-
-Outlines and pins
-~~~~~~~~~~~~~~~~~
-
-The partition height is six lane bands of 130 rows (35.1 um), each a 28 um
-macro and 7.1 um of room, so the core is ``6 * 35.1 = 210.6`` um high. The
-width follows from the 54% utilization, counted as cells and macros over
-the core:
-
-.. code-block:: text
-
-   width = (cell area + macro area) / (0.54 * 210.6 um)
-
-The twelve macros take ``12 * 8.36 * 28 = 2,809`` um squared. At synthesis
-the partition has 22,557 cells (run accum-synth-2), 6% under the estimate of
-24,000, and 3,331 um squared with each flop counted at the size of its scan
-twin. That gives ``6,140 / 113.7 = 53.99`` um, rounded up to a 54.0 um core,
-and with a 1.08 um margin on each side a die of 56.16 by 212.76 um. Scan,
-buffer trees and repair bring the placed partition to 25,259 cells and
-56.6% utilization (run accum-place-4).
-
-Each partition has 332 pins with ``LANES = 6`` (157 symbol, 11 control, 152
-drain and 12 clock, reset and test pins), all on the north edge on M5. At
-one pin every second track (0.096 um) they would need 32 um of the 54 um
-core width. The flow spreads them evenly at every third track (0.144 um),
-so they take 47.7 um.
-
-The height of the top binds. The core margin and one row (1.35 um), the
-partitions (212.76 um) and the north strip (at least 48 um) give 262.11 um,
-262.17 um on the row grid. The 1.3:1 outline then makes the die
-``1.3 * 262.17 = 340.85`` um wide. The row of partitions needs only
-``4 * 56.16 + 3 * 12 = 260.64`` um, so the channels stay at their 12 um limit
-and the rest of the width forms margins of about 40 um west and east of
-the row.
-
-The north strip must take ``fakeram7_256x32`` upright, so it is 42 um of
-macro plus 3 um of halo above and below, 48 um, and 48.06 um as placed.
-Beside the three memories (800 um squared) it has about 12,000 um squared of
-free rows. The top's own logic is 47,628 cells and 6,675 um squared at
-synthesis (run top-synth-1), about three times the estimate of 15,000 cells,
-and the statistics pipeline holds 5,199 of its flops. Rows in the margins
-beside the upper 60 um of the partitions take the rest, and the placed
-top's 50,514 cells fill 43.5% of the rows (run top-place-6). The margins
-carry no rows lower down, so that no top logic strays far from the strip.
-
-The 625 symbol-bus pins, with ``clk`` and ``rst_n`` in their middle,
-alternate between M4 and M6 at 0.096 um, so each layer has a pin every
-0.192 um. The 627 pins take 60 um of the west edge, from just below the
-north edge through the strip and about 14 um down the west margin.
+which gives ``2 * 4 * LANES + 3 = 8*LANES + 3`` macros. With ``LANES = 4``
+that is 32 lane macros, eight in each partition, and 35 in all.
 
 IR drop
 ~~~~~~~
@@ -864,12 +1012,11 @@ IR drop
 from its own supply pins, and the top 2.0% (12.6 mV) from the block's
 supply pins to the partitions' pins and its own cells. The top gets the
 larger share because its grid carries the current of all four partitions
-across the die. The estimated macro power is 18 mW per partition
-(12 * 1.5 mW) and 4.3 mW at the top (2 + 1.5 + 0.8 mW). The partition's
-drop is estimated at 0.53% on VDD and 0.50% on VSS from vectorless
-activity, 0.03% over its share on VDD (Partition power grid record). The
-standard-cell power of the workload, on which the sign-off figure rests, is
-not yet measured.
+across the die. The estimated macro power is 12 mW per partition
+(8 * 1.5 mW) and 4.3 mW at the top (2 + 1.5 + 0.8 mW). The six-lane
+partition of the first full pass, with 18 mW of macros, dropped 0.38% on
+VDD and 0.35% on VSS at sign-off (run accum-eco-2, Target checks record),
+within its share. The four-lane partition has not yet been measured.
 
 Symbol-bus latency
 ~~~~~~~~~~~~~~~~~~
@@ -877,8 +1024,10 @@ Symbol-bus latency
 The symbol bus passes three registers from pin to lane register (capture,
 hop and L0) against a limit of four. The spare register is kept for the
 path from the capture registers at the west edge to the hop registers of
-``u_accum3``, which stand 245 to 301 um east of it. Its delay is not yet
-measured with a clock tree and routing.
+``u_accum3``, which stand about 210 to 265 um east of it. In the six-lane
+layout of the first full pass those hop registers stood 245 to 301 um east
+of the edge, and every path of the top met setup (+0.6 ps, run top-eco-1),
+so the spare register was not needed there.
 
 Rate latency
 ~~~~~~~~~~~~
@@ -887,6 +1036,7 @@ The requirement allows 1,000 cycles from window close to ``rate_valid``.
 The interface limit of 700 cycles from the X close keeps 300 cycles of
 that in reserve. The Y drain has reached the statistics pipeline by about cycle 135, so
 the ring, effective-SNR and rate steps have about 565 cycles within the
-limit. In the workload test of the bench ``rate_valid`` came at most 634
-cycles after the X close, within the 128 to 700 cycles that the bench
-accepts, so 66 cycles of the interface limit remain.
+limit. In the workload test of the bench with ``LANES = 6``
+``rate_valid`` came at most 634 cycles after the X close, within the 128 to
+700 cycles that the bench accepts, so 66 cycles of the interface limit
+remained.
