@@ -2,215 +2,397 @@ Partition budgets
 =================
 
 ``pmon_accum`` is hardened once and placed four times along the south edge
-of ``pmon``, each copy below its hop registers in the north strip. Its
-budget is the share of each top-level target that the partition may spend,
-so that it closes on its own and the flat design still meets the targets.
-Every figure is at SS, 0.63 V, 100 C, with 5% OCV, a setup uncertainty of
-30 ps and a hold uncertainty of 10 ps.
+of ``pmon``, each copy below its hop registers in the north strip. The top
+sees it only through its abstract and timing views, so the budgets below
+are the figures that those views and the partition's clock report give for
+the routed partition of run accum-eco-3. Every copy has the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``build/pmon_accum/views/pmon_accum.lef``
+     - routed abstract, with the outline, the pins and obstructions over
+       all of the partition's wiring
+   * - ``build/pmon_accum/views/pmon_accum_SS.lib``, ``_FF.lib``, ``_TT.lib``
+     - timing views, one corner each, written from the routed database with
+       its extracted parasitics and the clock tree in place
+   * - ``build/clockflat/pmon_accum/clock_table.txt``, ``clock_sinks.txt``
+     - ``scripts/clock_report.tcl`` on the final netlist and SPEF at SS
+   * - ``build/signoff/pmon_accum/report.json``
+     - sign-off of the same database
+
+Timing is at SS (0.63 V, 100 C) and, for hold, also at FF, with 5% OCV, a
+1,000 ps cycle, and 30 ps of setup and 10 ps of hold uncertainty. Every
+timing, clock and drop check of the sign-off run on this database passes.
+
+Outline and pins
+----------------
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - budget of the partition
-     - left to the top
-   * - clock latency, ``clk`` pin to every flop and macro clock pin
-     - 230 ps ±30 ps nominal (the plan's 160 ps ±20 ps was not reached)
-     - the four partition pins equal within ±5 ps
-   * - clock latency, ``clk`` pin to the boundary registers
-     - within 30 ps of the mean of the partition's registers
-     - the top's registers at the mean of the partitions' registers
-   * - input delay, from the hop registers
-     - at most 500 ps, at least 50 ps
-     - the rest of the cycle
-   * - output delay, to the top's registers
-     - at most 500 ps, at least 50 ps
-     - the rest of the cycle
-   * - static IR drop per rail
-     - 0.5% from the partition's supply pins
-     - 2.0% from the block's supply pins
-   * - symbol-bus registers
-     - one (L0)
-     - two (capture and hop), with one spare against the limit of four
+     - routed abstract (run accum-eco-3)
+   * - outline
+     - 56.43 by 142.56 um, 8,044.7 um squared, class ``BLOCK``, origin at
+       the lower left corner
+   * - signal pins
+     - 280, on M5 on the north edge, each 0.024 um wide and 0.24 um deep,
+       at a pitch of 0.192 um from x = 1.452 um to x = 55.020 um
+   * - supply pins
+     - ``VDD`` and ``VSS``, 26 horizontal M6 stripes each, 54.27 by
+       0.288 um, every 5.4 um
+   * - obstructions
+     - M1 to M6 over the whole core, 1.08 to 55.379 um by 1.057 to
+       142.56 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - direction
+     - pin centers, x (um)
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - 3
+     - in
+     - 1.452 to 1.836
+   * - ``sym_*``
+     - 105
+     - in
+     - 2.796 to 54.252
+   * - ``ctl_*``
+     - 11
+     - in
+     - 2.988 to 4.908
+   * - ``drain_*``
+     - 152
+     - out
+     - 15.084 to 44.268
+   * - ``clk``
+     - 1
+     - in
+     - 29.676
+   * - ``scan_in``, ``scan_out``
+     - 8
+     - in, out
+     - 2.028 to 55.020
+
+No pin lies on another edge, so every signal between the two levels runs
+up into the strip.
 
 Clock latency
 -------------
 
-The plan placed every main-domain sink 300 ps after the ``clk`` port, with
-160 ps ±20 ps spent in the partition from its own ``clk`` pin and 140 ps
-±5 ps on the top's trunk. With 5% OCV late on the latest sink and early on
-the earliest, the window would have been 80 ps within the 100 ps skew limit.
+The partition's tree starts at its ``clk`` pin in the middle of the north
+edge. The clock report measures every flop and register-file clock pin,
+each on its active edge, and gives the nominal arrival midway between the
+early and the late arrival with OCV. It counts from the clock edge at the
+input of the driving cell that the constraints put on ``clk``
+(``BUFx4_ASAP7_75t_R``), so 25.5 ps of each figure lie between that edge
+and the first load inside the partition. In the flat design the top's
+trunk drives the pin instead.
 
-The trees as built do not reach that split. The partition's tree needs
-about 230 ps from its pin (run accum-eco-2, extracted, nominal): four
-levels of SLVT buffers below a root, a clock gate in front of each lane,
-and delay at the root of the ungated registers to match the gated ones.
-The top's own registers sit behind a gate with 4,700 registers, whose tree
-is as deep. The budget is therefore set by the partition's measured
-insertion delay instead:
+.. list-table:: Insertion delay at SS, ps (run accum-eco-3, clock report)
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - early min
+     - min
+     - mean
+     - max
+     - late max
+   * - flops
+     - 2,135
+     - 151.6
+     - 165.5
+     - 181.4
+     - 193.6
+     - 210.0
+   * - register-file clock pins (``wclk``, ``rclk``)
+     - 16
+     - 151.0
+     - 163.3
+     - 179.9
+     - 186.3
+     - 200.0
+   * - boundary registers (L0 and the ``drain_*`` registers)
+     - 265
+     - 151.6
+     - 165.5
+     - 180.8
+     - 190.4
+     - 207.0
+   * - all sinks
+     - 2,151
+     - 151.0
+     - 163.3
+     - 181.4
+     - 193.6
+     - 210.0
+
+The earliest sink is the ``wclk`` pin of lane 3's word A register file,
+and the latest is a falling-edge write-address register of lane 0. Over
+the partition alone the window with OCV is 59.0 ps, from 151.0 ps early to
+210.0 ps late. Sign-off of the same database puts the mean clock arrival
+at 181.4 ps at SS and 110.5 ps at FF.
+
+The timing views carry the tree as clock tree paths from an ideal edge at
+the pin, without the derate. The top's tree builder balances against
+them.
+
+.. list-table:: Clock tree paths of the views, ps (run accum-eco-3, the partition's views)
+   :header-rows: 1
+
+   * - corner
+     - min, rise
+     - min, fall
+     - max, rise
+     - max, fall
+   * - SS
+     - 133.5
+     - 136.6
+     - 170.7
+     - 181.3
+   * - FF
+     - 88.0
+     - 90.3
+     - 115.4
+     - 120.7
+
+Share of the clock window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification (section Clocking, Spread) gives the partition 25 ps of
+nominal spread over every flop and register-file clock pin, and holds its
+boundary registers within 10 ps of their mean. The partition misses both.
 
 .. list-table::
    :header-rows: 1
 
-   * - path
-     - budget, late at SS
-     - measured
-   * - partition ``clk`` pin to its flops and macro clock pins
-     - the partition's own, 230 ps ±30 ps nominal
-     - 209.7 to 262.7 ps, mean 226.5 ps (run accum-eco-2, extracted)
-   * - ``clk`` port to each partition pin
-     - equal at the four pins within ±5 ps
-     - 191.2 to 192.3 ps (run top-cts-2, estimated)
-   * - ``clk`` port to the top's flops and memories
-     - the partitions' registers' mean, ±8 ps at the roots
-     - mean 433.3 ps against 425.5 ps (run top-cts-2, estimated)
+   * - measure
+     - allowed
+     - measured (run accum-eco-3)
+     - result
+   * - nominal spread of all sinks
+     - 25 ps
+     - 30.4 ps, 163.3 to 193.6 ps
+     - missed by 5.4 ps
+   * - boundary registers from their mean of 180.8 ps
+     - 10 ps
+     - 15.3 ps
+     - missed by 5.3 ps
+   * - port registers from their mean, sign-off at SS
+     - 50 ps
+     - 15.8 ps
+     - met
 
-The top balances by delay at whichever root is early (``flow/top/cts.tcl``)
-and measures the partitions' registers as the pin's arrival plus the
-insertion delay that the partition's slow view states. The insertion delay
-stays under the 600 ps limit. The window with OCV grows with the latency, by
-about ``0.1 * 450 = 45`` ps, so the spread of the arrivals must stay under
-about 55 ps, which the partition alone nearly takes up (a window of 89.4 ps
-over the partition alone). The flat window is reported by
-``scripts/clock_report.tcl``.
-
-The partition's boundary registers (L0 and the ``drain_*`` output
-registers) stand within 30.7 ps of the mean of its registers (sign-off's
-port-register skew, run accum-eco-2). The port timing below counts from the
-mean clock arrival at each level, so it holds for any latency.
+The miss comes out of the top's share. With the partition pins within
+5 ps of each other, the partitions' sinks span 35.4 ps instead of 30 ps.
+At a latest nominal arrival of 300 ps the window formula of the
+specification (section Clocking, Window with OCV) allows 58.9 ps of
+nominal spread in all, so the top's own sinks must lie within about
+23.5 ps of the partitions' mean instead of 25 ps.
 
 Port timing
 -----------
 
-The port delays count from the mean clock arrival at the partition's
-registers. The figures below were derived for the planned 160 ps in the
-partition and 300 ps at the top. The margins depend only on the offsets
-from the mean, and the measured offsets are larger than planned (30.7 ps at
-the partition's port registers against ±10 ps), which the margins of about
-450 ps on each side absorb. Hold is checked by sign-off and by the flat
-timing run. Both sides are
-measured from that mean, and each carries the offsets of its own registers
-from it. With OCV the offsets are as follows.
+The partition is closed against its own constraints. Every hop input
+(``sym_*``, ``ctl_*``, ``rst_n``) and every ``drain_*`` output has a
+delay outside the partition of at most 500 ps and at least 50 ps, counted
+from the mean clock arrival at the partition's registers. Sign-off of run
+accum-eco-3 meets them at SS, TT and FF. Its worst setup
+slack (11.2 ps) and hold slack (10.6 ps) lie on internal paths, and the
+worst hold slack at a ``drain_*`` output is 94.9 ps at FF.
 
-.. list-table::
+The figures that the top must meet are those of the views. They are
+given at the pins and count from the clock edge at the ``clk`` pin. A
+setup figure is how long before that edge data must reach the pin, so a
+negative figure lets it arrive after the edge. A hold figure is how long
+after the edge data must stay. Each is the worst over the pins of its
+group.
+
+The views carry no derate, because the tool that writes them sets the
+constraints' derates aside. The columns with OCV were measured on the same
+netlist and parasitics with the views' constraints and the 5% derate kept,
+by timing each hop input against an input delay of zero and each output
+against an output delay of zero. Without the derate, that measurement
+gives the views' figures again to within 1 ps.
+
+.. list-table:: Hop inputs, ps (run accum-eco-3, the partition's views)
    :header-rows: 1
 
-   * - registers
-     - earliest
-     - latest
-     - offset from the partition's mean
-   * - partition boundary registers, from the partition pin
-     - ``150 * 0.95 = 142.5`` ps
-     - ``170 * 1.05 = 178.5`` ps
-     - -17.5 to +18.5 ps
-   * - partition mean, from the ``clk`` port
-     - ``135 * 0.95 + 160 = 288.25`` ps
-     - ``145 * 1.05 + 160 = 312.25`` ps
-     -
-   * - hop and drain registers of the top, from the ``clk`` port
-     - ``290 * 0.95 = 275.5`` ps
-     - ``310 * 1.05 = 325.5`` ps
-     - -36.75 to +37.25 ps
+   * - pins
+     - corner
+     - setup
+     - setup with OCV
+     - hold
+     - hold with OCV
+   * - ``sym_*`` (105)
+     - SS
+     - 49.8
+     - 65.6
+     - 130.6
+     - 141.2
+   * - ``ctl_*`` (11)
+     - SS
+     - -82.4
+     - -72.2
+     - 129.8
+     - 140.5
+   * - ``rst_n``
+     - SS
+     - -104.0
+     - -95.1
+     - 140.5
+     - 150.0
+   * - ``sym_*`` (105)
+     - FF
+     - 18.6
+     - 28.5
+     - 100.5
+     - 107.4
+   * - ``ctl_*`` (11)
+     - FF
+     - -69.9
+     - -63.2
+     - 100.1
+     - 107.0
+   * - ``rst_n``
+     - FF
+     - -78.7
+     - -72.7
+     - 100.3
+     - 106.6
 
-The OCV of the partition's own tree is the partition's, and that of the
-trunk is the top's. The top's offsets are measured against the partition
-mean at its extremes (``325.5 - 288.25`` and ``275.5 - 312.25``).
+The worst setup pins are ``sym_err_q[31]``, ``ctl_inject_lane[0]`` and
+``rst_n``, and the worst hold pins ``sym_err_i[2]``,
+``ctl_inject_point[5]`` and ``rst_n``, at both corners.
 
-Setup
-~~~~~
+The views give each ``drain_*`` output its latest clock-to-output delay
+only, here at a load of 10 fF. The earliest, which hold needs, comes from
+the measurement with OCV.
 
-Both sides share the 1,000 ps cycle less the 30 ps uncertainty, split at
-500 ps.
-
-.. list-table::
+.. list-table:: Drain outputs, clock-to-output delay, ps (run accum-eco-3, the partition's views)
    :header-rows: 1
 
-   * - path
-     - partition side
-     - top side
-   * - input (hop register to L0)
-     - pin to L0, with setup, ``1000 - 30 - 500 - 17.5 = 452.5`` ps
-     - hop clock to pin ``500 - 37.25 = 462.75`` ps
-   * - output (drain register to the top)
-     - clock to pin ``1000 - 30 - 500 - 18.5 = 451.5`` ps
-     - pin to the top's register, with setup, ``500 - 36.75 = 463.25`` ps
+   * - corner
+     - view, least of the pins
+     - view, greatest
+     - earliest with OCV
+     - latest with OCV
+   * - SS
+     - 280.3 (``drain_point[1]``)
+     - 328.7 (``drain_count[6]``)
+     - 250.7 (``drain_point[1]``)
+     - 346.1 (``drain_count[6]``)
+   * - FF
+     - 163.7 (``drain_sum_q[8]``)
+     - 184.4 (``drain_count[6]``)
+     - 148.1 (``drain_sum_q[8]``)
+     - 194.2 (``drain_count[6]``)
 
-The sums, 915.25 and 914.75 ps, equal what the flat path has once both
-clock offsets are taken (``1000 - 30 - (325.5 - 270.75)`` and
-``1000 - 30 - (330.75 - 275.5)``), so the split gives nothing away. The
-boundary registers sit at the pins with no logic before or after them, so
-about 450 ps on each side is far more than either path needs. The margin
-absorbs the offsets of both trees at the point where they meet.
+Four of the 152 outputs, ``drain_count[23]``, ``drain_sum_sq[42]`` and
+``drain_dropped[1:0]``, are driven from tie cells and have no arc.
 
-Hold
-~~~~
+What the top is left
+~~~~~~~~~~~~~~~~~~~~
 
-The minimum delays of 50 ps say that data at the partition's pins never
-changes earlier than 50 ps after the partition's mean clock, counting the
-top's side.
+Both paths between the levels share one 1,000 ps cycle. The top's part of
+a hop path is the hop register's clock arrival, less that of the
+partition's ``clk`` pin, plus its clock-to-output delay and the wire to the
+pin. It must land in the window below, taken with the top's own 5% derate,
+late for setup and early for hold. The upper end is
+``1000 - 30 - setup with OCV`` and the lower end ``hold with OCV + 10``.
 
-Inside the partition, an input meets hold if its path from the pin to L0 is
-at least ``18.5 + 10 - 50 = -21.5`` ps plus the flop's hold time. The
-partition therefore needs no delay cells on its inputs and has 21.5 ps to
-spare. Its outputs meet hold whenever their clock-to-pin delay is at
-least ``10 - 50 + 17.5 = -22.5`` ps, which every path is.
+.. list-table:: Arrival at the partition's pins after the edge at its clk pin, ps
+   :header-rows: 1
 
-The top carries the rest of the hold window. A hop register may clock
-36.75 ps before the partition's mean, so its path from clock pin to the
-partition pin must take at least ``50 + 36.75 = 86.75`` ps. A top register
-that takes a ``drain_*`` output may clock 37.25 ps after the mean, so its
-path from the partition pin must take at least ``50 + 37.25 = 87.25`` ps
-plus its hold time. At the fast corner the tree and these offsets shrink
-together. Those paths are the 320 signal pins of each partition with
-``LANES = 6`` (157 symbol and 11 control inputs, 152 drain outputs), 1,280
-in all. Whether they need delay cells, and their share of the 10%
-hold-buffer limit, is not yet measured.
+   * - pins
+     - SS, latest
+     - SS, earliest
+     - FF, latest
+     - FF, earliest
+   * - ``sym_*``
+     - 904.4
+     - 151.2
+     - 941.5
+     - 117.4
+   * - ``ctl_*``
+     - 1,042.2
+     - 150.5
+     - 1,033.2
+     - 117.0
+   * - ``rst_n``
+     - 1,065.1
+     - 160.0
+     - 1,042.7
+     - 116.6
+
+A drain return register takes the output in the next cycle. Its path from
+the partition's pin plus its setup time, less its clock arrival after the
+partition's ``clk`` pin, may take at most ``970 - latest with OCV``, which
+is 623.9 ps at SS and 775.8 ps at FF. For hold, its clock arrival after
+the partition's pin plus its hold time, less its path from the pin, may
+be at most ``earliest with OCV - 10``, which is 240.7 ps at SS and
+138.1 ps at FF.
+
+The top balances its own registers to the mean of the partitions'
+registers, nominally about 154 ps after the partition's pin at SS and
+100 ps at FF on the same measurement. A hop register there leaves about
+750 ps at SS for its clock-to-output delay and wire. For hold, its path
+from its clock pin to the partition's pin must take at least 17.5 ps at
+FF. At SS the need is 2.5 ps below zero, so any path will do. Each
+picosecond by which the register clocks before the mean adds one to
+either need, so hold at FF on the hop paths is the tightest of these
+figures. A drain return register at the mean meets hold at both corners
+by at least 38 ps less its hold time, and has about 778 ps at SS for its
+path and setup time. Flat timing judges these paths on both levels'
+parasitics.
+
+The scan ports are timed in the ``shift`` mode at 100 MHz and are left out
+here.
 
 IR drop
 -------
 
-The limit is 2.5% of 0.63 V, 15.75 mV, per rail. The partition's grid is
-checked from its own supply pins on M6, and the top's from the block's
-pins on M9 to the partitions' pins and the top's own cells. The two drops
-add, so the budgets must add to the limit.
+The limit of 2.5% per rail is shared as 0.5% inside a partition and 2.0% at
+the top, because the drops of the two levels add. The partition's drop is
+measured from its own M6 supply stripes, taken as ideal.
 
-.. list-table::
+.. list-table:: Static drop (run accum-eco-3, sign-off)
    :header-rows: 1
 
-   * - level
+   * - rail
      - share
-     - drop at 0.63 V
-   * - ``pmon_accum``, from its M6 supply pins
-     - 0.5%
-     - 3.15 mV
-   * - ``pmon``, from its M9 supply pins
-     - 2.0%
-     - 12.6 mV
-   * - sum
-     - 2.5%
-     - 15.75 mV
+     - measured
+     - worst point
+   * - ``VDD``
+     - 0.5%, 3.15 mV
+     - 0.33%, 2.32 mV
+     - lane 3, word B register file
+   * - ``VSS``
+     - 0.5%, 3.15 mV
+     - 0.29%, 2.01 mV
+     - lane 0, word B register file
 
-The partition's current flows only across its own 56.16 by 212.76 um, from
-supply pins spread over its area. The top's grid carries the current of
-all four partitions and of its own logic across the die, so it takes the
-larger share. The estimated macro power is 18 mW per partition (twelve
-``fakeregfile_64x64`` at 1.5 mW), about 29 mA at 0.63 V.
-
-The placed partition's drop is estimated at 0.53% on VDD and 0.50% on VSS,
-at the slow corner with vectorless activity and M5 straps at a 1.35 um
-pitch (Partition power grid record). That is 0.03% over the share on VDD,
-and it rests on the abstract ``fakeregfile`` model. The standard-cell power
-of the workload, and with it the sign-off drop of either level, is not yet
-measured.
+Sign-off takes the power of the workload test, 54.08 mW at TT. The
+register files' power is only what their typical-only model gives, so both
+figures are estimates. The top's own drop analysis takes 56.59 mW for
+each partition from its views (``build/pmon_accum/views/pmon_accum.power_mw``),
+44.59 mW of logic at a flat activity of 0.1 and 12.00 mW for the eight
+register files at 1.5 mW each.
 
 Symbol-bus latency
 ------------------
 
 A symbol passes three registers between the block's pins and its lane:
-the capture register at the west edge (cycle ``t``), the hop register
-above the partition (``t+1``) and L0 inside it (``t+2``). The limit is
-four. The partition spends one register, L0, which takes the symbol
-straight from its pins. The top spends two and keeps the fourth in
-reserve. ``ctl_close`` and ``ctl_inject_*`` pass the same hop registers in
-step with the symbols, so the partition sees the close in the same cycle as
-the window's last symbol.
+the capture register at the west edge, the hop register above the
+partition and L0 inside it. The limit is four. The partition spends one
+register, L0, which takes the symbol straight from its pins, and the top
+spends two. ``ctl_close`` and ``ctl_inject_*`` pass the same hop registers
+in step with the symbols, so the partition sees the close in the same
+cycle as the window's last symbol.

@@ -10,7 +10,9 @@ three more cases (R1 to R3). The clock trees as built could not follow the
 plan's latency split, and the change that followed is R4. After the first
 full pass, the lane count, the outline and the clock window were reviewed
 again in the same way, against the requirements and the figures of that
-pass (DR11 to DR14).
+pass (DR11 to DR14). The floorplan and clocking sections written for them
+were then reviewed once more, against the requirements alone, and the
+findings are R5 to R14.
 
 Testbench runs are named by their ``+test`` value and were run with
 ``signoff run signoff/pmon.toml --only design,bench,mutants``, where all
@@ -202,3 +204,94 @@ eleven passed. Flow runs are named as in the run table.
      - The outline is sized from the routed area, about 270 by 208 um. The
        58,000 um2 limit on the die stands, with about 3% to spare.
      - ``scripts/check_floorplan.py`` and sign-off's ``die_area_um2``
+   * - R5
+     - The clock plan shares out spread but sets no insertion delay for the
+       trunk or the partition. The first pass's partition tree (176 to
+       248 ps from its pin) trimmed to 25 ps of spread, behind the first
+       pass's trunk (pins at 214 to 224 ps), passes every partition and top
+       check and gives a latest arrival of 472 ps and a window of 120 ps.
+     - serious
+     - The budget document states each level's measured insertion delay and
+       what the window leaves for it. The flat clock report fails on the
+       window, which catches the case, but only once both levels are built.
+     - the flat clock report; ``doc/budgets.rst``
+   * - R6
+     - The boundary registers' 10 ps share ties them to their own mean, and
+       the top's port registers are tied only to the partitions' mean, so a
+       hop register and an L0 register may sit 48 ps apart nominally, and
+       hold on the 1,028 boundary bits needs about 99 ps of path delay.
+     - moderate
+     - Hold on the hop paths is judged by flat timing at FF, which reports
+       the slack of the symbol-bus hops into each partition's L0 separately.
+       No separate skew check was added.
+     - ``scripts/flat_timing.py`` (figures ``u_accumK_symbol_hop_hold_ps``)
+   * - R7
+     - The rate outputs leave 1000 - 550 - 30 = 420 ps for the late clock
+       arrival, clock-to-output and the wire, which at 333 ps of insertion
+       leaves 61 ps.
+     - moderate
+     - None needed: the SDC counts port delays from the registers' mean
+       clock arrival (the sign-off's own convention), so the insertion
+       delay does not come out of the port budget.
+     - sign-off timing of ``pmon``
+   * - R8
+     - The window formula uses +7.5% late where the top's flops measured
+       +7.9%; with the measured factors the window is 0.151 L + 0.928 s and
+       55 ps of spread allow 324 ps, not 333 ps.
+     - minor
+     - The specification uses the measured factors.
+     - the flat clock report
+   * - R9
+     - The row of four partitions with 12 um channels leaves ends of about
+       3 um beside the outer partitions, which are empty.
+     - moderate
+     - The ends hold no rows and are kept only because the 1.3:1 die sized
+       from the strip's area is wider than the row; they carry the west and
+       east pins' wiring and the power straps (the core's edges are the
+       row's). A die sized from the row instead would put the strip at
+       about 62%.
+     - ``scripts/check_floorplan.py``
+   * - R10
+     - The partition's 54% counts cells at synthesis with scan twins; the
+       top's outline counts the routed area. Measured on the routed
+       partition, 54% would need a 62.6 um wide partition and break the
+       58,000 um2 die.
+     - moderate
+     - 54% is the floorplan utilization of cells at scan size and macros
+       over the core, as ``flow/accum/floorplan.tcl`` and the CI floorplan
+       check both measure it; the routed density is reported apart.
+     - ``scripts/check_floorplan.py`` in CI
+   * - R11
+     - The strip needs 17,200 um2 at 54% but the table gives 16,880 um2,
+       and the memories' halos are not counted.
+     - minor
+     - The floorplan script sizes the strip from the synthesized area at
+       scan size, the measured growth to routing and the memories with
+       their halos.
+     - top floorplan run (``flow/top/floorplan.tcl`` report)
+   * - R12
+     - The top's share of the drop (2.0%) must carry the partitions'
+       current; an analysis that takes the partitions as unpowered macros
+       leaves out over 90% of the macro current.
+     - moderate
+     - The top's analysis loads each partition with its power from its
+       typical view (``pmon_accum.power_mw``), and the own IR check adds the
+       two levels' drops.
+     - ``scripts/check_targets.py ir``
+   * - R13
+     - The falling-edge macro input registers have half-cycle paths and no
+       place in the clock shares; with 25 ps of nominal spread a half-cycle
+       path has about 403 ps.
+     - moderate
+     - Half-cycle paths are timed by the sign-off's setup check at SS. The
+       clock report measures each flop on its active edge; the balancing
+       still reads the rising edge (a known gap, ``runs/accum-clock.rst``).
+     - sign-off timing of ``pmon_accum``
+   * - R14
+     - The partition is balanced with the SDC's driving cell on its clock
+       pin, while in the design the trunk's leaf buffer drives it; the
+       first pass showed 10 ps between the four pins.
+     - minor
+     - Not changed. The flat clock report measures the partitions behind
+       the real trunk.
+     - the flat clock report

@@ -725,11 +725,13 @@ near the statistics pipeline.
 The strip's area sets the die. The top's own cells must be counted as
 routed, with the clock tree, hold buffers and taps. In the first full pass,
 with ``LANES = 6``, they took 8,648 um squared after global route (run
-top-route-1) against 6,675 um squared at synthesis (run top-synth-1), 30%
-more. With four lanes about 8,500 um squared are expected, and with the
-three memories (800 um squared) they need about 17,200 um squared of rows
-at 54%. With the partitions and channels, a 1.3:1 die of about 270 by
-208 um gives the strip that room:
+top-route-1), about 18% more than their synthesis area counted with scan
+flops. ``flow/top/floorplan.tcl`` therefore takes the synthesized cell area
+at scan size, adds 18%, divides by 0.54 and adds the memories with their
+halos (30% over their own area) to find the strip's area, and solves the
+die's height from that area, the partitions' height and the 1.3:1 aspect.
+With four lanes the synthesized top is 7,072 um squared at scan size, so
+the strip needs 16,494 um squared:
 
 .. list-table::
    :header-rows: 1
@@ -739,37 +741,33 @@ at 54%. With the partitions and channels, a 1.3:1 die of about 270 by
      - area (um squared)
      - share of the die
    * - die
-     - 270 by 208
-     - 56,160
+     - 267.462 by 205.740
+     - 55,028
      - 100%
    * - four partitions
-     - 4 times about 56 by 142.56
-     - 31,930
-     - 57%
+     - 4 times 56.430 by 142.560
+     - 32,179
+     - 58%
    * - three channels
-     - 3 times 12 by 142.56
-     - 5,130
+     - 11.922, 11.874 and 11.874 by 142.560
+     - 5,078
      - 9%
-   * - ends of the row
-     - 2 times about 3.9 by 142.56
-     - 1,120
-     - 2%
-   * - north strip, within the core
-     - 267.84 by 63.0
-     - 16,880
+   * - north strip, above the partitions
+     - 267.462 by 61.830
+     - 16,537
      - 30%
-   * - core margin and the row below the partitions
+   * - ends of the row, the margin below it and the halo above it
      -
-     - 1,100
+     - 1,234
      - 2%
 
-The strip is 64.1 um deep from the partitions to the die edge, so area
-binds and the 48 um that ``fakeram7_256x32`` needs does not. The top's
-cells and memories fill ``(8,500 + 800) / 16,880 = 55%`` of the strip
-after clock tree synthesis and hold repair, and 56% at the 8,648 um
-squared of the six-lane top. The specification's limit on the die is
-58,000 um squared, about 275 by 211 um in 1.3:1, which leaves about 3%
-over this outline.
+The strip is 61.8 um deep, so area binds and the 48 um that
+``fakeram7_256x32`` needs does not. The ends of the row are 3.0 um wide.
+They hold no rows, because the core's west and east edges are the row's;
+only pins, their wiring and power cross them. The die is 5% under the
+specification's limit of 58,000 um squared, which allows about 275 by
+211 um in 1.3:1. The top's cells as placed and routed fill the strip to
+the figures in the run records.
 
 Pins
 ~~~~
@@ -868,14 +866,15 @@ changes compound down the tree, so the arrivals move by more than 5%. In
 the flat clock report of the first full pass the top's flops moved from
 378.6 to 351.2 ps early (-7.2%) and from 503.3 to 542.8 ps late (+7.9%),
 and the partitions' sinks by -7.1% and +7.4% (Flat clock report record).
-With early arrivals 7.2% below nominal and late ones 7.5% above, a latest
-nominal arrival ``L`` and a nominal spread ``s`` give:
+With early arrivals 7.2% below nominal and late ones 7.9% above, the
+figures measured at the top's flops, a latest nominal arrival ``L`` and a
+nominal spread ``s`` give:
 
 .. code-block:: text
 
-   window = 1.075 * L - 0.928 * (L - s) = 0.147 * L + 0.93 * s
+   window = 1.079 * L - 0.928 * (L - s) = 0.151 * L + 0.928 * s
 
-For the first pass (``L = 503.3``, ``s = 124.7`` ps) this gives 189.7 ps
+For the first pass (``L = 503.3``, ``s = 124.7`` ps) this gives 191.7 ps
 against the 191.6 ps measured. The nominal spread that fits the 100 ps
 window falls as the insertion delay grows:
 
@@ -885,13 +884,13 @@ window falls as the insertion delay grows:
    * - latest nominal arrival
      - nominal spread allowed
    * - 300 ps
-     - 60 ps
+     - 59 ps
    * - 400 ps
-     - 44 ps
+     - 43 ps
    * - 500 ps
-     - 29 ps
+     - 26 ps
    * - 600 ps
-     - 13 ps
+     - 10 ps
 
 The insertion delay is therefore kept near 300 ps, half the 600 ps cap.
 Every 10 ps more costs 1.6 ps of spread. The first pass reached the
@@ -940,8 +939,8 @@ without OCV.
 
 The partitions' sinks then span at most 30 ps, and the top's sinks lie
 within 25 ps of their mean, so the main domain spreads by at most 55 ps,
-5 ps under the 60 ps that 300 ps allows. With all 55 ps spent the window
-reaches 100 ps at a latest nominal arrival of 333 ps.
+4 ps under the 59 ps that 300 ps allows. With all 55 ps spent the window
+reaches 100 ps at a latest nominal arrival of 324 ps.
 
 The partition's share covers the ``wclk`` and ``rclk`` pins of its eight
 macros, whose internal clock delay differs from a flop's. The boundary

@@ -3,10 +3,30 @@
 TOP_THREADS ?= 6
 ACCUM_ABSTRACT := $(ACCUM)/abstract
 TOP_SDC_FILE := constraints/pmon.func.sdc
-TOP_ENV := LEVEL=pmon BUILD_DIR=$(TOP) THREADS=$(TOP_THREADS) TOP_THREADS=$(TOP_THREADS) \
-  ABSTRACT_DIR=$(ACCUM_ABSTRACT)
 
-# The partition's abstract: its LEF, and one timing view per corner, each written in a session
+# Timing views of the routed partition, from its extracted parasitics with the tree in place, one
+# corner a session; the top's clock tree and everything after it use these
+ACCUM_VIEWS := $(ACCUM)/views
+ACCUM_VIEWS_KEY := $(call key,flow/top/corner.tcl flow/top/views.tcl,$(ACCUM_finish_KEY))
+ACCUM_VIEWS_STAMP := $(ACCUM_VIEWS)/stamps/views.$(ACCUM_VIEWS_KEY)
+$(ACCUM_VIEWS_STAMP): | $(ACCUM_finish_STAMP)
+	@mkdir -p $(ACCUM_VIEWS)/stamps $(ACCUM_VIEWS)/logs
+	@rm -f $(ACCUM_VIEWS)/stamps/views.*
+	@echo "pmon_accum views"
+	for corner in SS FF TT; do \
+	  TOP_THREADS=$(TOP_THREADS) CORNER=$$corner VIEW_DIR=$(ACCUM_VIEWS) ACCUM_FINAL=$(ACCUM)/final \
+	    $(OPENROAD) -no_init -no_splash -exit flow/top/views.tcl \
+	    > $(ACCUM_VIEWS)/logs/views_$$corner.log 2>&1 \
+	    || { tail -30 $(ACCUM_VIEWS)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+# Every stage of the top reads the routed partition's LEF, whose obstructions cover all of its
+# wiring, and its timing views. The placed partition's abstract gives only an early look.
+TOP_ENV := LEVEL=pmon BUILD_DIR=$(TOP) THREADS=$(TOP_THREADS) TOP_THREADS=$(TOP_THREADS) \
+  ABSTRACT_DIR=$(ACCUM_VIEWS)
+
+# The placed partition's abstract, for an early look at the top: its LEF, and one timing view per corner, each written in a session
 # of its own, because with both corners loaded the fast view gets the slow clock-to-output; and
 # its power at the typical corner, for the top's drop analysis.
 ACCUM_ABSTRACT_KEY := $(call key,flow/top/corner.tcl flow/top/abstract.tcl,$(ACCUM_detail_place_KEY))
@@ -25,8 +45,8 @@ $(ACCUM_ABSTRACT_STAMP): | $(ACCUM_detail_place_STAMP)
 	@touch $@
 
 # top stages: stage, stage before, own inputs
-TOP_synth_KEY := $(pmon_SYNTH_KEY)$(ACCUM_ABSTRACT_KEY)
-TOP_synth_STAMP := $(pmon_SYNTH_STAMP) $(ACCUM_ABSTRACT_STAMP)
+TOP_synth_KEY := $(pmon_SYNTH_KEY)$(ACCUM_VIEWS_KEY)
+TOP_synth_STAMP := $(pmon_SYNTH_STAMP) $(ACCUM_VIEWS_STAMP)
 
 define top_stage
 TOP_$(1)_KEY := $$(call key,$(FLOW_SHARED) flow/top/level.tcl flow/top/$(1).tcl $(3),$$(TOP_$(2)_KEY))
@@ -55,35 +75,15 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --level pmon_accum
 	python3 scripts/check_floorplan.py --level pmon
 
-# Timing views of the routed partition, from its extracted parasitics with the tree in place, one
-# corner a session; the top's clock tree and everything after it use these
-ACCUM_VIEWS := $(ACCUM)/views
-ACCUM_VIEWS_KEY := $(call key,flow/top/corner.tcl flow/top/views.tcl,$(ACCUM_finish_KEY))
-ACCUM_VIEWS_STAMP := $(ACCUM_VIEWS)/stamps/views.$(ACCUM_VIEWS_KEY)
-$(ACCUM_VIEWS_STAMP): | $(ACCUM_finish_STAMP)
-	@mkdir -p $(ACCUM_VIEWS)/stamps $(ACCUM_VIEWS)/logs
-	@rm -f $(ACCUM_VIEWS)/stamps/views.*
-	@echo "pmon_accum views"
-	for corner in SS FF TT; do \
-	  TOP_THREADS=$(TOP_THREADS) CORNER=$$corner VIEW_DIR=$(ACCUM_VIEWS) ACCUM_FINAL=$(ACCUM)/final \
-	    $(OPENROAD) -no_init -no_splash -exit flow/top/views.tcl \
-	    > $(ACCUM_VIEWS)/logs/views_$$corner.log 2>&1 \
-	    || { tail -30 $(ACCUM_VIEWS)/logs/views_$$corner.log; exit 1; }; \
-	done
-	@touch $@
-
-TOP_FINAL_ENV := LEVEL=pmon BUILD_DIR=$(TOP) THREADS=$(TOP_THREADS) TOP_THREADS=$(TOP_THREADS) \
-  ABSTRACT_DIR=$(ACCUM_VIEWS)
-
 # stages after placement: stage, stage before, own inputs
 define top_final_stage
-TOP_$(1)_KEY := $$(call key,$(FLOW_SHARED) flow/top/level.tcl flow/common/clock.tcl flow/top/$(1).tcl $(3),$$(TOP_$(2)_KEY)$$(ACCUM_VIEWS_KEY))
+TOP_$(1)_KEY := $$(call key,$(FLOW_SHARED) flow/top/level.tcl flow/common/clock.tcl flow/common/repair.tcl flow/top/$(1).tcl $(3),$$(TOP_$(2)_KEY)$$(ACCUM_VIEWS_KEY))
 TOP_$(1)_STAMP := $(TOP)/stamps/$(1).$$(TOP_$(1)_KEY)
 $$(TOP_$(1)_STAMP): | $$(TOP_$(2)_STAMP) $$(ACCUM_VIEWS_STAMP)
 	@mkdir -p $(TOP)/stamps $(TOP)/logs $(TOP)/reports
 	@rm -f $(TOP)/stamps/$(1).*
 	@echo "pmon $(1)"
-	$(TOP_FINAL_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/$(1).tcl \
+	$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/$(1).tcl \
 	  > $(TOP)/logs/$(1).log 2>&1 || { tail -30 $(TOP)/logs/$(1).log; exit 1; }
 	@touch $$@
 top-$(1): $$(TOP_$(1)_STAMP)

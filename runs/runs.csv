@@ -26,3 +26,12 @@ top-route-0,pmon,global route (clock nets on M2 to M7; stopped in hold repair),,
 top-route-1,pmon,global route (clock nets on M5 to M7),5.1,0.0,12.0,0,,8648,60754
 top-route-2,pmon,detailed route (extracted at finish),-21.8,-195.1,-0.2,0,0,8648,60754
 top-eco-1,pmon,ECO (threshold-voltage swaps: 145 on setup paths and 34 slew drivers),0.6,0.0,-0.2,,0,8648,60754
+accum-synth-3,pmon_accum,synthesis (LANES 4; top flops without load removed),,,,,,2085,15170
+accum-place-5,pmon_accum,detailed placement (LANES 4; 56.43 x 142.56 um),18.4,0.0,10.0,0,,2356,16817
+accum-cts-3,pmon_accum,clock tree (leaf balancing with stale parasitics after swaps; spread 41 ps after repair; stopped),,,,,,,
+accum-cts-4,pmon_accum,clock tree (gates ICGx2 SLVT; balancing with nets estimated again; tree locked during repair),10.0,0.0,14.7,,,2530,18809
+accum-route-3,pmon_accum,global route (clock nets M4 to M6; balancing on the global route estimate stopped with EST-0104),,,,,,,
+accum-route-4,pmon_accum,global route,5.0,0.0,12.1,0,,2532,18820
+accum-route-5,pmon_accum,detailed route (estimate at the stage),-15.5,-76.6,-14.9,0,0,2532,18820
+accum-eco-3,pmon_accum,ECO (extracted; leaf threshold-voltage swaps for the clock),11.2,0.0,10.6,,0,2532,18820
+top-place-8,pmon,detailed placement (LANES 4; die 267.46 x 205.74 um; routed partition LEF),0.7,0.0,7.7,0,,7306,48451

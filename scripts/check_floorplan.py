@@ -35,12 +35,10 @@ LEVELS = {
         "aspect": (1.29, 1.31),
         "channel_max_um": 12.0,
         "strip_min_um": 48.0,
-        "chains": {
-            0: ("clk", "rise"),
-            1: ("clk", "rise"),
-            2: ("clk", "fall"),
-            3: ("reg_clk", "rise"),
-        },
+        "die_area_max_um2": 58000.0,
+        "chains": {**{index: ("clk", "rise") for index in range(14)},
+                   14: ("clk", "fall"),
+                   15: ("reg_clk", "rise")},
         "partition_chains": 4,
     },
 }
@@ -299,6 +297,9 @@ def check_top_floorplan(check, design, level):
     low, high = level["aspect"]
     check.item("die aspect", low <= aspect <= high,
                f"{design.um(design.die.dx()):.2f} x {design.um(design.die.dy()):.2f} um, {aspect:.3f}:1")
+    area = design.um(design.die.dx()) * design.um(design.die.dy())
+    check.item("die area", area <= level["die_area_max_um2"],
+               f"{area:.0f} um2, at most {level['die_area_max_um2']:.0f} um2")
     partitions = sorted((macro for macro in design.macros if macro.getMaster().getName() == "pmon_accum"),
                         key=lambda macro: macro.getBBox().xMin())
     names = [macro.getName() for macro in partitions]

@@ -38,7 +38,6 @@ IR_SUM_MAX_PCT = 2.5
 SUPPLY_MV = 630.0
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-HOLD_NAME = re.compile(r"(^|[/.])hold\d+$")
 HOLD_LOG = re.compile(r"Inserted (\d+) hold buffers")
 SYMBOL_PORT = re.compile(r"^sym_(valid|point\[\d+\]|err_i\[\d+\]|err_q\[\d+\])$")
 
@@ -65,6 +64,7 @@ class Levels:
         self.args = args
         self.designs = {}
         self.errors = {}
+        self.extra_hold = {}
 
     def path(self, level):
         given = self.args.partition_odb if level == PARTITION else self.args.top_odb
@@ -113,14 +113,28 @@ def check_slvt(check, levels):
 
 def logged_hold_buffers(paths):
     total = 0
-    read = []
     for path in paths:
         if not os.path.isfile(path):
             raise RuntimeError(f"stage log {path} is missing, so hold repairs cannot be counted")
-        found = [int(count) for count in HOLD_LOG.findall(open(path, errors="replace").read())]
-        total += sum(found)
-        read.append(f"{os.path.basename(path)} {sum(found)}" if found else os.path.basename(path))
-    return total, read
+        total += sum(int(count) for count in HOLD_LOG.findall(open(path, errors="replace").read()))
+    return total
+
+
+# The flow writes the cells that each hold repair inserts to reports/STAGE_hold_cells.txt. A listed
+# cell that a later repair removed is not in the database; every one that is must be a buffer.
+def listed_hold_cells(levels, level):
+    folder = os.path.join(os.path.dirname(STAGES["place"][level][0]), "reports")
+    lists = sorted(glob.glob(os.path.join(folder, "*_hold_cells.txt")))
+    if not lists:
+        raise RuntimeError(f"no hold cell lists in {folder}, so hold buffers cannot be counted")
+    names = set()
+    read = []
+    for path in lists:
+        listed = [line.strip() for line in open(path) if line.strip()]
+        names.update(listed)
+        read.append(f"{os.path.basename(path)} {len(listed)}")
+    names.update(levels.extra_hold.get(level, []))
+    return names, read
 
 
 def check_hold(check, levels):
@@ -128,20 +142,14 @@ def check_hold(check, levels):
     for level in (PARTITION, "pmon"):
         design = levels.get(level)
         cells = standard_cells(design)
-        named = [inst for inst in cells if HOLD_NAME.search(inst.getName())]
-        odd = [inst.getName() for inst in named if not is_buffer(inst)]
-        logged, read = logged_hold_buffers(levels.logs(level))
-
-        # OpenROAD names the buffers of repair_timing -hold hold<n> and logs their
-        # count as RSZ-0032. Later repair can remove some but adds none.
-        reliable = not odd and len(named) <= logged and (logged == 0 or len(named) > 0)
-        if odd:
-            found = f"{len(odd)} cells named hold<n> are not buffers: {' '.join(odd[:4])}"
-        else:
-            found = f"{len(named)} buffers named hold<n>"
-        check.item(f"hold buffers identified {level}", reliable,
-                   f"{found}, stage logs report {logged} inserted ({', '.join(read) or 'no logs'})")
-        figures[level] = (area_um2(design, named), area_um2(design, cells), len(named))
+        names, read = listed_hold_cells(levels, level)
+        held = [inst for inst in cells if inst.getName() in names]
+        odd = [inst.getName() for inst in held if not is_buffer(inst)]
+        logged = logged_hold_buffers(levels.logs(level))
+        check.item(f"hold buffers identified {level}", not odd and len(names) >= len(held),
+                   f"{len(held)} of {len(names)} listed hold cells in the database ({', '.join(read)}); "
+                   f"stage logs report {logged} inserted" + (f"; not buffers: {' '.join(odd[:4])}" if odd else ""))
+        figures[level] = (area_um2(design, held), area_um2(design, cells), len(held))
 
     hold = figures["pmon"][0] + PARTITION_COPIES * figures[PARTITION][0]
     total = figures["pmon"][1] + PARTITION_COPIES * figures[PARTITION][1]
@@ -375,7 +383,8 @@ def add_hold_buffers(levels):
         buffer.findITerm("Y").connect(fresh)
         added += 1
     design.cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
-    print(f"demo-bad: {added} buffers named hold<n> put before partition flops in memory")
+    levels.extra_hold[PARTITION] = [f"hold{900000 + index}" for index in range(added)]
+    print(f"demo-bad: {added} buffers put before partition flops in memory and listed as hold cells")
 
 
 def cut_symbol_paths(top):

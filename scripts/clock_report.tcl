@@ -12,7 +12,7 @@ set accum_netlist [setting CLOCK_ACCUM_NETLIST]
 set spef [setting CLOCK_SPEF]
 set accum_spef [setting CLOCK_ACCUM_SPEF]
 set estimate [setting CLOCK_ESTIMATE]
-set accum_lib [setting CLOCK_ACCUM_LIB build/pmon_accum/abstract/pmon_accum_SS.lib]
+set accum_lib [setting CLOCK_ACCUM_LIB build/pmon_accum/views/pmon_accum_SS.lib]
 set accum_table [setting CLOCK_ACCUM_TABLE build/clockflat/pmon_accum/clock_table.txt]
 set out_dir [setting CLOCK_OUT build/clockflat/$level]
 set clock_name [setting CLOCK_NAME clk]
@@ -445,6 +445,28 @@ proc budget {label figures target tolerance} {
     $label $count $low $mean $high $target $tolerance [expr {$inside ? "inside" : "outside"}]]
 }
 
+# the partition's share of the window: every sink within the spread of each other, nominal
+proc spread_verdict {label figures limit} {
+  lassign $figures count early low mean high late
+  if {!$count} {
+    verdict 0 "$label: no sinks"
+    return
+  }
+  verdict [expr {$high - $low <= $limit}] [format "%s: nominal spread %.1f ps (%.1f to %.1f) against %g ps" \
+    $label [expr {$high - $low}] $low $high $limit]
+}
+
+proc mean_verdict {label figures tolerance} {
+  lassign $figures count early low mean high late
+  if {!$count} {
+    verdict 0 "$label: no sinks"
+    return
+  }
+  set off [expr {max($high - $mean, $mean - $low)}]
+  verdict [expr {$off <= $tolerance}] [format "%s: %.1f ps from their mean of %.1f ps at most, against %g ps" \
+    $label $off $mean $tolerance]
+}
+
 proc records_of {selection} {
   return [lmap sink $selection {lrange $sink 4 6}]
 }
@@ -485,8 +507,8 @@ if {$level eq "pmon_accum"} {
     add_row macro [lindex $sink 0] [statistics [list [lrange $sink 4 6]]]
   }
   add_row pinload [lindex $pin_load 0] [statistics [list [lrange $pin_load 1 3]]]
-  budget "partition sinks from the clk pin" [statistics [records_of $sinks]] 160 20
-  budget "partition boundary registers from the clk pin" [statistics [records_of $boundary_sinks]] 160 10
+  spread_verdict "partition sinks from the clk pin" [statistics [records_of $sinks]] [setting CLOCK_SPREAD_LIMIT 25]
+  mean_verdict "partition boundary registers" [statistics [records_of $boundary_sinks]] [setting CLOCK_BOUNDARY_LIMIT 10]
   puts [format "budget note: %.1f ps of these lie between the clk pin and its first load (%s), the SDC's driving cell and the pin's wire" \
     [lindex $pin_load 2] [lindex $pin_load 0]]
   verdict [expr {[llength $boundary_sinks] > 0}] "boundary registers found ([llength $boundary_sinks])"
@@ -501,7 +523,6 @@ if {$level eq "pmon_accum"} {
     }
     set pin [dict get $partition_pins $copy]
     add_row pin $copy/clk [statistics [list $pin]]
-    budget "$copy clk pin from the clk port" [statistics [list $pin]] 140 5
     if {$level eq "flat"} {
       set copy_sinks [lsearch -all -inline -index 3 -exact $sinks $copy]
       set copy_boundary [lmap sink $copy_sinks {expr {[dict exists $boundary [lindex $sink 1]] ? $sink : [continue]}}]
@@ -509,8 +530,8 @@ if {$level eq "pmon_accum"} {
       add_row group $copy/sinks [statistics [records_of $copy_sinks]]
       add_row group $copy/boundary_registers [statistics [records_of $copy_boundary]]
       add_row group $copy/sinks_from_pin [statistics [shifted [records_of $copy_sinks] $pin]]
-      budget "$copy sinks from its clk pin" [statistics [shifted [records_of $copy_sinks] $pin]] 160 20
-      budget "$copy boundary registers from its clk pin" [statistics [shifted [records_of $copy_boundary] $pin]] 160 10
+      spread_verdict "$copy sinks from its clk pin" [statistics [shifted [records_of $copy_sinks] $pin]] [setting CLOCK_SPREAD_LIMIT 25]
+      mean_verdict "$copy boundary registers" [statistics [shifted [records_of $copy_boundary] $pin]] [setting CLOCK_BOUNDARY_LIMIT 10]
       foreach sink [lsort -index 0 [lsearch -all -inline -index 2 $copy_sinks macro]] {
         add_row macro [lindex $sink 0] [statistics [list [lrange $sink 4 6]]]
       }
@@ -542,9 +563,9 @@ if {$level eq "pmon_accum"} {
           if {[lindex $figures end] > $sink_limit} {
             incr partition_over
           }
-          budget "$copy sinks from its clk pin" $from_pin 160 20
+          spread_verdict "$copy sinks from its clk pin" $from_pin [setting CLOCK_SPREAD_LIMIT 25]
         } elseif {$name eq "boundary_registers"} {
-          budget "$copy boundary registers from its clk pin" $from_pin 160 10
+          mean_verdict "$copy boundary registers" $from_pin [setting CLOCK_BOUNDARY_LIMIT 10]
         }
       }
     }
@@ -554,6 +575,8 @@ if {$level eq "pmon_accum"} {
   foreach sink [lsort -index 0 $top_macros] {
     add_row macro [lindex $sink 0] [statistics [list [lrange $sink 4 6]]]
   }
+  set pin_figures [statistics [dict values $partition_pins]]
+  spread_verdict "partition clk pins from the clk port" $pin_figures [setting CLOCK_PIN_LIMIT 5]
   budget "top flops and memory clock pins from the clk port" [statistics [records_of $top_sinks]] 300 25
   budget "top port registers from the clk port" [statistics [records_of $port_sinks]] 300 10
   verdict [expr {[llength $port_sinks] > 0}] "top port registers found ([llength $port_sinks])"

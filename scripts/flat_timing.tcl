@@ -181,6 +181,17 @@ foreach check {setup hold} side {max min} {
   }
   lappend crossing ""
 }
+# the symbol-bus hops into each partition's L0 registers, where the two trees meet
+foreach copy $copies {
+  foreach check {setup hold} side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -through [get_pins $copy/sym_*] -group_path_count 1] 0]
+    if {$path eq ""} {
+      give_up "no $check path through the symbol pins of $copy"
+    }
+    dict set figures ${copy}_symbol_hop_${check}_ps [format %.1f [expr {[$path slack] * 1e12}]]
+  }
+}
+
 set handle [open $out_dir/crossing.rpt w]
 puts $handle [join $crossing "\n"]
 close $handle

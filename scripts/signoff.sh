@@ -55,10 +55,16 @@ step clock-flat env CLOCK_LEVEL=flat CLOCK_NETLIST=$top/pmon.v CLOCK_SPEF=$top/p
 step flat-timing python3 scripts/flat_timing.py --top-netlist $top/pmon.v --accum-netlist $accum/pmon_accum.v \
   --top-spef $top/pmon.spef --accum-spef $accum/pmon_accum.spef --threads "$threads"
 
-# scan shift through every chain of the partition, and no unknown control output after reset
+# scan shift through every chain of both levels, and no unknown control output after reset
 step scan-pmon_accum python3 scripts/scan_shift.py --netlist $accum/pmon_accum.v --top pmon_accum \
   --chains 4 --models tb/macros/fakeregfile_64x64.sv --build build/scan/final_accum
+step scan-pmon python3 scripts/scan_shift.py --netlist $top/pmon.v --top pmon --chains 32 \
+  --block pmon_accum=$accum/pmon_accum.v:4 --models tb/macros/fakeram7_128x64.sv tb/macros/fakeram7_256x32.sv \
+  tb/macros/fakeram7_64x28.sv tb/macros/fakeregfile_64x64.sv --simulator verilator --jobs "$threads" \
+  --build build/scan/final_top
 step xcheck python3 scripts/xcheck.py
+step xcheck-netlist python3 scripts/xcheck.py --netlist --full --top-netlist $top/pmon.v \
+  --partition-netlist $accum/pmon_accum.v --build build/targets/xcheck_final
 
 echo
 for name in "${failures[@]}"; do

@@ -52,6 +52,11 @@ what = "constant_output"
 names = ["drain_dropped[0]", "drain_dropped[1]"]
 reason = "the count steps by four lanes, so bits 0 and 1 are always zero; the top's sum keeps the full width"
 
+[[allow]]
+what = "constant_output"
+names = ["drain_count[23]", "drain_sum_sq[42]"]
+reason = "a lane's count word has 21 bits and its squared-error sum 40, so the sum of four lanes stays under 2^23 and 2^42 and the top bit is always zero; the drain widths are the package's, which serve up to six lanes"
+
 # test_mode reaches the partition for a uniform test interface, but the partition has no reset
 # synchronizer to bypass
 [[allow]]

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/clock.tcl
+source flow/common/repair.tcl
 
 open_stage 3_place
 set block [ord::get_db_block]
@@ -8,6 +9,8 @@ set block [ord::get_db_block]
 # Their clock pins are taken off the net here and hung on the nearest leaf of the register tree
 # afterwards, so they see the flops' latency.
 set macro_clock_pins [detach_macro_clocks fakeregfile*]
+
+strengthen_clock_gates
 
 set_clock_wire_rc
 # super-low threshold buffers keep the insertion delay near the budget
@@ -21,7 +24,17 @@ estimate_parasitics -placement
 pad_clock_root clk 160.0 BUFx4_ASAP7_75t_L
 repair_clock_nets
 estimate_parasitics -placement
-report_clock_latency -clocks clk -digits 1
+detailed_placement
+estimate_parasitics -placement
+balance_clock_tree
+detailed_placement
+estimate_parasitics -placement
+set clock_balance_insert 0
+balance_clock_tree
+detailed_placement
+estimate_parasitics -placement
+report_sink_spread "tree held"
+set_clock_cells_status LOCKED
 
 # The SDC is read again with the tree in place, so that the port delays count from the
 # registers' mean arrival.
@@ -31,9 +44,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold_listed cts -hold_margin 15
 detailed_placement
 check_placement -verbose
+set_clock_cells_status PLACED
 estimate_parasitics -placement
 
 report_stage cts

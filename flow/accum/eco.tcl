@@ -14,6 +14,14 @@ read_spef -corner slow $build_dir/5_2_route.spef
 read_spef -corner fast $build_dir/5_2_route.spef
 report_stage eco_before
 
+# Routing moves the clock arrivals a little from the global route estimate. The leaves of the
+# tree are balanced again with threshold voltage swaps alone, which keep every outline and wire.
+source flow/common/clock.tcl
+set clock_balance_same_size 1
+set clock_balance_insert 0
+set clock_balance_parasitics extracted
+balance_clock_tree
+
 # The global router is told of every cell swap, so it is set up first. On each of the worst
 # setup paths every cell that is not yet of the super-low threshold voltage takes that flavour,
 # which has the same outline and pins, until the paths meet the margin.

@@ -160,15 +160,18 @@ proc attach_macro_clocks {detached port} {
 
 # register and macro clock pins reached by the clock, each with its rising-edge arrival at the
 # slow corner, late; kind is flop, macro or all
+# The partitions' clock pins are not sinks: their registers lie behind them. Only clk's
+# registers count, so the register port's flops stay out.
 proc clock_sink_arrivals {{kind all}} {
   set arrivals {}
   set pins {}
   if {$kind != "macro"} {
-    set pins [get_pins -of_objects [all_registers] -filter "is_clock==1"]
+    set pins [get_pins -of_objects [get_cells -quiet [all_registers -clock [get_clocks clk]] -filter "ref_name != pmon_accum"] \
+      -filter "is_clock==1"]
   }
   if {$kind != "flop"} {
     foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] isBlock]} {
+      if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] != "pmon_accum"} {
         lappend pins {*}[get_pins -of_objects [sta::find_instance [$inst getName]] -filter "is_clock==1"]
       }
     }
@@ -230,4 +233,262 @@ proc report_clock_summary {file} {
   }
   close $handle
   puts [exec cat $file]
+}
+
+# clock pins of the registers and macros, grouped by the cell that drives their net
+# clock pins of the registers and macros, grouped by the buffer or clock gate that lies depth
+# stages above them (1 for the driver of their own net)
+proc clock_leaves {{depth 1}} {
+  set leaves {}
+  dict for {name arrival} [clock_sink_arrivals] {
+    set pin [get_pins $name]
+    set driver_cell ""
+    for {set level 0} {$level < $depth} {incr level} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net == ""} {
+        break
+      }
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$driver == ""} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUF|ICG)} $master]} {
+        break
+      }
+      set driver_cell $cell
+      set pin [lindex [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"] 0]
+      if {$pin == ""} {
+        set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+      }
+    }
+    if {$driver_cell != "" && $level == $depth} {
+      dict lappend leaves [get_full_name $driver_cell] $name
+    }
+  }
+  return $leaves
+}
+
+proc leaf_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# masters a leaf driver may take: buffers or clock gates of the kit's sizes in all three
+# threshold voltages, without the weak sizes that the flow bars; on a routed database only the
+# same size, whose outline and pins are the same
+set clock_balance_same_size 0
+
+# A new width loads the branch above and moves the leaf's siblings, and it must be legalized,
+# so a threshold voltage swap is preferred unless a new size comes nearer by this much (ps).
+set clock_balance_resize_cost 3.0
+set clock_balance_high 0.0
+set clock_balance_insert 1
+set clock_balance_parasitics placement
+set clock_balance_count 0
+proc leaf_masters {master} {
+  set db [ord::get_db]
+  if {$::clock_balance_same_size} {
+    regexp {^(.*)_ASAP7_75t_[A-Z]+$} $master -> sizes
+  } elseif {[string match ICG* $master]} {
+    set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  } else {
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+  }
+  # sizes within three steps of the present one, which is where the answer lies and keeps the
+  # search short
+  regexp {^(.*)_ASAP7_75t_[A-Z]+$} $master -> present
+  set index [lsearch -exact $sizes $present]
+  if {$index >= 0} {
+    set sizes [lrange $sizes [expr {max(0, $index - 3)}] [expr {$index + 3}]]
+  }
+  set masters {}
+  foreach size $sizes {
+    foreach vt {SL R L} {
+      set candidate [$db findMaster ${size}_ASAP7_75t_$vt]
+      if {$candidate != "NULL"} {
+        lappend masters $candidate
+      }
+    }
+  }
+  return $masters
+}
+
+# A swapped or inserted cell leaves its nets without parasitics until they are estimated again,
+# and the timer would then see no wire at all. Only the cell's own nets are estimated, which takes
+# a millisecond; extracted parasitics of a routed database stay as they are.
+proc refresh_cell_parasitics {cell} {
+  if {$::clock_balance_parasitics == "extracted"} {
+    return
+  }
+  foreach net [get_nets -quiet -of_objects $cell] {
+    est::estimate_parasitic_net $net
+  }
+}
+
+# A weak leaf with a slow edge would meet the target, but its delay then follows every small change
+# of its load, from legalization, hold buffers or routing, so the edge is kept sharp.
+set clock_balance_max_slew 45.0
+proc driver_slew {driver} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_cells $driver] -filter "direction == output"] {
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $slew
+}
+
+# Every leaf driver of the clock takes the size and threshold voltage whose sinks' mean late
+# arrival at the slow corner comes nearest the target, a leaf at a time, in a few rounds, because
+# a new size loads the branch above it. The tree builder balances at its own estimate and
+# coarsely across clock gates; this pass balances on the current parasitics, sinks of the
+# register files included. Returns the spread of the leaves' means.
+proc balance_clock_leaves {target tolerance {rounds 3} {depth 1}} {
+  set block [ord::get_db_block]
+  set leaves [clock_leaves $depth]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    set low 1e9
+    set high -1e9
+    dict for {driver pins} $leaves {
+      set inst [sta::sta_to_db_inst [get_cells $driver]]
+      set mean [leaf_mean $pins]
+      if {abs($mean - $target) > $tolerance} {
+        set best [$inst getMaster]
+        set best_error [expr {abs($mean - $target)}]
+        if {[driver_slew $driver] > $::clock_balance_max_slew} {
+          set best_error 1e9
+        }
+        foreach master [leaf_masters [$best getName]] {
+          if {$master == [$inst getMaster]} {
+            continue
+          }
+          set previous [$inst getMaster]
+          $inst swapMaster $master
+          refresh_cell_parasitics [get_cells $driver]
+          set error [expr {abs([leaf_mean $pins] - $target)}]
+          if {[$master getWidth] != [$previous getWidth]} {
+            set error [expr {$error + $::clock_balance_resize_cost}]
+          }
+          if {$error < $best_error - 0.2 && [driver_slew $driver] <= $::clock_balance_max_slew} {
+            set best $master
+            set best_error $error
+          }
+          $inst swapMaster $previous
+          refresh_cell_parasitics [get_cells $driver]
+        }
+        if {$best != [$inst getMaster]} {
+          $inst swapMaster $best
+          refresh_cell_parasitics [get_cells $driver]
+          incr changed
+        }
+        set mean [leaf_mean $pins]
+
+        # a leaf that no size brings late enough gets a small buffer in front of it
+        if {$mean < $target - $tolerance - 6.0 && $::clock_balance_insert} {
+          set input [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+          while {[$block findInst clock_balance_delay_$::clock_balance_count] != "NULL"} {
+            incr ::clock_balance_count
+          }
+          set name clock_balance_delay_$::clock_balance_count
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] $name]
+          set net [odb::dbNet_create $block ${name}_clk]
+          $net setSigType CLOCK
+          set upstream [$input getNet]
+          $input disconnect
+          [$buffer findITerm A] connect $upstream
+          [$buffer findITerm Y] connect $net
+          $input connect $net
+          lassign [$inst getLocation] x y
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          incr ::clock_balance_count
+          incr changed
+          refresh_cell_parasitics [get_cells $name]
+          refresh_cell_parasitics [get_cells $driver]
+          set mean [leaf_mean $pins]
+        }
+      }
+      set low [expr {min($low, $mean)}]
+      set high [expr {max($high, $mean)}]
+    }
+    set ::clock_balance_high $high
+    puts [format "clock: balance depth %d round %d, %d drivers changed, means %.1f to %.1f ps against %.1f" \
+      $depth $round $changed $low $high $target]
+    if {!$changed} {
+      break
+    }
+  }
+  return [expr {$high - $low}]
+}
+
+# the given share of the sinks arrive no later than this, at the slow corner, late
+proc sink_arrival_quantile {share} {
+  set sorted [lsort -real [dict values [clock_sink_arrivals]]]
+  return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+}
+
+proc report_sink_spread {label} {
+  set sorted [lsort -real [dict values [clock_sink_arrivals]]]
+  puts [format "clock: %s, %d sinks from %.1f to %.1f ps late at the slow corner, spread %.1f ps" \
+    $label [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+
+# The branches above the leaves first, then the leaves, towards the sink arrival that most sinks
+# already meet, because a slower cell is always at hand and a faster one not. A branch that no
+# size brings early enough then sets the target, and the rest are slowed to it: a few ps more
+# insertion delay cost less of the window than the same spread.
+proc balance_clock_tree {{target ""}} {
+  report_sink_spread "before balancing"
+  if {$target == ""} {
+    set target [sink_arrival_quantile 0.8]
+  }
+  balance_clock_leaves $target 4.0 2 2
+  set target [expr {max($target, $::clock_balance_high - 4.0)}]
+  balance_clock_leaves $target 2.0 3 1
+  set target [expr {max($target, $::clock_balance_high - 2.0)}]
+  balance_clock_leaves $target 2.0 2 1
+  report_sink_spread "after balancing"
+}
+
+# The clock tree's cells: buffers and inverters that drive clock nets, and the clock gates. They
+# are held in place while repair and legalization move the logic around them, because a moved
+# leaf buffer undoes the balance.
+proc set_clock_cells_status {status} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG)} $master]} {
+      continue
+    }
+    set clocked [is_clock_gate $inst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      $inst setPlacementStatus $status
+      incr count
+    }
+  }
+  puts "clock: $count clock tree cells $status"
+}
+
+# Clock gates come from synthesis at the smallest size. Each drives the root of a branch, and a
+# slow gate makes the tree builder delay every ungated branch to match it, so they take a
+# stronger super-low threshold size before the tree is built.
+proc strengthen_clock_gates {} {
+  set master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_gate $inst]} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  puts "clock: $count clock gates now [$master getName]"
 }

@@ -1,5 +1,6 @@
 source flow/top/level.tcl
 source flow/common/clock.tcl
+source flow/common/repair.tcl
 
 open_top_stage 3_place
 unset_case_analysis [get_ports test_mode]
@@ -11,6 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 # first, the memories hang on its leaves, and the partitions get a tree of their own from the port.
 set memory_clock_pins [detach_macro_clocks fakeram*]
 set partition_clock_pins [detach_macro_clocks pmon_accum]
+
+strengthen_clock_gates
 
 set_clock_wire_rc
 set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -69,17 +72,10 @@ estimate_parasitics -placement
 # The partitions' registers stand at the pin's arrival plus the insertion delay that their view
 # states. Whichever side is early gets delay at its root, so the top's registers and memories
 # meet the partitions' registers.
-set view [open $::env(ABSTRACT_DIR)/pmon_accum_SS.lib]
-regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $view] -> inside
-close $view
+set inside [partition_insertion $::env(ABSTRACT_DIR)/pmon_accum_SS.lib]
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == pmon_accum" *] -filter "name == clk"]
 proc partition_arrival {} {
-  global partition_pins inside
-  set total 0.0
-  foreach pin $::partition_pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $partition_pins] + $inside}]
+  return [partition_sink_arrival $::inside]
 }
 proc top_arrival {} {
   return [mean_sink_arrival]
@@ -118,6 +114,7 @@ proc balance_roots {} {
   }
   return $added
 }
+remove_late_delay_buffers [sink_arrival_quantile 0.5] 6.0
 balance_roots
 
 # The balance buffers stand at the port, and the register tree's roots may be far from it. Long
@@ -127,10 +124,25 @@ repair_clock_nets -max_wire_length 100
 estimate_parasitics -placement
 set added [balance_roots]
 puts [format "clock: %d balance buffers, top sinks %.1f ps, partition sinks %.1f ps" $added [top_arrival] [partition_arrival]]
+
+# every leaf of the top's tree towards the partitions' registers, once the tree is legal and
+# again once the delay buffers that this adds are
+detailed_placement
+estimate_parasitics -placement
+balance_top_tree [partition_arrival]
+set added [balance_roots]
+detailed_placement
+estimate_parasitics -placement
+set clock_balance_insert 0
+balance_top_tree [partition_arrival]
+detailed_placement
+estimate_parasitics -placement
+report_sink_spread "tree held"
+puts [format "clock: %d balance buffers, top sinks %.1f ps, partition sinks %.1f ps" $added [top_arrival] [partition_arrival]]
+set_clock_cells_status LOCKED
 foreach pin $partition_pins {
   puts [format "clock: %s late arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
-detailed_placement
 report_clock_summary $report_dir/cts_clock_tree.rpt
 
 # the constraints again with the tree in place, so that port delays count from the registers'
@@ -142,9 +154,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold_listed cts -hold_margin 10
 detailed_placement
 check_placement -verbose
+set_clock_cells_status PLACED
 estimate_parasitics -placement
 
 report_stage cts

@@ -26,23 +26,59 @@ set partition_master [[$block findInst [lindex $partitions 0]] getMaster]
 set partition_width [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
 
-# The die is 1.3 times as wide as it is high. Its height holds the partitions and a north strip of at
-# least 48 um, for the 42 um 256x32 memory and its halo; its width holds the partition row with
-# gaps of at least 6 um. Whichever binds sets the other.
+# The top's own cell area at scan size, each flop counted as its scan twin
+set cell_area 0.0
+set memory_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getName] == "pmon_accum"} {
+    continue
+  }
+  if {[$master isBlock]} {
+    set memory_area [expr {$memory_area + $area}]
+    continue
+  }
+  if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge size vt]} {
+    set twin [[ord::get_db] findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
+    set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# The north strip holds the top's cells as routed at 54% utilization, with the memories and
+# their halos. Clock tree, hold and repair buffers grew the top's area by about 18% over its
+# synthesis area at scan size in the first full pass (about 7,330 to 8,648 um2), so the strip is
+# sized for that.
+# The die is 1.3 times as wide as it is high, which fixes its height from the strip's area.
 set aspect 1.3
 set core_margin 1.08
+set utilization 0.54
+set routed_growth 1.18
 set strip_min 48.0
-set gap_min 6.0
 set channel_max 12.0
 set partition_bottom [expr {$core_margin + $row_height}]
-set height_needed [expr {$partition_bottom + $partition_height + $strip_min}]
-set width_needed [expr {4 * $partition_width + 5 * $gap_min + 2 * $core_margin}]
-set die_height [expr {max($height_needed, $width_needed / $aspect)}]
+set partition_top_needed [expr {$partition_bottom + $partition_height}]
+set strip_area [expr {$cell_area * $routed_growth / $utilization + $memory_area * 1.3}]
+set die_height [expr {($partition_top_needed + sqrt($partition_top_needed ** 2 + 4.0 * $strip_area / $aspect)) / 2.0}]
+set die_height [expr {max($die_height, $partition_top_needed + $strip_min)}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
 set die_width [snap [expr {$aspect * $die_height}] $site_width]
+puts [format "floorplan: top cells %.1f um2 at scan size, memories %.1f um2, strip area needed %.1f um2" \
+  $cell_area $memory_area $strip_area]
+
+# Partitions in lane order from west to east along the south edge, channels of a little under
+# 12 um between them (place_macro moves each onto the track grid), and the row of four centred.
+# The core's west and east edges are the row's, so no margin beside the partitions is left
+# without power straps.
+set free [expr {$die_width - 2 * $core_margin - 4 * $partition_width}]
+set channel [expr {min($free / 3.0, $channel_max - 0.1)}]
+set channel [expr {floor($channel / $site_width) * $site_width}]
+set west_edge [snap [expr {($die_width - 4 * $partition_width - 3 * $channel) / 2.0}] $site_width]
+set east_edge [expr {$west_edge + 4 * $partition_width + 3 * $channel}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $west_edge $core_margin $east_edge [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_top_layers
 
@@ -50,13 +86,8 @@ set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
+set west_edge $core_left
 
-# Partitions in lane order from west to east along the south edge. Equal gaps while they stay
-# under 12 um, otherwise 12 um channels and the rest split between the west and east margins.
-set free [expr {$core_right - $core_left - 4 * $partition_width}]
-set channel [expr {min($free / 5.0, $channel_max)}]
-set channel [expr {floor($channel / $site_width) * $site_width}]
-set west_edge [snap [expr {$core_left + ($free - 3 * $channel) / 2.0}] $site_width]
 set index 0
 foreach name $partitions {
   set x [expr {$west_edge + $index * ($partition_width + $channel)}]
@@ -88,19 +119,17 @@ if {$strip_depth < $strip_min} {
   error "floorplan: the north strip is $strip_depth um deep"
 }
 
-# Rows cover the strip and the margins beside the top 60 um of the partitions. Lower down, the
-# margins that the die's shape leaves stay empty, so that no top logic strays far from the strip.
-set pocket_depth 60.0
-set logic_bottom [expr {$partition_top - $pocket_depth}]
+# Rows cover only the strip above the partitions and their halo. The channels and the narrow
+# margins beside the partitions stay plain.
+set partition_halo 2.0
+set logic_bottom [expr {$partition_top + $partition_halo}]
 foreach row [$block getRows] {
   if {[microns [[$row getBBox] yMin]] < $logic_bottom} {
     odb::dbRow_destroy $row
   }
 }
-puts [format "floorplan: rows in the strip and in %.3f um of the margins" $pocket_depth]
+puts [format "floorplan: rows from %.3f um up" $logic_bottom]
 
-# Rows inside the channels are cut away whole, so the channels stay plain.
-set partition_halo 2.0
 set channel_halo [expr {([tcl::mathfunc::max {*}$channels] + $site_width) / 2.0}]
 foreach name $partitions {
   set_macro_halo -macro_name $name -halo [list $channel_halo $partition_halo $channel_halo $partition_halo]
@@ -192,7 +221,7 @@ set chains [llength [get_ports scan_in*]]
 for {set chain 0} {$chain < $chains} {incr chain} {
   lappend east_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set east_pitch 0.96
+set east_pitch 0.768
 set east_top [expr {$die_height - ($strip_depth - ([llength $east_pins] - 1) * $east_pitch) / 2.0}]
 set index 0
 foreach pin $east_pins {

@@ -1,5 +1,6 @@
 source flow/top/level.tcl
 source flow/common/clock.tcl
+source flow/common/repair.tcl
 
 set ::clock_tree_built 1
 open_top_stage 4_cts
@@ -15,12 +16,19 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# The tree keeps the balance made at the clock tree stage: its cells stay where they are while
+# repair and legalization move the logic. The estimate cannot be brought up to date cell by cell
+# once it comes from the global route, so the leaves are balanced again only on the routed
+# database.
+set_clock_cells_status LOCKED
+
 # repair against the routed estimate; hold keeps a margin for the flat timing at the top
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 12
+repair_hold_listed global_route -hold_margin 12
 detailed_placement
 check_placement -verbose
+set_clock_cells_status PLACED
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_final.rpt
 estimate_parasitics -global_routing

@@ -157,7 +157,7 @@ foreach flop $hop_flops {
 }
 
 # chains by location
-set lengths [top_scan_stitch 5.4]
+set lengths [top_scan_stitch 5.4 [expr {[llength [get_ports scan_in*]] - 16}]]
 puts "scan: chain lengths $lengths"
 
 # buffer trees on scan_en, the resets and the other wide nets, a leaf in each 10 um tile and a

@@ -108,9 +108,10 @@ proc scan_end_clear {flops} {
   return $flops
 }
 
-# Chains 0 and 1 take the rising-edge flops of clk, west and east halves; chain 2 its falling-edge
-# flops and chain 3 the flops of reg_clk. A flop of any other domain stops the flow.
-proc top_scan_stitch {strip} {
+# The rising-edge flops of clk are split by x into columns, one chain each, so that no chain is
+# much longer than a partition's; the last two chains take the falling-edge flops of clk and the
+# flops of reg_clk. A flop of any other domain stops the flow.
+proc top_scan_stitch {strip chain_count} {
   set block [ord::get_db_block]
   set domains [dict create "clk rise" {} "clk fall" {} "reg_clk rise" {}]
   foreach inst [$block getInsts] {
@@ -126,12 +127,14 @@ proc top_scan_stitch {strip} {
   set rising [lsort -integer -command {apply {{a b} {
     expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
   }}} [dict get $domains "clk rise"]]
-  set half [expr {[llength $rising] / 2}]
-  set chains [list \
-    [lrange $rising 0 [expr {$half - 1}]] \
-    [lrange $rising $half end] \
-    [dict get $domains "clk fall"] \
-    [dict get $domains "reg_clk rise"]]
+  set columns [expr {$chain_count - 2}]
+  set chains {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * [llength $rising] / $columns}]
+    set last [expr {($column + 1) * [llength $rising] / $columns - 1}]
+    lappend chains [lrange $rising $first $last]
+  }
+  lappend chains [dict get $domains "clk fall"] [dict get $domains "reg_clk rise"]
   set lengths {}
   set index 0
   foreach flops $chains {
