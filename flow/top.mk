@@ -77,7 +77,7 @@ check-floorplan:
 
 # stages after placement: stage, stage before, own inputs
 define top_final_stage
-TOP_$(1)_KEY := $$(call key,$(FLOW_SHARED) flow/top/level.tcl flow/common/clock.tcl flow/common/repair.tcl flow/top/$(1).tcl $(3),$$(TOP_$(2)_KEY)$$(ACCUM_VIEWS_KEY))
+TOP_$(1)_KEY := $$(call key,$(FLOW_SHARED) flow/top/level.tcl flow/common/clock.tcl flow/common/repair.tcl flow/top/clock.tcl flow/top/$(1).tcl $(3),$$(TOP_$(2)_KEY)$$(ACCUM_VIEWS_KEY))
 TOP_$(1)_STAMP := $(TOP)/stamps/$(1).$$(TOP_$(1)_KEY)
 $$(TOP_$(1)_STAMP): | $$(TOP_$(2)_STAMP) $$(ACCUM_VIEWS_STAMP)
 	@mkdir -p $(TOP)/stamps $(TOP)/logs $(TOP)/reports

@@ -1,5 +1,6 @@
 source flow/top/level.tcl
 source flow/common/clock.tcl
+source flow/top/clock.tcl
 source flow/common/repair.tcl
 
 open_top_stage 3_place
@@ -130,6 +131,7 @@ puts [format "clock: %d balance buffers, top sinks %.1f ps, partition sinks %.1f
 detailed_placement
 estimate_parasitics -placement
 balance_top_tree [partition_arrival]
+remove_late_delay_buffers [partition_arrival] 6.0
 set added [balance_roots]
 detailed_placement
 estimate_parasitics -placement

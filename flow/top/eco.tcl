@@ -19,6 +19,7 @@ report_stage eco_before
 # top's tree are balanced again towards the partitions' registers with threshold voltage swaps
 # alone, which keep every outline and wire.
 source flow/common/clock.tcl
+source flow/top/clock.tcl
 set clock_balance_same_size 1
 set clock_balance_insert 0
 set clock_balance_parasitics extracted

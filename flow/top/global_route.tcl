@@ -1,5 +1,6 @@
 source flow/top/level.tcl
 source flow/common/clock.tcl
+source flow/top/clock.tcl
 source flow/common/repair.tcl
 
 set ::clock_tree_built 1
