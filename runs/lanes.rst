@@ -104,6 +104,13 @@ therefore expected at about 130,000 to 137,000 cells as placed, 17% to 23%
 over the 111,000 that the requirements state, which is an estimate. The
 six-lane design was routed at 173,298 cells.
 
-Not measured here: the top's own logic at ``LANES = 4``, and any placed or
-routed figure of the four-lane design. Nothing was added or removed to
-reach a figure.
+Nothing was added or removed to reach a figure.
+
+Measured at four lanes
+----------------------
+
+The four-lane build of runs accum-eco-3 and top-eco-4 gives 15,170 cells a
+partition and 46,199 of the top's own at synthesis (106,879 in all, with 35
+macros), and 18,820 a partition and 56,058 of the top's own as routed,
+131,338 in all without taps and fill. That is 23% more than at synthesis,
+and 18% above the stated estimate of 111,000.

@@ -35,3 +35,9 @@ accum-route-4,pmon_accum,global route,5.0,0.0,12.1,0,,2532,18820
 accum-route-5,pmon_accum,detailed route (estimate at the stage),-15.5,-76.6,-14.9,0,0,2532,18820
 accum-eco-3,pmon_accum,ECO (extracted; leaf threshold-voltage swaps for the clock),11.2,0.0,10.6,,0,2532,18820
 top-place-8,pmon,detailed placement (LANES 4; die 267.46 x 205.74 um; routed partition LEF),0.7,0.0,7.7,0,,7306,48451
+top-cts-3,pmon,clock tree (delay buffers of the tree builder taken out where late; leaves balanced; spread 30.1 ps held),11.2,0.0,9.7,,,7915,54754
+top-route-3,pmon,global route (clock nets M5 to M7; flat window estimate 112.0 ps),2.5,0.0,12.0,0,,8011,56058
+top-route-4,pmon,detailed route (estimate at the stage),12.9,0.0,4.4,0,0,8011,56058
+top-eco-2,pmon,ECO (extracted; leaf threshold-voltage swaps; setup swaps),5.6,0.0,-4.3,,0,8011,56058
+top-eco-3,pmon,ECO (hold swaps while walking the paths; crashed in get_property),,,,,,,
+top-eco-4,pmon,ECO (hold: 256 cells on short paths and into the partitions slowed by threshold voltage),5.6,0.0,-4.3,,0,8011,56058

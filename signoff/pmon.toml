@@ -110,3 +110,10 @@ from = ["u_accum*.drain_dropped"]
 to = ["drain_dropped"]
 reason = "the dropped count steps by four lanes, so bits 0 and 1 of each partition's count are tied to zero"
 
+
+# the partitions' top count and squared-error bits are tie cells, which have no clock
+[[crossing]]
+scheme = "static"
+from = ["u_accum*.drain_count", "u_accum*.drain_sum_sq"]
+to = ["drain_count", "drain_sum_sq"]
+reason = "a partition sums four lanes, so bit 23 of its count and bit 42 of its squared-error sum are tied to zero"

@@ -20,6 +20,23 @@ report_stage eco_before
 # alone, which keep every outline and wire.
 source flow/common/clock.tcl
 source flow/top/clock.tcl
+
+# The flat clock report takes each flop on its active edge, and the falling-edge flops of the
+# memory inputs arrive later on the falling edge than on the rising one, so here a leaf's mean
+# counts each sink on its own edge.
+set falling_edge [expr {[get_property [get_clocks clk] period] / 2.0}]
+proc leaf_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set cell [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
+    if {[regexp {^(SDFL|DFFL)} $cell]} {
+      set total [expr {$total + [get_property [get_pins $pin] arrival_max_fall] - $::falling_edge}]
+    } else {
+      set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+  }
+  return [expr {$total / [llength $pins]}]
+}
 set clock_balance_same_size 1
 set clock_balance_insert 0
 set clock_balance_parasitics extracted
@@ -76,6 +93,61 @@ foreach line [split $slew_report "\n"] {
       $inst swapMaster $master
       puts "eco: [$inst getName] swapped for the slew at $name"
     }
+  }
+}
+
+# Hold misses at the fast corner: cells on the short paths take a slower threshold voltage of the
+# same outline, one step at a time, where the setup slack through the cell leaves room for it.
+# The launching flop counts too. Paths into the partitions are held to a margin, because the
+# partitions' timing views carry no derate, so flat timing finds less hold slack there than the
+# views give.
+proc slower_master {master} {
+  set name [$master getName]
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_R} slower] || [regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} slower]} {
+    return [[ord::get_db] findMaster $slower]
+  }
+  return "NULL"
+}
+set partition_inputs [get_pins -of_objects [get_cells -filter "ref_name == pmon_accum" *] -filter "direction == input && name != clk"]
+# the cells' output pins on the paths, collected before any swap, since a swap frees the paths
+proc hold_path_outputs {paths} {
+  set outputs {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] == "output"} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+  }
+  return $outputs
+}
+set slowed 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set outputs [hold_path_outputs [find_timing_paths -path_delay min -corner fast -group_path_count 500 -slack_max 0]]
+  lappend outputs {*}[hold_path_outputs [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
+    -slack_max 15 -through $partition_inputs]]
+  if {![llength $outputs]} {
+    break
+  }
+  set before $slowed
+  foreach name [lsort -unique $outputs] {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst == "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [slower_master [$inst getMaster]]
+    if {$master == "NULL" || [get_property $pin slack_max] < 60.0} {
+      continue
+    }
+    $inst swapMaster $master
+    incr slowed
+  }
+  puts [format "eco: hold pass %d, %d cells slowed, worst hold %.1f ps, worst setup %.1f ps" $pass $slowed \
+    [worst_slack -min -corner fast] [worst_slack -max -corner slow]]
+  if {$slowed == $before} {
+    break
   }
 }
 

@@ -1,25 +1,28 @@
 # Frydek-PMON
 
 Frydek-PMON is the constellation SNR and achievable-rate monitor of a coherent
-optical DSP. It takes 24 decided symbol lanes per cycle at 1.0 GHz, keeps
-per-point statistics of the decision error in 24 lane tables, and computes
+optical DSP. It takes 16 decided symbol lanes per cycle at 1.0 GHz, keeps
+per-point statistics of the decision error in 16 lane tables, and computes
 per-point noise, nine ring SNRs and an achievable rate for each
 polarization. It is built in ASAP7 as the top level `pmon` around four copies
-of the hardened partition `pmon_accum` (six lanes each), with 51 SRAM macros.
+of the hardened partition `pmon_accum` (four lanes each), with 35 SRAM macros.
 
 ![pmon after routing: four partitions in a row along the south edge, top logic and memories in the north strip](runs/pmon-route.png)
 
-The design is not signed off. The partition `pmon_accum` is routed, has its
-GDS and passes its whole sign-off run (`SIGNOFF PASS`). The top `pmon` is
-routed with the four partitions as macros, and its assembled GDS is built,
-and its whole sign-off run ends `SIGNOFF OPEN`: hold, port-register skew,
-slew, seven shorts against the partitions' wiring, three registers of the
-RTL comparison and the size bar stay open, and the flat clock window is
-191.6 ps against 100 ps. Every miss
-stands in `signoff/pending` with its figure (runs/signoff.rst,
-runs/top-route.rst).
+The design is not signed off. The partition `pmon_accum` gives `SIGNOFF PASS`
+on its routed database (runs/accum-clock.rst). The top `pmon`, routed against
+the routed partition's LEF with the four partitions as macros and its GDS
+assembled with theirs, ended its whole sign-off run `SIGNOFF FAIL` only on
+five rows of `signoff/pending` that no longer fail (size, slew, port-register
+skew, LVS shorts and the RTL comparison), now removed, with hold at FF
+open: 0.4 ps on two scan inputs that reach a partition pin with no cell
+between. Flat across both levels, hold misses by
+3.1 ps on eight symbol-bus hops into the partitions, and the clock window
+with OCV is 114.2 ps against 100 ps, because the partition's own tree
+spreads 30.4 ps against its 25 ps share. Every miss stands in
+`signoff/pending` with its figure (runs/four-lanes.rst).
 
-RTL freeze: the RTL under `rtl/` is frozen as of commit 815bb50. A later
+RTL freeze: the RTL under `rtl/` is frozen as of commit d03b65b. A later
 change to it needs a reason from a report, a review or a failing test, named
 in its commit message.
 
@@ -31,30 +34,33 @@ says otherwise. Run names refer to `runs/runs.csv` and the records beside it.
 
 | target | required | measured | run |
 |---|---|---|---|
-| main clock, partition | 1.0 GHz, slack >= 0 | setup +5.5 ps, hold +3.8 ps (sign-off, extracted) | accum-eco-2, runs/signoff.rst |
-| main clock, top | 1.0 GHz, slack >= 0 | setup +0.6 ps; hold -3.7 ps at FF on 18 symbol capture registers (open) | top-eco-1, runs/signoff.rst |
-| flat timing, both levels | slack >= 0 | setup +0.6 ps at SS; hold -13.7 ps at FF (func), -10.9 ps (shift); boundary paths: setup +439 ps, hold -5.8 ps | `scripts/flat_timing.py`, runs/top-route.rst |
-| sustained throughput | 16 symbols per cycle at least | 24.000 (24 lanes) | bench, workload |
+| main clock, partition | 1.0 GHz, slack >= 0 | setup +11.2 ps, hold +10.6 ps (sign-off, extracted) | accum-eco-3 |
+| main clock, top | 1.0 GHz, slack >= 0 | setup +5.6 ps; hold -0.4 ps at FF on 2 scan inputs (open) | top-eco-4 |
+| flat timing, both levels | slack >= 0 | setup +5.6 ps at SS; hold -3.1 ps at FF on 8 endpoints, both modes (open); symbol-bus hops into L0: hold -1.4, -0.2, -0.4, -3.1 ps at FF and +44.1, +47.6, +45.7, +38.7 ps at SS for `u_accum0` to `u_accum3` | `scripts/flat_timing.py`, top-eco-4 |
+| sustained throughput | 16 symbols per cycle at least | 16.000 (16 lanes) | bench, workload |
 | window close to `rate_valid` | at most 1,000 cycles | 634 | bench, workload |
-| symbol bus, pin to lane register | at most 4 cycles | 3 on all 625 bits (capture, hop, L0) | `scripts/check_targets.py symbol-bus` |
-| partition utilization | 54% | 54.0% at the floorplan, 58.9% routed (sign-off, without fill) | accum-eco-2 |
-| top outline | 1.3:1, channels at most 12 um | 340.8 x 262.2 um, channels 12 um | top-place-7, `scripts/check_floorplan.py` |
-| layers | partitions M1 to M6, top to M7, M8 and M9 power | held by `scripts/check_floorplan.py` and sign-off's routing layers | ci, runs/signoff.rst |
-| SLVT share | at most 28% of cells | 15.9% partition, 9.6% top, 13.7% flat | `scripts/check_targets.py slvt`, final databases |
-| full scan | every flop but the two synchronizers | partition: 3,117 flops in four chains, shifted end to end on the placed and the final netlist; top: 20 chains traced, not simulated | runs/scan-shift.rst |
-| static IR drop | 2.5% (0.5% partition, 2.0% top) | VDD: partition 0.38%, top 1.52%, sum 1.90%; VSS: 0.35%, 1.39%, 1.74% (of 0.63 V, sign-off at typical power) | `scripts/check_targets.py ir`, runs/signoff.rst |
-| insertion delay | at most 600 ps | 542.8 ps latest sink, flat, extracted | `scripts/clock_report.tcl`, runs/top-route.rst |
-| skew with OCV | at most 100 ps | 191.6 ps flat (a miss); 89.4 ps over the partition alone; port registers 30.7 ps partition, 73.6 ps top (sign-off, at most 50 ps) | runs/top-route.rst, runs/signoff.rst |
-| hold buffers | at most 10% of cell area, flat | 5.78% (1,386 of 23,986 um2) | `scripts/check_targets.py hold` |
-| size | partition 24,000 cells, top 15,000 (estimates) | partition 22,545 at synthesis, top 47,628 at synthesis | runs/lanes.rst, top-synth-1 |
-| line and branch coverage | 90% | pmon 99.9% lines, 99.8% branches; pmon_accum 100% | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | pmon 26 of 30, 17 of 20; pmon_accum 27 of 30, 18 of 20 | `signoff run --only mutants`, default draw |
-| no unknown control output after reset | four-state simulation | RTL: pass; netlists: pass for 1,060 cycles, `rate_valid` unknown from cycle 14,328 of the long run | runs/own-checks.rst |
+| symbol bus, pin to lane register | at most 4 cycles | 3 on all 417 bits (capture, hop, L0) | `scripts/check_targets.py symbol-bus` |
+| partition utilization | 54% | 54.0% at the floorplan, 58.3% routed (sign-off, without fill) | accum-eco-3 |
+| top outline | at most 58,000 um2, 1.3:1, channels at most 12 um | 267.46 x 205.74 um (55,028 um2), 1.300:1, channels 11.87 to 11.92 um | top-place-8, `scripts/check_floorplan.py` |
+| layers | partitions M1 to M6, top to M7, M8 and M9 power | held by `scripts/check_floorplan.py` and sign-off's routing layers | top-eco-4 |
+| SLVT share | at most 28% of cells | 17.3% partition, 13.3% top, 15.6% flat | `scripts/check_targets.py slvt` |
+| full scan | every flop but the two synchronizers | 32 chains (14 rising-edge columns, one falling-edge and one `reg_clk` chain of the top, four in each partition) shifted end to end on the final netlists | `scripts/scan_shift.py`, runs/scan-shift.rst |
+| static IR drop | 2.5% (0.5% partition, 2.0% top) | partition 0.33% (sign-off); top 1.47% (sign-off, of 0.7 V); with the partition's, 2.00% VDD and 1.67% VSS of 0.63 V | `scripts/check_targets.py ir` |
+| insertion delay | at most 600 ps | 406.1 ps latest sink, flat, extracted | `scripts/clock_report.tcl` |
+| skew with OCV | at most 100 ps | 114.2 ps flat (a miss); 59.0 ps over the partition alone; port registers 15.8 ps partition, 33.1 ps top (sign-off, at most 50 ps) | `scripts/clock_report.tcl`, sign-off |
+| partition tree | 25 ps nominal from its pin, boundary registers within 10 ps | 30.4 ps and 15.3 ps (misses) | runs/accum-clock.rst |
+| hold buffers | at most 10% of cell area, flat | 5.44% (987 of 18,137 um2), counted from the lists the hold repairs write | `scripts/check_targets.py hold` |
+| size | partition 16,000 cells, top 48,000 (estimates) | partition 15,170 at synthesis, 18,820 placed; top 46,199 at synthesis, 56,058 placed; 131,338 flat | sign-off, `scripts/check_targets.py slvt` |
+| line and branch coverage | 90% | pmon 99.91% lines, 99.78% branches; pmon_accum 100% | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 control | pmon 27 of 30, 17 of 20; pmon_accum 27 of 30, 18 of 20 | `signoff run --only mutants` |
+| no unknown control output after reset | four-state simulation | RTL and synthesized netlists pass, the long run to the first `rate_valid` included; the long run on the final netlists did not finish in this session | `scripts/xcheck.py` |
 
-`LANES` is 6, the value within 3 to 6 that comes nearest 24,000 cells a
-partition at first synthesis (runs/lanes.rst). The top's own logic is about
-three times its estimate, and is over the size bar of its locked limits,
-which stands in `signoff/pending`.
+`LANES` is 4: the decision stage hands over 16 lanes, and four lanes a
+partition give exactly 16 symbols a cycle with the 35 macros that the
+requirements state. The design has 15,170 cells a partition and 46,199 of
+the top's own at synthesis, 106,879 in all, and 131,338 standard cells as
+placed and routed with the clock trees and hold buffers (taps and fill not
+counted), above the stated estimate of 111,000 (runs/lanes.rst).
 
 ## Test command
 
@@ -74,7 +80,8 @@ clean checkout with eight threads.
 | `make synth-accum`, `make synth-top` | netlists in `build/pmon_accum/synth/`, `build/pmon/synth/` |
 | `make place-accum` | placed partition, `build/pmon_accum/3_place.odb` |
 | `make ci-flow` | the partition flow with its landing checks |
-| `make place-top` | partition abstract, top floorplan and placement, `build/pmon/3_place.odb` |
+| `make place-top` | top floorplan and placement against the routed partition's LEF and views, `build/pmon/3_place.odb` |
+| `make abstract-accum` | the placed partition's abstract, for an early look at the top only |
 | `make ir-accum` | the partition's static IR drop estimate |
 | `make gds-accum`, `make views-accum` | routed partition, its GDS, SPEF and netlist in `build/pmon_accum/final/`, its LEF and timing views in `build/pmon_accum/views/` |
 | `make gds-top` | routed top and the assembled GDS, `build/pmon/final/pmon.gds` |
@@ -101,20 +108,16 @@ registers and their behaviour, `doc/budgets.rst` the partition budgets,
 
 Each item below stands in `signoff/pending` with its figure.
 
-- The top's clock tree was balanced on the placement estimate and lost that
-  balance in routing: the flat window with OCV is 191.6 ps against 100 ps,
-  the top's port registers spread 73.6 ps against 50 ps, and hold misses by
-  3.7 ps at the top (13.7 ps flat) on the symbol capture registers. The tree
-  must be balanced again on the global route estimate before hold repair.
-- Seven shorts where top-level wires meet the partitions' own wiring: the
-  top was routed against the placed partition's abstract, whose obstruction
-  is 0.67 um narrower than the routed partition's wiring. The top must be
-  routed again against the routed partition's LEF.
-- The RTL comparison of the top finds three registers whose next state
-  differs (`drain_done`, `drain_valid`, `u_reg_main.read_select`); not yet
-  analysed.
-- Two pins over the slew limit at the top after the ECO.
-- The top's size against its bar, and the netlist four-state run, in which
-  `rate_valid` turns unknown after 14,328 cycles because a register without
-  a reset is cleared only when idle.
-- The top's scan chains have not been simulated; the partition's have.
+- The partition's tree spreads 30.4 ps from its pin against its 25 ps share,
+  and its boundary registers lie up to 15.3 ps from their mean against
+  10 ps. The register files' own clock buffers come out early after routing
+  and the falling-edge write-data registers late. In the flat design the
+  partitions' sinks spread 45.8 ps behind the trunk, and the window with OCV
+  is 114.2 ps against 100 ps. The balancing does not yet read the falling
+  edge of those registers, and a new size after routing needs an ECO round
+  with incremental routing, which the flow does not run (runs/accum-clock.rst).
+- Hold at FF: -0.4 ps at the top on two scan inputs that reach a partition
+  pin with no cell between, and -3.1 ps flat on eight symbol-bus hops into
+  the partitions' L0 registers. The partitions' timing views carry no
+  derate, so the top's repair saw more slack on the hops than flat timing
+  finds.
