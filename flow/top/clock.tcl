@@ -94,6 +94,15 @@ proc remove_late_delay_buffers {target margin} {
       break
     }
   }
+  set cones {}
+  dict for {name sinks} $map {
+    if {[string match delaybuf_* $name]} {
+      lappend cones [list $name [leaf_mean $sinks] [llength $sinks]]
+    }
+  }
+  foreach cone [lrange [lsort -real -index 1 -decreasing $cones] 0 2] {
+    puts [format "clock: delay buffer %s kept, %d sinks below it at %.1f ps" {*}[list [lindex $cone 0] [lindex $cone 2] [lindex $cone 1]]]
+  }
   puts [format "clock: %d delay buffers of the tree builder taken out against %.1f ps and %.1f ps margin" \
     $removed $target $margin]
   return $removed
