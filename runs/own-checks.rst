@@ -361,3 +361,30 @@ both resets together only, never one alone. Its run to the first
 ``rate_valid`` fails on the netlists, as described above. The three-flop
 circuit of the hold-buffer test is made by a script under
 ``build/targets/holdprobe`` that is not part of the repository.
+
+Checks added at four lanes
+--------------------------
+
+Each new check was seen to fail once on a bad input:
+
+.. code-block:: text
+
+   $ python3 scripts/check_floorplan.py --level pmon --odb <the six-lane top of run top-eco-1>
+   FAIL die area: 89360 um2, at most 58000 um2
+   FAIL chain count: 20 scan inputs, 32 chains planned
+
+   $ python3 scripts/check_targets.py hold --stage final --demo-bad
+   PASS hold buffers identified pmon: 6705 of 6705 listed hold cells in the database (cts_hold_cells.txt 5395, global_route_hold_cells.txt 1310); stage logs report 6592 inserted
+   FAIL hold buffer area flat: 14.94% (3013.2 of 20163.3 um2; ...), at most 10%
+
+The partition's spread and boundary shares of ``scripts/clock_report.tcl``
+fail on the real partition (30.4 ps against 25 ps, 15.3 ps against 10 ps,
+runs/accum-clock.rst), and its partition-pin share passes at the top
+(1.4 ps against 5 ps).
+
+The hold lists hold every cell that a hold repair created. At global route
+that was 1,310 cells against the 1,197 hold buffers that RSZ-0032 logged,
+because the repair also buffers a few nets for slew; the check counts all
+1,310 as hold cells, which overstates the share a little. On the final
+databases the hold cells are 5.44% of the flat cell area (987.1 of
+18,137.2 um2).

@@ -16,7 +16,8 @@ assembled with theirs, ended its whole sign-off run `SIGNOFF FAIL` only on
 five rows of `signoff/pending` that no longer fail (size, slew, port-register
 skew, LVS shorts and the RTL comparison), now removed, with hold at FF
 open: 0.4 ps on two scan inputs that reach a partition pin with no cell
-between. Flat across both levels, hold misses by
+between. A run of those checks against the list as it now stands
+(`--only size,rtl,lvs,clocks,electrical,slack`) passes all but that hold. Flat across both levels, hold misses by
 3.1 ps on eight symbol-bus hops into the partitions, and the clock window
 with OCV is 114.2 ps against 100 ps, because the partition's own tree
 spreads 30.4 ps against its 25 ps share. Every miss stands in
@@ -53,7 +54,7 @@ says otherwise. Run names refer to `runs/runs.csv` and the records beside it.
 | size | partition 16,000 cells, top 48,000 (estimates) | partition 15,170 at synthesis, 18,820 placed; top 46,199 at synthesis, 56,058 placed; 131,338 flat | sign-off, `scripts/check_targets.py slvt` |
 | line and branch coverage | 90% | pmon 99.91% lines, 99.78% branches; pmon_accum 100% | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | pmon 27 of 30, 17 of 20; pmon_accum 27 of 30, 18 of 20 | `signoff run --only mutants` |
-| no unknown control output after reset | four-state simulation | RTL and synthesized netlists pass, the long run to the first `rate_valid` included; the long run on the final netlists did not finish in this session | `scripts/xcheck.py` |
+| no unknown control output after reset | four-state simulation | RTL and synthesized netlists pass, the long run to the first `rate_valid` included; on the final netlists `rate_valid` and `reg_ack` stay known but eleven of the top's `scan_out` bits are unknown in the functional mode, because their chains end on datapath registers without a reset (open) | `scripts/xcheck.py` |
 
 `LANES` is 4: the decision stage hands over 16 lanes, and four lanes a
 partition give exactly 16 symbols a cycle with the 35 macros that the
@@ -70,8 +71,8 @@ It runs the design check, the bench, coverage and the mutants of both
 levels with `signoff`, the partition flow through detailed placement with
 its landing checks (`make ci-flow`), the early sign-off of both levels, the
 floorplan and scan target check, the scan shift simulation of the partition
-and the four-state reset check of the RTL. It took about 15 minutes on a
-clean checkout with eight threads.
+and the four-state reset check of the RTL. It took 672 s on a clean
+checkout with four threads.
 
 ## Building
 
@@ -116,6 +117,10 @@ Each item below stands in `signoff/pending` with its figure.
   is 114.2 ps against 100 ps. The balancing does not yet read the falling
   edge of those registers, and a new size after routing needs an ECO round
   with incremental routing, which the flow does not run (runs/accum-clock.rst).
+- The netlists' four-state long run: eleven of the top's `scan_out` bits are
+  unknown in the functional mode, because the top's column chains end on
+  statistics datapath registers without a reset. The stitching should end
+  each chain on a register with a reset.
 - Hold at FF: -0.4 ps at the top on two scan inputs that reach a partition
   pin with no cell between, and -3.1 ps flat on eight symbol-bus hops into
   the partitions' L0 registers. The partitions' timing views carry no
