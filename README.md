@@ -17,11 +17,15 @@ five rows of `signoff/pending` that no longer fail (size, slew, port-register
 skew, LVS shorts and the RTL comparison), now removed, with hold at FF
 open: 0.4 ps on two scan inputs that reach a partition pin with no cell
 between. A run of those checks against the list as it now stands
-(`--only size,rtl,lvs,clocks,electrical,slack`) passes all but that hold. Flat across both levels, hold misses by
-3.1 ps on eight symbol-bus hops into the partitions, and the clock window
-with OCV is 114.2 ps against 100 ps, because the partition's own tree
-spreads 30.4 ps against its 25 ps share. Every miss stands in
-`signoff/pending` with its figure (runs/four-lanes.rst).
+(`--only size,rtl,lvs,clocks,electrical,slack`) passes all but that hold.
+Flat across both levels, hold misses by 3.1 ps on eight symbol-bus hops
+into the partitions, and the clock window with OCV is 114.2 ps against
+100 ps, because the partition's own tree spreads 30.4 ps against its 25 ps
+share. Every miss stands in `signoff/pending` with its figure
+(runs/four-lanes.rst). The figures come from the make targets of both
+levels and the checks of `scripts/signoff.sh`, run one at a time from the
+committed scripts; one `make signoff` from an empty `build/` has not been
+run.
 
 RTL freeze: the RTL under `rtl/` is frozen as of commit d03b65b. A later
 change to it needs a reason from a report, a review or a failing test, named
