@@ -226,3 +226,11 @@ The current design's final netlists (``LANES = 4``, 32 top chains) did not
 exist at the time of these runs, so the check has not been run on them.
 Their chain count is read from the width of ``scan_in``, so no setting of
 the script depends on it. Icarus was not run again on the whole top.
+
+Four-lane final netlists
+------------------------
+
+On the final netlists of runs accum-eco-3 and top-eco-2 (the top's 16 chains
+and the partitions' 16, 32 in all), the command of ``scripts/signoff.sh``
+(Verilator, two random start states) passed in 129 s: every chain of both
+levels shifted end to end with no error.
