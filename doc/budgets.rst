@@ -6,6 +6,8 @@ of ``pmon``, each copy below its hop registers in the north strip. The top
 sees it only through its abstract and timing views, so the budgets below
 are the figures that those views and the partition's clock report give for
 the routed partition of run accum-eco-3. Every copy has the same figures.
+The flat figures, with the routed top of run top-eco-4, show where the top
+meets them and where it does not.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +199,50 @@ specification (section Clocking, Window with OCV) allows 58.9 ps of
 nominal spread in all, so the top's own sinks must lie within about
 23.5 ps of the partitions' mean instead of 25 ps.
 
+In the flat design
+~~~~~~~~~~~~~~~~~~
+
+Behind the top's trunk the partition's sinks spread further than with the
+SDC's driving cell on its pin. The flat clock report, on the final
+netlists and parasitics of both levels, measures every copy from the
+``clk`` port at SS.
+
+.. list-table:: Flat clock report at SS, nominal unless marked, ps (run top-eco-4 with accum-eco-3)
+   :header-rows: 1
+
+   * - measure
+     - ``u_accum0``
+     - ``u_accum1``
+     - ``u_accum2``
+     - ``u_accum3``
+   * - ``clk`` pin from the ``clk`` port
+     - 196.1
+     - 196.1
+     - 197.4
+     - 196.1
+   * - sinks from the pin
+     - 134.1 to 179.8
+     - 134.0 to 179.8
+     - 134.1 to 179.8
+     - 134.1 to 179.7
+   * - boundary registers from the port, mean
+     - 347.8
+     - 347.7
+     - 349.1
+     - 347.7
+   * - latest sink, late with OCV
+     - 404.7
+     - 404.7
+     - 406.1
+     - 404.5
+
+The four pins lie within 1.4 ps of each other, inside their 5 ps share.
+Each partition spreads 45.8 ps from its pin, where it spread 30.4 ps
+alone, against its share of 25 ps. Over the whole block the window with
+OCV is 114.2 ps against 100 ps, from 291.9 ps early at a register of the
+bridge to 406.1 ps late at a falling-edge write-address register of
+``u_accum2``. The latest arrival is within the 600 ps cap.
+
 Port timing
 -----------
 
@@ -353,31 +399,80 @@ by at least 38 ps less its hold time, and has about 778 ps at SS for its
 path and setup time. Flat timing judges these paths on both levels'
 parasitics.
 
+In the flat design the top's port registers lie at 325.5 to 343.2 ps
+nominal from the ``clk`` port at SS, with a mean of 333.2 ps, and the
+partitions' boundary registers at a mean of 347.7 to 349.1 ps. A hop
+register therefore clocks about 15 ps before the L0 register it feeds,
+which adds to the hold need on the hop paths. ``scripts/flat_timing.py``
+on the final netlists and parasitics of both levels gives:
+
+.. list-table:: Symbol-bus hops into L0, flat, ps (run top-eco-4 with accum-eco-3)
+   :header-rows: 1
+
+   * - partition
+     - setup at SS
+     - hold at FF
+   * - ``u_accum0``
+     - 626.1
+     - -1.4
+   * - ``u_accum1``
+     - 630.8
+     - -0.2
+   * - ``u_accum2``
+     - 629.8
+     - -0.4
+   * - ``u_accum3``
+     - 631.6
+     - -3.1
+
+Hold at FF misses on eight hop endpoints in both modes, by 3.1 ps at
+most, and every other flat path meets setup and hold (setup +5.6 ps at SS,
+worst over the whole block). The partitions' views carry no derate, so the
+top's own repair saw more hold slack on the hops than flat timing finds.
+The hop paths touch no memory, but the worst setup slack of the block
+includes paths into and out of the memories and is an estimate.
+
 The scan ports are timed in the ``shift`` mode at 100 MHz and are left out
 here.
 
 IR drop
 -------
 
-The limit of 2.5% per rail is shared as 0.5% inside a partition and 2.0% at
-the top, because the drops of the two levels add. The partition's drop is
-measured from its own M6 supply stripes, taken as ideal.
+The limit of 2.5% of 0.63 V per rail is shared as 0.5% inside a
+partition and 2.0% at the top, because the drops of the two levels add.
+The partition's drop is measured from its own M6 supply stripes, taken as
+ideal, and the top's from the block's M9 pins.
 
-.. list-table:: Static drop (run accum-eco-3, sign-off)
+.. list-table:: Static drop (sign-off of runs accum-eco-3 and top-eco-4, estimates)
    :header-rows: 1
 
    * - rail
-     - share
-     - measured
-     - worst point
+     - partition share
+     - partition, measured
+     - worst point in the partition
+     - top share
+     - top, measured
+     - sum
    * - ``VDD``
      - 0.5%, 3.15 mV
-     - 0.33%, 2.32 mV
+     - 2.32 mV, 0.37%
      - lane 3, word B register file
+     - 2.0%, 12.6 mV
+     - 10.31 mV, 1.64%
+     - 2.00%
    * - ``VSS``
      - 0.5%, 3.15 mV
-     - 0.29%, 2.01 mV
+     - 2.01 mV, 0.32%
      - lane 0, word B register file
+     - 2.0%, 12.6 mV
+     - 8.53 mV, 1.35%
+     - 1.67%
+
+The shares are taken of 0.63 V, as the limit is. The sign-off command
+states each drop as a share of its own corner's 0.7 V supply (0.33% and
+0.29% in the partition, 1.47% and 1.22% at the top), and
+``scripts/check_targets.py ir`` judges the larger of the two shares and
+the sum on each rail. Every share is met.
 
 Sign-off takes the power of the workload test, 54.08 mW at TT. The
 register files' power is only what their typical-only model gives, so both
@@ -396,3 +491,8 @@ register, L0, which takes the symbol straight from its pins, and the top
 spends two. ``ctl_close`` and ``ctl_inject_*`` pass the same hop registers
 in step with the symbols, so the partition sees the close in the same
 cycle as the window's last symbol.
+
+``scripts/check_targets.py symbol-bus`` traces every one of the 417
+symbol-bus bits from its pin through both levels' final databases (runs
+top-eco-4 and accum-eco-3) and finds three registers on each: the capture,
+hop and L0 registers.

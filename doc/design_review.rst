@@ -14,284 +14,347 @@ pass (DR11 to DR14). The floorplan and clocking sections written for them
 were then reviewed once more, against the requirements alone, and the
 findings are R5 to R14.
 
-Testbench runs are named by their ``+test`` value and were run with
-``signoff run signoff/pmon.toml --only design,bench,mutants``, where all
-eleven passed. Flow runs are named as in the run table.
+Testbench tests are named by their ``+test`` value. Their results are
+those of the sign-off runs on the databases of runs top-eco-4 and
+accum-eco-3, in which all eleven pass on the RTL and on the synthesized and
+final netlists, each netlist from four start states. Flow runs are named as
+in the run table and records by their titles. Every row whose result is a
+fail stands with its figure in the list of pending misses. Figures marked
+as estimates rest on the memories' typical-only models.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 32 9 32 21
+   :widths: 5 26 8 25 17 19
 
    * - id
      - failing case
      - severity
      - fix
-     - covering test or run
+     - covered by
+     - result
    * - DR1
-     - In a 4,096-cycle window with strong shaping the four outer-ring
-       points often get no symbol or one. The biased variance is then 0/0,
-       exactly zero or about 3 dB high, and an idle link still pulses
-       ``rate_valid``.
+     - In a 4,096-cycle window with strong shaping the four outer-ring points
+       often get no symbol or one. The biased variance is then 0/0, exactly
+       zero or about 3 dB high, and an idle link still pulses ``rate_valid``.
      - serious
-     - Unbiased divisor ``n*(n-1)``, points with ``n < 2`` invalid, a valid
-       bit per ring, effective SNR over valid rings only, SNR clamped to
-       the table segment, and a status bit and rate 0 when a polarization
-       has no valid ring.
-     - ``edge``, passes
+     - Unbiased divisor ``n*(n-1)``, points with ``n < 2`` invalid, a valid bit
+       per ring, effective SNR over valid rings only, SNR clamped to the table
+       segment, and a status bit and rate 0 when a polarization has no valid
+       ring.
+     - bench test ``edge``
+     - pass
    * - DR2
      - Reading 128 results takes about 15 us of register accesses while
        4,096-cycle windows end every 4.2 us, so the halves of one word and
-       rings against points come from different windows. Before the first
-       pass the result memory is undefined.
+       rings against points come from different windows. Before the first pass
+       the result memory is undefined.
      - serious
-     - ``hold`` stops passes from writing results, ``WINDOW_COUNT``
-       identifies the window (zero before the first pass), and a
-       lower-half read captures the upper half.
-     - ``hold``, passes
+     - ``hold`` stops passes from writing results, ``WINDOW_COUNT`` identifies
+       the window (zero before the first pass), and a lower-half read captures
+       the upper half.
+     - bench test ``hold``
+     - pass
    * - DR3
      - ``reg_rst_n`` during a prior-table write that waits for a pass. The
-       register side restarts, takes the low ``reg_ack`` as idle and
-       issues a read, and the old write's late acknowledge ends the read
-       with wrong data.
+       register side restarts, takes the low ``reg_ack`` as idle and issues a
+       read, and the old write's late acknowledge ends the read with wrong
+       data.
      - serious
      - The main side drops an access whose request falls before it is
-       performed, and the register side starts only after it sees
-       ``xrdy`` high and ``xack`` low.
-     - ``reset_main``, ``reset_reg``, ``reset_both``, pass
+       performed, and the register side starts only after it sees ``xrdy`` high
+       and ``xack`` low.
+     - bench tests ``reset_main``, ``reset_reg`` and ``reset_both``
+     - pass
    * - DR4
-     - Registers with synchronous reset behind clock gates whose enables
-       are low in reset keep their power-up values, so ``ctl_close`` and
+     - Registers with synchronous reset behind clock gates whose enables are
+       low in reset keep their power-up values, so ``ctl_close`` and
        ``rate_valid`` are unknown after reset and a window length above
        ``2**20`` could overflow the sums.
      - serious
      - The clock-gate wrapper ORs its domain's synchronized reset into the
        enable.
-     - ``reset_main``, ``reset_reg``, ``reset_both``, pass
+     - bench tests ``reset_main``, ``reset_reg`` and ``reset_both``, and the
+       four-state simulation ``scripts/xcheck.py`` on the RTL, the synthesized
+       netlists and the final netlists of runs accum-eco-3 and top-eco-2
+     - Bench tests pass. The four-state run passes on the RTL and the
+       synthesized netlists. On the final netlists ``rate_valid`` and
+       ``reg_ack`` stay known (first ``rate_valid`` at cycle 14,387), but the
+       run fails on eleven ``scan_out`` bits of the top whose chains end on
+       registers without a reset (13,887 errors). That
+       cause is not the case of this row.
    * - DR5
      - A clock window of 355 to 445 ps spreads to about 130 ps with 5% OCV
-       against the 100 ps skew limit, because the top and partition trees
-       share only the root.
+       against the 100 ps skew limit, because the top and partition trees share
+       only the root.
      - serious
-     - Insertion near 300 ps with tolerances of ±5 ps on the trunk, ±20 ps
-       in a partition and ±25 ps at the top, and skew judged with OCV
-       applied. The window is then 80 ps.
-     - clock report of the partition (window 89.4 ps alone, run
-       accum-eco-2); flat, 191.6 ps, not met (``runs/top-route.rst``)
+     - Insertion near 300 ps with tolerances of ±5 ps on the trunk, ±20 ps in a
+       partition and ±25 ps at the top, and skew judged with OCV applied. The
+       window is then 80 ps.
+     - flat clock report (``scripts/clock_report.tcl``), run top-eco-4 with
+       accum-eco-3
+     - Fail. The window with OCV is 114.2 ps against 100 ps. The latest late
+       arrival is 406.1 ps. The partition alone gives 59.0 ps (run
+       accum-eco-3).
    * - DR6
-     - ``fakeram7_256x32`` (8.36 by 42 um, pins on M4 at its west edge)
-       cannot be rotated and does not fit a 38 um north strip.
+     - ``fakeram7_256x32`` (8.36 by 42 um, pins on M4 at its west edge) cannot
+       be rotated and does not fit a 38 um north strip.
      - serious
      - Partitions about 140 um tall and a north strip at least 48 um deep.
-     - top placement run top-place-6: the north strip is 48 um deep and
-       ``fakeram7_256x32`` stands upright in it
+     - floorplan check (``scripts/check_floorplan.py``) on the final database
+       of run top-eco-4
+     - Pass. The north strip is 61.83 um deep, and ``fakeram7_256x32`` stands
+       in R0 with its pins to the west.
    * - DR7
      - With ``LANES = 6`` and a fixed 16-lane bus, X and Y lanes share a
        partition and its drain stream, or 8 lanes and 16 macros sit idle.
      - moderate
-     - The bus carries ``4*LANES`` lanes, the lower half X, and the block
-       has ``8*LANES+3`` macros.
-     - ``LANES`` derives the bus width, and with ``LANES = 6`` the
-       ``workload`` run measures 24 symbols per cycle, passes
+     - The bus carries ``4*LANES`` lanes, the lower half X, and the block has
+       ``8*LANES+3`` macros.
+     - bench test ``workload``, which measures the symbols taken per cycle
+     - Pass. 16.000 symbols a cycle with ``LANES = 4`` (sign-off of run
+       top-eco-4), and 24 with ``LANES = 6`` (sign-off of run accum-eco-2).
    * - DR8
-     - Rewriting the prior table takes at least 3.8 us and the rate table
-       15 us, so a window close falls inside the update and a pass runs on
-       a half-written table. The same holds after reset with undefined
-       tables.
+     - Rewriting the prior table takes at least 3.8 us and the rate table 15
+       us, so a window close falls inside the update and a pass runs on a
+       half-written table. The same holds after reset with undefined tables.
      - moderate
-     - ``enable`` is clear after reset. While it is clear no window
-       closes, no pass runs and ``rate_valid`` stays low.
-     - ``enable``, passes
+     - ``enable`` is clear after reset. While it is clear no window closes, no
+       pass runs and ``rate_valid`` stays low.
+     - bench test ``enable``
+     - pass
    * - DR9
-     - Symbol capture registers at 430 ps and rate registers at 366 ps meet
-       a ±35 ps top budget but lie 59 ps apart, wider than sign-off allows
-       the registers on port paths to spread around their mean.
+     - Symbol capture registers at 430 ps and rate registers at 366 ps meet a
+       ±35 ps top budget but lie 59 ps apart, wider than sign-off allows the
+       registers on port paths to spread around their mean.
      - moderate
      - The top's port registers get their own ±10 ps budget.
-     - sign-off's port-register skew: 30.7 ps in the partition (run
-       accum-eco-2); 73.6 ps at the top, not met (run top-eco-1)
+     - sign-off's port-register skew at SS, runs top-eco-4 and accum-eco-3, and
+       the flat clock report
+     - Pass. 33.1 ps at the top and 15.8 ps in the partition, against 50 ps.
+       Flat, the top's port registers lie at 325.5 to 343.2 ps nominal, within
+       10.0 ps of their mean of 333.2 ps.
    * - DR10
-     - Squaring in series with the 40-bit accumulate in L1 takes about
-       1,000 ps in RVT at SS against about 855 ps. The parity tree from L2
-       to the falling-edge write register takes about 500 ps against a
-       500 ps half cycle.
+     - Squaring in series with the 40-bit accumulate in L1 takes about 1,000 ps
+       in RVT at SS against about 855 ps. The parity tree from L2 to the
+       falling-edge write register takes about 500 ps against a 500 ps half
+       cycle.
      - moderate
      - The square moves to L0. The parity half-cycle path is budgeted with
        low-threshold cells, with no third forwarding source.
-     - placement run accum-place-4 (WNS +16.4 ps, the parity paths met
-       with LVT cells) and ``forward``, passes
+     - sign-off timing of run accum-eco-3 and bench test ``forward``
+     - Pass. The worst setup slack, +11.2 ps at SS, is the half-cycle path from
+       the L2 sum to the falling-edge parity bit of word B (``sum_q[5]`` to
+       ``wdata[63]``). ``forward`` passes.
    * - R1
-     - The tables kept accumulating while ``enable`` was clear, so the
-       first window's rates covered far more than the configured length
-       and the counts could wrap.
+     - The tables kept accumulating while ``enable`` was clear, so the first
+       window's rates covered far more than the configured length and the
+       counts could wrap.
      - serious
      - Setting ``enable`` closes X at once and Y 64 cycles later, and both
        drains are discarded.
-     - ``enable``, passes
+     - bench test ``enable``
+     - pass
    * - R2
-     - A reset of the main domain alone could repeat an acknowledged
-       register write or leave a pending access hanging.
+     - A reset of the main domain alone could repeat an acknowledged register
+       write or leave a pending access hanging.
      - serious
-     - The main side raises ``xrdy`` only after it has seen ``xreq`` low
-       after reset. The register side holds ``reg_ack`` itself, and
-       withdraws and reissues an unacknowledged request when ``xrdy``
-       falls.
-     - ``reset_main``, passes
+     - The main side raises ``xrdy`` only after it has seen ``xreq`` low after
+       reset. The register side holds ``reg_ack`` itself, and withdraws and
+       reissues an unacknowledged request when ``xrdy`` falls.
+     - bench test ``reset_main``
+     - pass
    * - R3
      - A reset asserted asynchronously and taken straight into synchronous
-       reset logic and clock-gate enables could tear a multi-bit request
-       or clip a gated clock.
+       reset logic and clock-gate enables could tear a multi-bit request or
+       clip a gated clock.
      - serious
-     - Two ordinary flops after each reset synchronizer, counted in the
-       minimum reset length.
-     - ``reset_both`` (minimum lengths, random start), passes
+     - Two ordinary flops after each reset synchronizer, counted in the minimum
+       reset length.
+     - bench test ``reset_both``, both resets at their minimum lengths from a
+       random start state
+     - pass
    * - R4
-     - The partition's tree needs about 230 ps from its pin, not 160 ps.
-       Left to the tree builder, the top put its four partition pins on a
-       tree shared with its clock gates and delayed every other branch to
-       the partitions' inner delay, so every sink came to 530 to 590 ps,
-       and hold at the fast corner missed by 77 ps on 6,602 endpoints
-       (more than the resizer's buffer limit).
+     - The partition's tree needs about 230 ps from its pin, not 160 ps. Left
+       to the tree builder, the top put its four partition pins on a tree
+       shared with its clock gates and delayed every other branch to the
+       partitions' inner delay, so every sink came to 530 to 590 ps, and hold
+       at the fast corner missed by 77 ps on 6,602 endpoints (more than the
+       resizer's buffer limit).
      - serious
      - The partition's measured insertion delay sets the budget. The top's
        registers get their own tree, the four partition pins a hand-built
-       balanced trunk from the port, and delay goes at whichever root is
-       early. Clock nets route on M5 to M7, which the tree was built for.
-     - top clock tree run top-cts-2 (pins within 1.1 ps, top registers at
-       433 ps against 426 ps); after routing the top's own registers spread
-       over 125 ps and the flat window is 191.6 ps, not met
-       (``runs/top-route.rst``)
+       balanced trunk from the port, and delay goes at whichever root is early.
+       Clock nets route on M5 to M7, which the tree was built for.
+     - top clock tree run top-cts-3, and the flat clock report and flat timing
+       of run top-eco-4 with accum-eco-3
+     - Fail. The four partition pins lie within 1.4 ps (196.1 to 197.4 ps), the
+       top's own sinks at 316.3 to 365.4 ps nominal and the latest sink at
+       406.1 ps late, where R4 found 530 to 590 ps. Hold at FF still misses by
+       0.4 ps on two endpoints at the top and by 3.1 ps on eight flat.
    * - DR11
-     - The flat clock report of the first pass moves the early arrivals
-       7.2% below nominal and the late ones 7.9% above it (top flops
-       378.6 ps nominal to 351.2 ps early, 503.3 ps to 542.8 ps late), not
-       5%, because the derated slews compound down the tree. At 400 ps of
-       insertion only 44 ps of nominal spread then fits the 100 ps window,
-       not 60 ps.
+     - The flat clock report of the first pass moves the early arrivals 7.2%
+       below nominal and the late ones 7.9% above it (top flops 378.6 ps
+       nominal to 351.2 ps early, 503.3 ps to 542.8 ps late), not 5%, because
+       the derated slews compound down the tree. At 400 ps of insertion only 44
+       ps of nominal spread then fits the 100 ps window, not 60 ps.
      - serious
-     - The window is taken as ``0.147 * L + 0.93 * s``. Insertion is kept
-       near 300 ps, and the 60 ps of spread that allows is shared as 25 ps
-       inside a partition, 5 ps between the partition pins and 25 ps
-       between the top's sinks and the partitions' mean.
-     - the flat clock report
+     - The window is taken as ``0.147 * L + 0.93 * s``. Insertion is kept near
+       300 ps, and the 60 ps of spread that allows is shared as 25 ps inside a
+       partition, 5 ps between the partition pins and 25 ps between the top's
+       sinks and the partitions' mean.
+     - flat clock report, run top-eco-4 with accum-eco-3
+     - Fail. The window with OCV is 114.2 ps against 100 ps, at a latest
+       nominal arrival of 377.3 ps. The top's flops moved from 316.3 to 291.9
+       ps early (-7.7%) and from 365.4 to 393.6 ps late (+7.7%).
    * - DR12
-     - The signed-off partition's sinks spread from 175.5 to 247.6 ps after
-       its pin, 72 ps, so the flat window fails whatever the top's tree
-       does, and the partition's own sign-off does not see it.
+     - The signed-off partition's sinks spread from 175.5 to 247.6 ps after its
+       pin, 72 ps, so the flat window fails whatever the top's tree does, and
+       the partition's own sign-off does not see it.
      - serious
-     - The partition's tree is rebuilt to its 25 ps share, with the
-       boundary registers within 10 ps of their mean. The project's clock
-       report checks both at the partition and fails over them, before the
-       top is balanced.
-     - the partition's clock report on its routed database
-       (``scripts/clock_report.tcl``)
+     - The partition's tree is rebuilt to its 25 ps share, with the boundary
+       registers within 10 ps of their mean. The project's clock report checks
+       both at the partition and fails over them, before the top is balanced.
+     - partition clock report (``scripts/clock_report.tcl``) on the routed
+       database of run accum-eco-3
+     - Fail. The sinks spread 30.4 ps from the pin against 25 ps, and the
+       boundary registers lie up to 15.3 ps from their mean against 10 ps.
    * - DR13
-     - ``LANES = 6`` was chosen as the count nearest 24,000 cells a
-       partition at synthesis, which builds 24 lanes and 51 macros for the
-       16 lanes that the decision stage hands over. The 111,000 cells are
-       stated as placed, and routing added about 25% over synthesis, so
-       ``LANES = 4`` lands near 130,000 to 137,000 cells and ``LANES = 3``
-       would come nearer in cells.
+     - ``LANES = 6`` was chosen as the count nearest 24,000 cells a partition
+       at synthesis, which builds 24 lanes and 51 macros for the 16 lanes that
+       the decision stage hands over. The 111,000 cells are stated as placed,
+       and routing added about 25% over synthesis, so ``LANES = 4`` lands near
+       130,000 to 137,000 cells and ``LANES = 3`` would come nearer in cells.
      - serious
-     - ``LANES`` rests on the 16 lanes of the decision stage and the 35
-       macros, which only ``LANES = 4`` gives. The cell count is stated as
-       placed against the estimate.
-     - ``runs/lanes.rst``
+     - ``LANES`` rests on the 16 lanes of the decision stage and the 35 macros,
+       which only ``LANES = 4`` gives. The cell count is stated as placed
+       against the estimate.
+     - Lane count record and sign-off's size check, runs top-eco-4 and
+       accum-eco-3
+     - Pass. 16 lanes and 35 macros. 131,338 standard cells as placed and
+       routed, against the estimate of 111,000. The size check passes with
+       44,628 logic cells at the top and 14,870 in the partition.
    * - DR14
-     - The outline counted the top's own cells at their synthesis area
-       (6,675 um2). Routed they took 8,648 um2, 30% more, so a die at 54%
-       is about 56,100 um2, not 53,000 um2.
+     - The outline counted the top's own cells at their synthesis area (6,675
+       um2). Routed they took 8,648 um2, 30% more, so a die at 54% is about
+       56,100 um2, not 53,000 um2.
      - moderate
      - The outline is sized from the routed area, about 270 by 208 um. The
        58,000 um2 limit on the die stands, with about 3% to spare.
-     - ``scripts/check_floorplan.py`` and sign-off's ``die_area_um2``
+     - floorplan check and sign-off's ``die_area_um2``, run top-eco-4
+     - Pass. The die is 267.46 by 205.74 um, 55,028 um2 and 1.300:1, against
+       58,000 um2.
    * - R5
      - The clock plan shares out spread but sets no insertion delay for the
-       trunk or the partition. The first pass's partition tree (176 to
-       248 ps from its pin) trimmed to 25 ps of spread, behind the first
-       pass's trunk (pins at 214 to 224 ps), passes every partition and top
-       check and gives a latest arrival of 472 ps and a window of 120 ps.
+       trunk or the partition. The first pass's partition tree (176 to 248 ps
+       from its pin) trimmed to 25 ps of spread, behind the first pass's trunk
+       (pins at 214 to 224 ps), passes every partition and top check and gives
+       a latest arrival of 472 ps and a window of 120 ps.
      - serious
      - The budget document states each level's measured insertion delay and
        what the window leaves for it. The flat clock report fails on the
        window, which catches the case, but only once both levels are built.
-     - the flat clock report; ``doc/budgets.rst``
+     - flat clock report, run top-eco-4 with accum-eco-3, and the partition
+       budgets, section Clock latency
+     - Fail. The budgets state each level's measured insertion delay. Flat, the
+       partition pins are at 196.1 to 197.4 ps, the partitions' sinks 134.0 to
+       179.8 ps after their pins, and the window with OCV is 114.2 ps against
+       100 ps.
    * - R6
-     - The boundary registers' 10 ps share ties them to their own mean, and
-       the top's port registers are tied only to the partitions' mean, so a
-       hop register and an L0 register may sit 48 ps apart nominally, and
-       hold on the 1,028 boundary bits needs about 99 ps of path delay.
+     - The boundary registers' 10 ps share ties them to their own mean, and the
+       top's port registers are tied only to the partitions' mean, so a hop
+       register and an L0 register may sit 48 ps apart nominally, and hold on
+       the 1,028 boundary bits needs about 99 ps of path delay.
      - moderate
-     - Hold on the hop paths is judged by flat timing at FF, which reports
-       the slack of the symbol-bus hops into each partition's L0 separately.
-       No separate skew check was added.
-     - ``scripts/flat_timing.py`` (figures ``u_accumK_symbol_hop_hold_ps``)
+     - Hold on the hop paths is judged by flat timing at FF, which reports the
+       slack of the symbol-bus hops into each partition's L0 separately. No
+       separate skew check was added.
+     - flat timing (``scripts/flat_timing.py``, figures
+       ``u_accumK_symbol_hop_hold_ps``), run top-eco-4 with accum-eco-3
+     - Fail. Hold at FF on the hops into L0 is -1.4, -0.2, -0.4 and -3.1 ps for
+       ``u_accum0`` to ``u_accum3``.
    * - R7
      - The rate outputs leave 1000 - 550 - 30 = 420 ps for the late clock
        arrival, clock-to-output and the wire, which at 333 ps of insertion
        leaves 61 ps.
      - moderate
-     - None needed: the SDC counts port delays from the registers' mean
-       clock arrival (the sign-off's own convention), so the insertion
-       delay does not come out of the port budget.
-     - sign-off timing of ``pmon``
+     - None needed: the SDC counts port delays from the registers' mean clock
+       arrival (the sign-off's own convention), so the insertion delay does not
+       come out of the port budget.
+     - sign-off timing of run top-eco-4
+     - Pass. The rate outputs meet their 550 ps output delay with +152.8 ps at
+       SS (``rate_x[15]``) and hold with +64.0 ps at FF (``rate_valid``).
    * - R8
-     - The window formula uses +7.5% late where the top's flops measured
-       +7.9%; with the measured factors the window is 0.151 L + 0.928 s and
-       55 ps of spread allow 324 ps, not 333 ps.
+     - The window formula uses +7.5% late where the top's flops measured +7.9%.
+       With the measured factors the window is 0.151 L + 0.928 s and 55 ps of
+       spread allow 324 ps, not 333 ps.
      - minor
      - The specification uses the measured factors.
-     - the flat clock report
+     - flat clock report, run top-eco-4 with accum-eco-3
+     - Pass. With a latest nominal arrival of 377.3 ps and a nominal spread of
+       61.0 ps the formula gives 113.6 ps, and the report measures 114.2 ps.
    * - R9
-     - The row of four partitions with 12 um channels leaves ends of about
-       3 um beside the outer partitions, which are empty.
+     - The row of four partitions with 12 um channels leaves ends of about 3 um
+       beside the outer partitions, which are empty.
      - moderate
-     - The ends hold no rows and are kept only because the 1.3:1 die sized
-       from the strip's area is wider than the row; they carry the west and
-       east pins' wiring and the power straps (the core's edges are the
-       row's). A die sized from the row instead would put the strip at
-       about 62%.
-     - ``scripts/check_floorplan.py``
+     - The ends hold no rows and are kept only because the 1.3:1 die sized from
+       the strip's area is wider than the row. They carry the west and east
+       pins' wiring and the power straps (the core's edges are the row's). A
+       die sized from the row instead would put the strip at about 62%.
+     - floorplan check on the final database of run top-eco-4
+     - Pass. The channels hold no cells, and the ends of the row, 3.024 and
+       3.048 um wide, hold no rows.
    * - R10
-     - The partition's 54% counts cells at synthesis with scan twins; the
-       top's outline counts the routed area. Measured on the routed
-       partition, 54% would need a 62.6 um wide partition and break the
-       58,000 um2 die.
+     - The partition's 54% counts cells at synthesis with scan twins. The top's
+       outline counts the routed area. Measured on the routed partition, 54%
+       would need a 62.6 um wide partition and break the 58,000 um2 die.
      - moderate
-     - 54% is the floorplan utilization of cells at scan size and macros
-       over the core, as ``flow/accum/floorplan.tcl`` and the CI floorplan
-       check both measure it; the routed density is reported apart.
-     - ``scripts/check_floorplan.py`` in CI
+     - 54% is the floorplan utilization of cells at scan size and macros over
+       the core, as ``flow/accum/floorplan.tcl`` and the CI floorplan check
+       both measure it. The routed density is reported apart.
+     - floorplan check on the final database of run accum-eco-3
+     - Pass. The floorplan sizes the outline for 54.0%, and the routed
+       partition fills 58.3% of its core, within the 52% to 60% that the check
+       allows.
    * - R11
-     - The strip needs 17,200 um2 at 54% but the table gives 16,880 um2,
-       and the memories' halos are not counted.
+     - The strip needs 17,200 um2 at 54% but the table gives 16,880 um2, and
+       the memories' halos are not counted.
      - minor
-     - The floorplan script sizes the strip from the synthesized area at
-       scan size, the measured growth to routing and the memories with
-       their halos.
-     - top floorplan run (``flow/top/floorplan.tcl`` report)
+     - The floorplan script sizes the strip from the synthesized area at scan
+       size, the measured growth to routing and the memories with their halos.
+     - top floorplan run top-place-8 (``flow/top/floorplan.tcl`` report)
+     - Pass. The strip needs 16,494 um2 and is 61.83 um deep, 16,537 um2.
    * - R12
-     - The top's share of the drop (2.0%) must carry the partitions'
-       current; an analysis that takes the partitions as unpowered macros
-       leaves out over 90% of the macro current.
+     - The top's share of the drop (2.0%) must carry the partitions' current.
+       An analysis that takes the partitions as unpowered macros leaves out
+       over 90% of the macro current.
      - moderate
-     - The top's analysis loads each partition with its power from its
-       typical view (``pmon_accum.power_mw``), and the own IR check adds the
-       two levels' drops.
-     - ``scripts/check_targets.py ir``
+     - The top's analysis loads each partition with its power from its typical
+       view (``pmon_accum.power_mw``), and the own IR check adds the two
+       levels' drops.
+     - ``scripts/check_targets.py ir`` on the sign-off reports of runs
+       top-eco-4 and accum-eco-3 (estimates)
+     - Pass. Both levels together drop 2.00% on ``VDD`` and 1.67% on ``VSS`` of
+       0.63 V, against 2.5%. The top takes 56.59 mW for each partition.
    * - R13
      - The falling-edge macro input registers have half-cycle paths and no
-       place in the clock shares; with 25 ps of nominal spread a half-cycle
+       place in the clock shares. With 25 ps of nominal spread a half-cycle
        path has about 403 ps.
      - moderate
      - Half-cycle paths are timed by the sign-off's setup check at SS. The
-       clock report measures each flop on its active edge; the balancing
-       still reads the rising edge (a known gap, ``runs/accum-clock.rst``).
-     - sign-off timing of ``pmon_accum``
+       clock report measures each flop on its active edge. The balancing still
+       reads the rising edge, a known gap (Partition clock tree at four
+       lanes record).
+     - sign-off timing of run accum-eco-3
+     - Pass. The half-cycle path into the falling-edge parity register is the
+       worst setup path of the partition, +11.2 ps at SS.
    * - R14
-     - The partition is balanced with the SDC's driving cell on its clock
-       pin, while in the design the trunk's leaf buffer drives it; the
-       first pass showed 10 ps between the four pins.
+     - The partition is balanced with the SDC's driving cell on its clock pin,
+       while in the design the trunk's leaf buffer drives it. The first pass
+       showed 10 ps between the four pins.
      - minor
-     - Not changed. The flat clock report measures the partitions behind
-       the real trunk.
-     - the flat clock report
+     - Not changed. The flat clock report measures the partitions behind the
+       real trunk.
+     - flat clock report, run top-eco-4 with accum-eco-3
+     - Pass for the pins, which lie within 1.4 ps of each other against 5 ps.
+       Behind the trunk each partition spreads 45.8 ps from its pin, against
+       30.4 ps alone.

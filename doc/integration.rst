@@ -1,120 +1,555 @@
 Integration notes
 =================
 
-``pmon`` is delivered as one hard block in ASAP7, a 1.3:1 rectangle of
-about 270 by 208 um and at most 58,000 um2. It contains four copies of the
-hardened partition ``pmon_accum`` and 35 memories (32 ``fakeregfile_64x64``
-in the partitions and three at the top), and it faces the decision stage on
-its west edge, where it takes the 16 symbol lanes. The specification
-derives the outline in its section Floorplan, and the exact die is the one
-that the top's floorplan run reports. The block is not signed off.
+``pmon`` is delivered as one hard block in ASAP7. Its die is 267.462 by
+205.740 um (55,028 um2, 1.300:1). It contains four copies of the hardened
+partition ``pmon_accum`` in a row along the south edge and 35 memories, the
+32 ``fakeregfile_64x64`` of the partitions and three ``fakeram7`` memories
+at the top. It takes the 16 symbol lanes of the decision stage on its west
+edge, gives the two rates and the register port on its north edge, and has
+its test pins on the east edge. Signals route on M1 to M7, and M8 and M9
+carry only the block's power grid.
 
-The first full pass built the block with six lanes per partition (24
-lanes, 51 memories, 340.85 by 262.17 um), routed both levels and assembled
-the GDS. The release has four lanes per partition, for the reasons given
-in the lane count record, and is built by the same flow.
+The block is not signed off. The partition gives ``SIGNOFF PASS`` on its
+routed database (run accum-eco-3). The top, routed against that partition
+(run top-eco-4), misses only hold at FF in its sign-off, by 0.4 ps on two
+scan inputs. Flat across both levels, hold at FF misses by 3.1 ps on eight
+symbol-bus hops into the partitions, and the clock window with OCV is
+114.2 ps against 100 ps.
+
+Basis of the figures
+--------------------
+
+Every figure below names the run that made it, as listed in the run table.
+The layout figures (outline, pins, grid, keep-outs) are read from the final
+DEF of each level, ``build/pmon/final/pmon.def`` of run top-eco-4 and
+``build/pmon_accum/final/pmon_accum.def`` of run accum-eco-3, and are
+exact. Timing, power and drop figures come from the sign-off runs on those
+databases and from the project's flat timing and clock reports, with the
+parasitics that the flow extracts with the kit's one set of rules for every
+corner.
+
+The memories are the kit's abstract models. Each has a single typical
+Liberty view, which the SDC derates by 10% either way at both corners, and
+no layout. Every figure that rests on those models is marked as an
+estimate. That covers the power, the static IR drop and the worst setup
+or hold slack of a level or of the flat design as a whole, because the
+paths into and out of the memories are among those timed. A slack given
+for a named path that touches no memory, and the clock arrival at a
+memory's clock pin, do not rest on the models. The memory's own delay
+behind that pin does.
+
+Outline and placement
+---------------------
+
+.. list-table:: Placement in the final DEF (run top-eco-4), um
+   :header-rows: 1
+
+   * - instance
+     - master
+     - lower left corner
+     - size
+     - orientation
+   * - ``u_accum0``
+     - ``pmon_accum``
+     - 3.024, 1.350
+     - 56.430 by 142.560
+     - R0
+   * - ``u_accum1``
+     - ``pmon_accum``
+     - 71.376, 1.350
+     - 56.430 by 142.560
+     - R0
+   * - ``u_accum2``
+     - ``pmon_accum``
+     - 139.680, 1.350
+     - 56.430 by 142.560
+     - R0
+   * - ``u_accum3``
+     - ``pmon_accum``
+     - 207.984, 1.350
+     - 56.430 by 142.560
+     - R0
+   * - ``u_stats.u_prior_ram.u_macro``
+     - ``fakeram7_64x28``
+     - 186.570, 196.560
+     - 14.630 by 6.000
+     - R0
+   * - ``u_stats.u_result_ram.u_macro``
+     - ``fakeram7_128x64``
+     - 213.246, 180.912
+     - 16.720 by 21.600
+     - R0
+   * - ``u_stats.u_rate_ram.u_macro``
+     - ``fakeram7_256x32``
+     - 241.974, 160.656
+     - 8.360 by 42.000
+     - R0
+
+``u_accumK`` takes lanes ``4*K`` to ``4*K+3``, so ``u_accum0`` and
+``u_accum1`` carry polarization X. The top's own logic, the hop registers
+and the three memories sit in the north strip above the partitions, which
+is 61.83 um deep. The block has 56,058 standard cells of its own and 18,820
+in each partition as placed and routed, 131,338 in all, taps and fill not
+counted (runs top-eco-4 and accum-eco-3).
+
+Pins
+----
+
+Every signal pin is a rectangle on the die edge. The flow places them by
+name from ``flow/top/floorplan.tcl``, and the final DEF of run top-eco-4
+holds 603 signal pins and the two supply pins. No pin lies on the south
+edge.
+
+.. list-table:: Signal pins by edge and layer (run top-eco-4)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - pin size (um)
+     - span along the edge (um)
+     - pitch (um)
+   * - west
+     - M4
+     - 210
+     - 0.192 by 0.024
+     - y = 154.764 to 194.892, both layers together
+     - 0.096 alternating with M6, 0.192 on each layer
+   * - west
+     - M6
+     - 209
+     - 0.192 by 0.032
+     - as above
+     - as above
+   * - north
+     - M5
+     - 118
+     - 0.024 by 0.192
+     - x = 88.812 to 178.668
+     - 0.768
+   * - east
+     - M4
+     - 66
+     - 0.192 by 0.024
+     - y = 149.868 to 199.788
+     - 0.768
+
+.. list-table:: Pin groups
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - order
+   * - west
+     - ``sym_point``, ``sym_err_i``, ``sym_err_q``
+     - 416
+     - Lane by lane from north to south, lane 0 at y = 192.464 to
+       194.892 um and lane 15 at y = 154.764 to 157.136 um. Within a lane
+       the point, the I error and the Q error, each from its top bit down.
+   * - west
+     - ``sym_valid``, ``clk``, ``rst_n``
+     - 3
+     - Between lanes 7 and 8, at y = 174.924, 174.800 (M6) and 174.732 um.
+   * - north
+     - ``rate_valid``, ``rate_x``, ``rate_y``
+     - 33
+     - From x = 88.812 um eastward, each bus from its top bit down.
+   * - north
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``,
+       ``reg_addr``, ``reg_wdata``, ``reg_rdata``
+     - 85
+     - ``reg_clk`` at x = 114.156 um, then in the order given, each bus
+       from its top bit down, ``reg_rdata[0]`` last at x = 178.668 um.
+   * - east
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 66
+     - ``test_mode`` at the north end (y = 199.788 um), ``scan_en``, then
+       ``scan_in[n]`` and ``scan_out[n]`` in pairs from chain 0 down to
+       chain 31.
+
+The partition's own pins, all 280 on M5 along its north edge, are given in
+the partition budgets.
+
+Supplies and power grid
+-----------------------
+
+``VDD`` and ``VSS`` are the block's only supplies. Their pins are the M9
+straps of the grid, 1.6 um wide and running the full height of the die.
+Each net has twelve of them, every 21.6 um, the first ``VSS`` strap
+centred at x = 7.024 um and the first ``VDD`` strap 3.6 um east of it.
+Three shorter M9 straps over the two western channels, 157.6 um long from
+y = 1.071 um, belong to the same pins (``VDD`` at x = 63.636 and
+132.836 um, ``VSS`` at x = 67.236 um). The chip grid connects to the block
+on M9.
+
+.. list-table:: Top grid, ``flow/top/pdn.tcl``
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows of the north strip
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps over the core outside the partitions
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps over the core outside the partitions
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - straps over the core and over each partition
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - straps over the core and over each partition
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - straps over the whole die, the supply pins
+   * - M5, M6
+     - vertical, horizontal
+     - 0.12, 0.288
+     - 1.08, 2.16
+     - dense straps over each memory's M4 rails
+
+Over each partition, with a 2.0 um halo, the top's M7 straps land on the
+partition's M6 supply pins and its M8 straps carry the current up to M9.
+
+.. list-table:: Partition grid, ``flow/accum/pdn.tcl``
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 1.35
+     - straps over the rows and the register files' M4 rails
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 26 straps a net, 54.27 um long, the partition's supply pins
+
+The limit on static IR drop is 2.5% of 0.63 V per rail, shared as 0.5%
+inside a partition and 2.0% at the top, because the drops of the two
+levels add. The drop of the chip grid up to the block's M9 pins comes on
+top of these figures.
+
+.. list-table:: Static IR drop (estimates)
+   :header-rows: 1
+
+   * - rail
+     - partition, run accum-eco-3
+     - top, run top-eco-4
+     - both levels, of 0.63 V
+   * - ``VDD``
+     - 2.32 mV
+     - 10.31 mV
+     - 2.00%
+   * - ``VSS``
+     - 2.01 mV
+     - 8.53 mV
+     - 1.67%
+
+Each level's drop is the sign-off's analysis at TT, with the power of the
+workload test. The top loads each partition with 56.59 mW from its typical
+view. The sum is ``scripts/check_targets.py ir`` on both reports. The
+block draws 235.2 mW at TT in the workload test (sign-off of run top-eco-4,
+an estimate), of which 224.8 mW is counted in the partitions and memories.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - west edge, M6, y = 174.800 um
+     - 1.0 GHz
+     - 100 MHz
+   * - ``reg_clk``
+     - north edge, M5, x = 114.156 um
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+
+The SDC gives both clocks 30 ps of setup and 10 ps of hold uncertainty and
+5% OCV on every cell and net. ``clk`` drives every flop and memory clock
+pin of the main domain on its rising edge and the memories' input
+registers on its falling edge. ``reg_clk`` drives only the register side of
+the bridge beside the north pins. The two clocks meet only through the
+bridge's two-flop synchronizers.
+
+The requirements limit the insertion delay of ``clk`` to 600 ps from the
+pin to every flop and memory clock pin, and its skew to 100 ps, judged as
+the window from the earliest early arrival to the latest late arrival with
+OCV. ``scripts/clock_report.tcl`` on the final netlists and parasitics of
+both levels (run top-eco-4 with accum-eco-3) gives the figures below at SS.
+Insertion delay and skew per partition and per memory clock pin are listed
+in the section Clock report.
+
+.. list-table:: ``clk`` at SS, flat (run top-eco-4 with accum-eco-3)
+   :header-rows: 1
+
+   * - measure
+     - limit
+     - measured
+     - result
+   * - latest late arrival
+     - 600 ps
+     - 406.1 ps, a falling-edge write-address register of ``u_accum2``
+     - met
+   * - window with OCV
+     - 100 ps
+     - 114.2 ps, 291.9 ps early to 406.1 ps late
+     - missed
+   * - partition ``clk`` pins
+     - 
+     - 196.1 to 197.4 ps
+     - 
+   * - top's own sinks, nominal
+     - 
+     - 316.3 to 365.4 ps
+     - 
+
+The port budgets count from the mean clock arrival at the block's
+registers on the port paths. Sign-off of run top-eco-4 puts that mean
+at the figures below, and the port registers of ``clk`` within 33.1 ps of
+it at SS, against 50 ps.
+
+.. list-table:: Mean clock arrival at the port registers (run top-eco-4)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 332.0 ps
+     - 258.4 ps
+     - 220.7 ps
+   * - ``reg_clk``
+     - 88.9 ps
+     - 67.6 ps
+     - 57.5 ps
+
+The port delays themselves are given in the interface description,
+section Timing at the ports. The symbol bus, for example, is timed with its
+data arriving at most 400 ps and at least 0 ps after that mean arrival,
+which at SS is 732.0 ps and 332.0 ps after the edge at the ``clk`` pin.
+The Liberty views give the block's own requirements at its pins, counted
+from the edge at the ``clk`` pin.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low. Each is asserted
+asynchronously, alone or with the other in any order, and removed through
+a two-flop synchronizer and two further flops of its own domain, so the
+chip needs no synchronizer of its own. Each must stay asserted for its
+minimum length with its clock running.
+
+.. list-table:: Minimum reset lengths (interface description, section Resets)
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clock that must run
+   * - ``rst_n``
+     - 8 cycles
+     - ``clk``
+   * - ``reg_rst_n``
+     - 4 cycles
+     - ``reg_clk``
+
+The bench tests ``reset_main``, ``reset_reg`` and ``reset_both`` (both
+resets at their minimum lengths from a random start state) pass on the RTL
+and on the synthesized and final netlists, in the sign-off runs of
+top-eco-4 and accum-eco-3. The removal of ``rst_n`` at the synchronizer
+has 965.3 ps of recovery slack at SS in the same run.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are static in the ``func`` mode and held low.
+In the ``shift`` mode both are high. ``test_mode`` then bypasses the two
+reset synchronizers, whose four flops are the only ones without scan, and
+``scan_en`` opens every clock gate through its test enable. The block has
+32 chains, each within one clock and one edge.
+
+.. list-table:: Scan chains (floorplan check on the final database of run top-eco-4)
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - clock and edge
+   * - 0
+     - 556
+     - ``clk`` rising
+   * - 1 to 13
+     - 557
+     - ``clk`` rising
+   * - 14
+     - 151
+     - ``clk`` falling
+   * - 15
+     - 125
+     - ``reg_clk`` rising
+   * - ``16+4*K``, ``17+4*K`` of ``u_accumK``
+     - 510
+     - ``clk`` rising
+   * - ``18+4*K``
+     - 511
+     - ``clk`` rising
+   * - ``19+4*K``
+     - 604
+     - ``clk`` falling
+
+Chains 0 to 15 are the top's own, and chains ``16+4*K`` to ``19+4*K``
+pass straight from the pins into the chains of ``u_accumK``. Every chain
+shifted end to end in the scan shift simulation of the final netlists of
+runs accum-eco-3 and top-eco-2, whose top has the same cells as top-eco-4
+but for threshold voltages. In a four-state simulation of the same
+netlists eleven of the top's ``scan_out`` bits stay unknown after reset in
+the ``func`` mode, because their chains end on datapath registers without
+a reset. Until the stitching changes, those outputs are not known after
+reset in that mode.
+
+Keep-outs and channels
+----------------------
+
+.. list-table:: Keep-outs and channels (``flow/top/floorplan.tcl``, run top-eco-4)
+   :header-rows: 1
+
+   * - item
+     - size
+   * - channels between the partitions
+     - 11.922, 11.874 and 11.874 um, no rows and no cells
+   * - ends of the row of partitions
+     - 3.024 um on the west and 3.048 um on the east, no rows
+   * - below the partitions
+     - 1.35 um to the die edge
+   * - halo around each partition
+     - 5.988 um east and west, 2.0 um north and south
+   * - first row of the north strip
+     - y = 146.070 um, 2.16 um above the partitions' top edge at
+       143.910 um
+   * - halo around each top memory
+     - 2.0 um on every side, rows cut
+   * - space between the top memories
+     - 12.046 and 12.008 um edge to edge, halos included
+   * - east of ``fakeram7_256x32``
+     - 14.05 um to the core's east edge, halo included, rows for the test
+       pins' buffers
+   * - core margin of the block
+     - 1.08 um at the north and south edges
+   * - halo around each register file inside a partition
+     - 2.0 um east and west and 1.0 um north and south, rows cut
+
+The partition's abstract obstructs M1 to M6 over its whole core, so top
+signals cross a partition only on M7. The floorplan check
+(``scripts/check_floorplan.py``) passes all 52 items on the final database
+of run top-eco-4 and all 17 on that of run accum-eco-3, among them the
+channel widths, the pin sides, the macro orientations and the keep-out
+clearance.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout under ``build/pmon/``.
+``make handoff`` copies or writes the views of both levels from their final
+databases into ``build/handoff/pmon/`` and ``build/handoff/pmon_accum/``,
+and reads each one back with a tool that rejects a bad view. None of them
+is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
-     - built by
+     - ``pmon``
+     - ``pmon_accum``
+     - what it rests on
    * - GDS
-     - ``build/pmon/final/pmon.gds``, the assembled block with the
-       partitions merged; the kit's memories have no layout
-     - ``make gds-top``
+     - ``pmon.gds``, assembled, with the partition's layout under each
+       copy
+     - ``pmon_accum.gds``
+     - The final DEF and the kit's cell layouts. The memories have no
+       layout in the kit and are empty cells, which the chip must fill.
+       Sign-off of runs top-eco-4 and accum-eco-3 finds no DRC error beyond
+       the rules that stock blocks break too, and no LVS short or open.
    * - LEF
-     - abstract of ``pmon`` with its pins and routing obstructions
-     - not yet built
+     - ``pmon.lef``, written from the final database
+     - ``pmon_accum.lef``, the abstract that the top was built with
+     - Outline, pins and obstructions of the final layout.
    * - Liberty
-     - timing model of ``pmon`` for the SS, TT and FF corners
-     - not yet built
+     - ``pmon_SS.lib``, ``pmon_FF.lib``, flat over both levels
+     - ``pmon_accum_SS.lib``, ``pmon_accum_FF.lib``
+     - The ``func`` constraints without their driving cells, the extracted
+       parasitics and the clock trees in place, kept as clock tree paths.
+       They carry no derate, because the tool that writes them sets it
+       aside. Arcs count from the edge at the ``clk`` pin.
    * - netlist
-     - ``build/pmon/final/pmon.v``, with ``pmon_accum`` and the memories as
-       instances, and ``pmon_power.v`` with the supply connections
-     - ``make gds-top``
+     - ``pmon.v``, the partition's module followed by the top's
+     - ``pmon_accum.v``
+     - The final netlists. The memories are instances of their abstract
+       models.
    * - SPEF
-     - ``build/pmon/final/pmon.spef``, parasitics of the routed top,
-       extracted with the kit's single RC set
-     - ``make gds-top``
+     - ``pmon.spef`` and ``pmon_accum.spef``, one for each level
+     - ``pmon_accum.spef``
+     - One extraction with the kit's rules, used for every corner.
    * - SDC
-     - ``constraints/pmon.func.sdc`` and ``constraints/pmon.shift.sdc``
-     - written
+     - ``pmon.func.sdc``, ``pmon.shift.sdc``
+     - ``pmon_accum.func.sdc``, ``pmon_accum.shift.sdc``
+     - The constraints as the flow used them. The port delays are set
+       through the sign-off command's procedure ``at_mean_arrival``, which
+       measures the mean clock arrival at the port registers on the layout.
 
-The views of ``pmon_accum`` are used only inside the block and are not
-handed over.
-
-Clocks
-------
-
-``clk`` runs at 1.0 GHz in the ``func`` mode and enters on the west edge.
-``reg_clk`` runs at 100 MHz, asynchronous to ``clk``, and enters on the
-north edge with the register port. In the ``shift`` mode both clocks run at
-100 MHz. The block's insertion delay from its ``clk`` pin is planned near
-300 ps to every flop and memory clock pin, and may not exceed 600 ps, the
-figure the equalizer and FEC neighbours are matched to. The skew, with OCV,
-is held under 100 ps (specification, section Clocking). The six-lane block
-of the first full pass reached 542.8 ps at its latest sink and a window of
-191.6 ps (Flat clock report record), which the clock plan of the release
-is built to correct.
-
-Resets
-------
-
-``rst_n`` and ``reg_rst_n`` are active low. The chip may assert and remove
-them at any time, alone or together, because each is synchronized inside
-the block. Each must stay asserted for its minimum length with its clock
-running. The lengths are given in the interface description, section
-Resets. ``test_mode`` is held low in function. During scan test it is high
-and bypasses both reset synchronizers.
-
-Port timing
------------
-
-The block is built against the port delays of the interface description,
-section Timing at the ports. They count from the mean clock arrival at the
-block's port registers, about 300 ps after the edge at the ``clk`` pin.
-The decision stage, the rate consumer and the register host must fit those
-figures. The symbol bus has 417 pins (16 lanes of 26 bits and
-``sym_valid``), and the rate and register ports 118.
-
-Power
------
-
-The supplies are ``VDD`` and ``VSS``, brought out as stripes on M9 over the
-whole block. M8 and M9 carry only the block's grid, and M1 to M7 its
-signals, so chip signals should not cross the block. The block is built to
-keep its static IR drop within 2.5% of the supply, measured from its own
-M9 pins. The drop of the chip grid up to those pins comes on top. The
-estimated memory power is 52.3 mW (32 ``fakeregfile_64x64`` at 1.5 mW,
-and 2, 1.5 and 0.8 mW for the three top memories).
-
-Scan
-----
-
-The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]``
-at the east edge, with ``scan_en`` and ``test_mode``. Chains 0 to 15 are
-the top's own, and chains ``16+4*K`` to ``19+4*K`` those of ``u_accumK``.
-Their clocks and edges are listed with the top ports in the interface
-description. Every flop is on a chain except the two reset synchronizers,
-and every clock gate takes its test enable from ``scan_en``. The chains are
-stitched after placement.
+The partition's clock tree paths, port figures and drop share are given in
+the partition budgets, from run accum-eco-3. This document gives no figure
+read from the top's own LEF or Liberty views.
 
 Open items
 ----------
 
-- The LEF and Liberty views of ``pmon`` are not built by the Makefile.
-- The memories are the kit's abstract ``fakeram7`` and ``fakeregfile``
-  models with a single Liberty corner, so every figure that rests on them
-  is an estimate.
-- The block is expected at about 130,000 to 137,000 cells as placed,
-  against an estimate of 111,000. The top's own logic was 47,628 cells at
-  synthesis with six lanes (run top-synth-1), about three times its
-  estimate of 15,000.
-- Flat sign-off of the four-lane block has not been run.
+Each item stands in the project's list of pending misses with its figure.
+
+- Hold at FF, -0.4 ps at the top on two scan inputs (``scan_in[24]`` and
+  ``scan_in[31]``) that reach a partition pin through the port buffer alone
+  (run top-eco-4).
+- Hold at FF, -3.1 ps flat on eight symbol-bus hops into the partitions'
+  L0 registers (run top-eco-4 with accum-eco-3).
+- The clock window with OCV is 114.2 ps against 100 ps. The partition's
+  sinks spread 30.4 ps from its pin against a share of 25 ps (run
+  accum-eco-3), and 45.8 ps behind the trunk in the flat design.
+- Eleven of the top's ``scan_out`` bits are unknown after reset in the
+  ``func`` mode in the four-state simulation of the final netlists.
+
+The memories have only typical models and no layout, so the figures that
+rest on them stay estimates until the chip's own memories replace them.
