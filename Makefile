@@ -117,6 +117,7 @@ clean-top:
 	rm -rf $(TOP)/synth $(TOP)/stamps/synth.*
 
 -include flow/top.mk
+-include flow/handoff.mk
 
 # every level from this checkout to GDS, the sign-off command on each, and the project's own
 # checks; hours of work, outside CI

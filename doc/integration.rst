@@ -553,3 +553,106 @@ Each item stands in the project's list of pending misses with its figure.
 
 The memories have only typical models and no layout, so the figures that
 rest on them stay estimates until the chip's own memories replace them.
+
+Clock report
+------------
+
+The tables give the insertion delay and skew of ``clk`` for each partition
+copy and each memory clock pin, from ``make clock-report`` on the final
+layout of runs top-eco-4 and accum-eco-3. Both levels are linked flat, each
+with its own SPEF, and timed at SS with 5% OCV. Delays are in ps from the
+clock edge at the ``clk`` pin. The earliest figure is an early arrival, the
+latest a late arrival and the mean is nominal. Skew is the latest late
+arrival less the earliest early arrival, taken over the row's own sinks and
+over the row against every sink of ``clk``. Its value on the row of every
+sink is the window that is judged against 100 ps.
+
+.. csv-table::
+   :header: "sinks", "count", "earliest", "mean", "latest", "skew within", "skew against all"
+
+   ``u_accum0``, "2,151", 306.5, 352.7, 404.7, 98.2, 112.8
+   ``u_accum1``, "2,151", 306.5, 352.6, 404.7, 98.2, 112.7
+   ``u_accum2``, "2,151", 307.8, 354.0, 406.1, 98.3, 114.2
+   ``u_accum3``, "2,151", 306.5, 352.6, 404.5, 98.0, 112.6
+   "top's own sinks", "7,953", 291.9, 332.0, 393.6, 101.6, 114.2
+   "every sink", "16,557", 291.9, 342.9, 406.1, 114.2, 114.2
+
+Each partition memory has a read and a write clock pin (``rclk``,
+``wclk``), and each top memory one clock pin.
+
+.. csv-table::
+   :header: "memory clock pin", "earliest", "nominal", "latest", "skew against all"
+
+   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 312.7, 337.0, 361.2, 93.4
+   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 312.8, 337.1, 361.3, 93.3
+   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 327.0, 352.3, 377.6, 85.6
+   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 327.0, 352.3, 377.6, 85.7
+   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 324.6, 349.4, 374.1, 82.2
+   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 325.4, 350.2, 375.0, 83.1
+   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 325.7, 350.9, 376.2, 84.2
+   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 326.5, 351.8, 377.1, 85.2
+   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 325.0, 350.1, 375.1, 83.2
+   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 324.2, 349.2, 374.2, 82.2
+   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 326.7, 351.7, 376.6, 84.7
+   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 325.9, 350.8, 375.7, 83.7
+   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 307.4, 331.0, 354.7, 98.7
+   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 306.5, 330.1, 353.8, 99.6
+   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 327.2, 352.3, 377.4, 85.4
+   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 328.0, 353.2, 378.3, 86.4
+   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 312.6, 336.9, 361.2, 93.4
+   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 312.7, 337.0, 361.3, 93.4
+   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 327.0, 352.2, 377.5, 85.6
+   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 327.0, 352.3, 377.6, 85.6
+   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 324.6, 349.3, 374.0, 82.1
+   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 325.4, 350.2, 374.9, 83.0
+   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 325.6, 350.9, 376.1, 84.2
+   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 326.5, 351.8, 377.0, 85.1
+   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 325.0, 350.0, 375.0, 83.1
+   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 324.2, 349.1, 374.1, 82.2
+   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 326.7, 351.6, 376.5, 84.6
+   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 325.9, 350.7, 375.6, 83.7
+   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 307.3, 331.0, 354.7, 98.8
+   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 306.5, 330.1, 353.7, 99.6
+   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 327.2, 352.2, 377.3, 85.4
+   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 328.0, 353.1, 378.2, 86.3
+   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 314.0, 338.3, 362.6, 92.1
+   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 314.1, 338.4, 362.7, 92.0
+   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 328.3, 353.6, 378.9, 87.0
+   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 328.4, 353.7, 379.0, 87.1
+   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 326.0, 350.7, 375.5, 83.5
+   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 326.8, 351.6, 376.3, 84.4
+   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 327.0, 352.3, 377.5, 85.6
+   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 327.8, 353.2, 378.5, 86.6
+   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 326.4, 351.4, 376.5, 84.5
+   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 325.5, 350.5, 375.5, 83.6
+   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 328.1, 353.0, 378.0, 86.1
+   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 327.2, 352.1, 377.0, 85.1
+   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 308.7, 332.4, 356.1, 97.4
+   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 307.8, 331.5, 355.1, 98.3
+   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 328.5, 353.6, 378.7, 86.8
+   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 329.4, 354.5, 379.7, 87.7
+   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 312.7, 337.0, 361.2, 93.4
+   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 312.8, 337.0, 361.3, 93.3
+   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 327.0, 352.3, 377.5, 85.6
+   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 327.1, 352.3, 377.6, 85.6
+   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 324.7, 349.3, 374.0, 82.1
+   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 325.5, 350.2, 374.9, 83.0
+   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 325.7, 350.9, 376.1, 84.2
+   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 326.6, 351.8, 377.0, 85.1
+   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 325.1, 350.1, 375.0, 83.1
+   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 324.2, 349.2, 374.1, 82.2
+   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 326.8, 351.7, 376.5, 84.6
+   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 325.9, 350.8, 375.6, 83.7
+   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 307.4, 331.0, 354.7, 98.7
+   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 306.5, 330.1, 353.7, 99.5
+   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 327.2, 352.3, 377.3, 85.4
+   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 328.1, 353.1, 378.2, 86.3
+   ``u_stats.u_prior_ram.u_macro/clk``, 303.2, 328.0, 352.7, 102.8
+   ``u_stats.u_rate_ram.u_macro/clk``, 313.0, 339.1, 365.1, 93.1
+   ``u_stats.u_result_ram.u_macro/clk``, 309.3, 333.8, 358.3, 96.8
+
+The latest sink is 406.1 ps late, within 600 ps, but the window is
+114.2 ps, a miss against 100 ps. Each partition spans about 98 ps on its
+own, and the clock pin of ``u_stats.u_prior_ram`` alone sees 102.8 ps
+against the rest. The memories have a typical model only, so the figures at
+their pins are estimates.

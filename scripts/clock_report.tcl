@@ -641,6 +641,42 @@ foreach sink [lsort -index 0 $sinks] {
 }
 close $handle
 
+# skew of each partition copy and memory clock pin against every sink of the clock, flat only
+proc skew_line {kind name records} {
+  set early [tcl::mathfunc::min {*}[lmap record $records {lindex $record 0}]]
+  set late [tcl::mathfunc::max {*}[lmap record $records {lindex $record 2}]]
+  set nominal [expr {[tcl::mathop::+ {*}[lmap record $records {lindex $record 1}]] / [llength $records]}]
+  set within [expr {[llength $records] > 1 ? [format %.1f [expr {$late - $early}]] : "-"}]
+  set domain [expr {max($late - $::earliest_time, $::latest_time - $early)}]
+  return [format "%-9s %-56s %6d %9.1f %8.1f %9.1f %8s %8.1f" $kind $name [llength $records] $early $nominal $late $within $domain]
+}
+if {$level eq "flat"} {
+  set skew_lines [list "# $level, $clock_name at SS, parasitics $parasitics" \
+    "# insertion delay in ps from the clock edge at the clk port; skew with OCV, the latest late less the earliest early arrival, within the row's own sinks and against every sink of $clock_name" \
+    [format "%-9s %-56s %6s %9s %8s %9s %8s %8s" kind name sinks early_min mean late_max within domain]]
+  foreach copy $copies {
+    set copy_sinks [lsearch -all -inline -index 3 -exact $sinks $copy]
+    if {![llength $copy_sinks]} {
+      continue
+    }
+    lappend skew_lines [skew_line partition $copy [records_of $copy_sinks]]
+    foreach sink [lsort -index 0 [lsearch -all -inline -index 2 $copy_sinks macro]] {
+      lappend skew_lines [skew_line memory [lindex $sink 0] [list [lrange $sink 4 6]]]
+    }
+  }
+  lappend skew_lines [skew_line top top_sinks [records_of $top_sinks]]
+  foreach sink [lsort -index 0 $top_macros] {
+    lappend skew_lines [skew_line memory [lindex $sink 0] [list [lrange $sink 4 6]]]
+  }
+  lappend skew_lines [skew_line window all [records_of $sinks]]
+  set handle [open $out_dir/clock_skew.txt w]
+  foreach line $skew_lines {
+    puts $handle $line
+    puts $line
+  }
+  close $handle
+}
+
 set counted "$over sinks"
 if {$level eq "pmon"} {
   append counted " and $partition_over partition copies"
