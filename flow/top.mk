@@ -1,6 +1,6 @@
 # top level: partition abstract, floorplan, power grid and placement
 
-TOP_THREADS ?= 6
+TOP_THREADS ?= 10
 ACCUM_ABSTRACT := $(ACCUM)/abstract
 TOP_SDC_FILE := constraints/pmon.func.sdc
 
@@ -94,7 +94,8 @@ $(eval $(call top_final_stage,cts,place,$(TOP_SDC_FILE)))
 $(eval $(call top_final_stage,global_route,cts,))
 $(eval $(call top_final_stage,detail_route,global_route,))
 $(eval $(call top_final_stage,eco,detail_route,flow/common/extract.tcl))
-$(eval $(call top_final_stage,finish,eco,))
+$(eval $(call top_final_stage,eco_route,eco,flow/common/eco_route.tcl flow/top/eco_hold.tcl flow/top/corner.tcl constraints/pmon.func.sdc constraints/pmon.shift.sdc))
+$(eval $(call top_final_stage,finish,eco_route,))
 
 # assembled GDS: the partition's own GDS under each copy; the memories have no layout in the kit
 TOP_GDS := $(TOP)/final/pmon.gds

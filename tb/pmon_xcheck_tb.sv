@@ -4,6 +4,7 @@ module pmon_xcheck_tb;
 
   localparam int LANE_COUNT = 4 * pmon_pkg::LANES;
   localparam int CHAINS = pmon_pkg::ALL_CHAINS;
+  localparam int REGISTER_CHAIN = pmon_pkg::TOP_CHAINS - 1;
   localparam int MAIN_RESET_CYCLES = 8;
   localparam int REGISTER_RESET_CYCLES = 4;
   localparam int ACCESS_LIMIT = 200;
@@ -127,7 +128,11 @@ module pmon_xcheck_tb;
     if (errors <= 10) $display("XCHECK FAIL %s (clk cycle %0d)", message, cycle);
   endtask
 
-  // every clk cycle after rst_n: rate_valid and scan_out known, rates known with their valid
+  // The last top chain holds the reg_clk flops, so its scan_out is judged with that domain.
+  logic [CHAINS-1:0] main_chains;
+  assign main_chains = {{(CHAINS - REGISTER_CHAIN - 1){1'b1}}, 1'b0, {REGISTER_CHAIN{1'b1}}};
+
+  // every clk cycle after rst_n: rate_valid and the clk chains' scan_out known, rates known with their valid
   always @(negedge clk) begin
     if (main_checked) begin
       main_samples++;
@@ -137,15 +142,16 @@ module pmon_xcheck_tb;
         if (rate_pulses == 1) $display("XCHECK first rate_valid at clk cycle %0d, rate_x %h rate_y %h", cycle, rate_x, rate_y);
         if ($isunknown(rate_x) || $isunknown(rate_y)) fail($sformatf("rate_x %h rate_y %h with rate_valid", rate_x, rate_y));
       end
-      if ($isunknown(scan_out)) fail($sformatf("scan_out is %b", scan_out));
+      if ($isunknown(scan_out & main_chains)) fail($sformatf("scan_out is %b", scan_out));
     end
   end
 
-  // every reg_clk cycle after reg_rst_n: reg_ack known, read data known with it
+  // every reg_clk cycle after reg_rst_n: reg_ack and the reg_clk chain's scan_out known, read data known with reg_ack
   always @(negedge reg_clk) begin
     if (register_checked) begin
       register_samples++;
       if ($isunknown(reg_ack)) fail($sformatf("reg_ack is %b", reg_ack));
+      if ($isunknown(scan_out[REGISTER_CHAIN])) fail($sformatf("scan_out[%0d] is %b", REGISTER_CHAIN, scan_out[REGISTER_CHAIN]));
       if (reg_ack === 1'b1) begin
         acknowledges++;
         if ($isunknown(reg_rdata)) fail($sformatf("reg_rdata %h with reg_ack", reg_rdata));

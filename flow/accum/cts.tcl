@@ -30,7 +30,7 @@ balance_clock_tree
 detailed_placement
 estimate_parasitics -placement
 set clock_balance_insert 0
-balance_clock_tree
+rebalance_clock_leaves $clock_balance_target
 detailed_placement
 estimate_parasitics -placement
 report_sink_spread "tree held"

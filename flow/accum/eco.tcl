@@ -20,7 +20,7 @@ source flow/common/clock.tcl
 set clock_balance_same_size 1
 set clock_balance_insert 0
 set clock_balance_parasitics extracted
-balance_clock_tree
+rebalance_clock_leaves [sink_arrival_quantile 0.5]
 
 # The global router is told of every cell swap, so it is set up first. On each of the worst
 # setup paths every cell that is not yet of the super-low threshold voltage takes that flavour,

@@ -158,8 +158,20 @@ proc attach_macro_clocks {detached port} {
   puts "clock: [llength $detached] macro clock pins on $index buffers beside [llength $leaves] free leaves"
 }
 
-# register and macro clock pins reached by the clock, each with its rising-edge arrival at the
-# slow corner, late; kind is flop, macro or all
+# Late arrival at the slow corner of the edge that a sink acts on. The falling-edge registers of
+# the memory inputs count from the falling edge, whose arrival differs from the rising one by
+# the difference of the tree's rise and fall delays.
+proc sink_arrival {pin} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[regexp {^(SDFL|DFFL)} $cell]} {
+    set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+    return [expr {[get_property $pin arrival_max_fall] - $half_period}]
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+# register and macro clock pins reached by the clock, each with the late arrival of its active
+# edge at the slow corner; kind is flop, macro or all
 # The partitions' clock pins are not sinks: their registers lie behind them. Only clk's
 # registers count, so the register port's flops stay out.
 proc clock_sink_arrivals {{kind all}} {
@@ -177,7 +189,7 @@ proc clock_sink_arrivals {{kind all}} {
     }
   }
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [sink_arrival $pin]
     if {$arrival != "" && abs($arrival) < 1e6} {
       dict set arrivals [get_full_name $pin] $arrival
     }
@@ -273,7 +285,7 @@ proc clock_leaves {{depth 1}} {
 proc leaf_mean {pins} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    set total [expr {$total + [sink_arrival [get_pins $pin]]}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -333,6 +345,20 @@ proc refresh_cell_parasitics {cell} {
 # A weak leaf with a slow edge would meet the target, but its delay then follows every small change
 # of its load, from legalization, hold buffers or routing, so the edge is kept sharp.
 set clock_balance_max_slew 45.0
+
+# The register files' clock pins are 25 fF each, and the buffer of their own already has a slower
+# edge than any flop leaf. Held to the flops' limit it could never be swapped, and it stayed the
+# earliest sink after routing, so it keeps a limit of its own.
+set clock_balance_max_macro_slew 65.0
+proc leaf_slew_limit {pins} {
+  foreach pin $pins {
+    if {[regexp {^fake} [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+      return $::clock_balance_max_macro_slew
+    }
+  }
+  return $::clock_balance_max_slew
+}
+
 proc driver_slew {driver} {
   set slew 0.0
   foreach pin [get_pins -of_objects [get_cells $driver] -filter "direction == output"] {
@@ -357,9 +383,10 @@ proc balance_clock_leaves {target tolerance {rounds 3} {depth 1}} {
       set inst [sta::sta_to_db_inst [get_cells $driver]]
       set mean [leaf_mean $pins]
       if {abs($mean - $target) > $tolerance} {
+        set slew_limit [leaf_slew_limit $pins]
         set best [$inst getMaster]
         set best_error [expr {abs($mean - $target)}]
-        if {[driver_slew $driver] > $::clock_balance_max_slew} {
+        if {[driver_slew $driver] > $slew_limit} {
           set best_error 1e9
         }
         foreach master [leaf_masters [$best getName]] {
@@ -373,7 +400,7 @@ proc balance_clock_leaves {target tolerance {rounds 3} {depth 1}} {
           if {[$master getWidth] != [$previous getWidth]} {
             set error [expr {$error + $::clock_balance_resize_cost}]
           }
-          if {$error < $best_error - 0.2 && [driver_slew $driver] <= $::clock_balance_max_slew} {
+          if {$error < $best_error - 0.2 && [driver_slew $driver] <= $slew_limit} {
             set best $master
             set best_error $error
           }
@@ -451,7 +478,17 @@ proc balance_clock_tree {{target ""}} {
   balance_clock_leaves $target 2.0 3 1
   set target [expr {max($target, $::clock_balance_high - 2.0)}]
   balance_clock_leaves $target 2.0 2 1
+  set ::clock_balance_target $target
   report_sink_spread "after balancing"
+}
+
+# Once the tree is balanced, later passes take only the leaves towards one fixed target. Raising
+# the target or resizing a branch above the leaves there moved whole subtrees that no leaf could
+# follow without a new buffer (the spread went from 17 to 27 ps in one such pass).
+proc rebalance_clock_leaves {target} {
+  report_sink_spread "before rebalancing"
+  balance_clock_leaves $target 2.0 3 1
+  report_sink_spread "after rebalancing"
 }
 
 # The clock tree's cells: buffers and inverters that drive clock nets, and the clock gates. They

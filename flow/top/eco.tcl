@@ -21,22 +21,6 @@ report_stage eco_before
 source flow/common/clock.tcl
 source flow/top/clock.tcl
 
-# The flat clock report takes each flop on its active edge, and the falling-edge flops of the
-# memory inputs arrive later on the falling edge than on the rising one, so here a leaf's mean
-# counts each sink on its own edge.
-set falling_edge [expr {[get_property [get_clocks clk] period] / 2.0}]
-proc leaf_mean {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set cell [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
-    if {[regexp {^(SDFL|DFFL)} $cell]} {
-      set total [expr {$total + [get_property [get_pins $pin] arrival_max_fall] - $::falling_edge}]
-    } else {
-      set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-  }
-  return [expr {$total / [llength $pins]}]
-}
 set clock_balance_same_size 1
 set clock_balance_insert 0
 set clock_balance_parasitics extracted
@@ -110,12 +94,14 @@ proc slower_master {master} {
 }
 set partition_inputs [get_pins -of_objects [get_cells -filter "ref_name == pmon_accum" *] -filter "direction == input && name != clk"]
 # the cells' output pins on the paths, collected before any swap, since a swap frees the paths
+# The clock tree's cells on the launch side are left alone, since they also clock the capture
+# registers of other paths and the balance of the leaves would be lost.
 proc hold_path_outputs {paths} {
   set outputs {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] == "output"} {
+      if {[get_property $pin direction] == "output" && ![sta::is_clock $pin]} {
         lappend outputs [get_full_name $pin]
       }
     }

@@ -1,7 +1,7 @@
 source flow/top/level.tcl
 
 set ::clock_tree_built 1
-open_top_stage 5_3_eco
+open_top_stage 5_4_eco_route
 unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 set final_dir $build_dir/final

@@ -89,23 +89,113 @@ proc scan_domain {flop} {
   return "$port $edge"
 }
 
-# A chain must not end on the first stage of a synchronizer, whose D comes from another domain.
-proc scan_end_clear {flops} {
-  set last [lindex $flops end]
-  set domain [scan_domain $last]
-  set net [[$last findITerm D] getNet]
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [$driver findITerm CLK] != "NULL"} {
-      if {[scan_domain $driver] != $domain} {
-        return [linsert [lrange $flops 0 end-1] end-1 $last]
+# Nets that carry a synchronized reset: the outputs of the two domains' reset registers
+# (main_rst_n and reg_domain_rst_n), and every net reached from them through buffers, inverters
+# and plain copy registers such as the partitions' reset registers in the hops.
+proc reset_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(main_rst_n|reg_domain_rst_n)\$} [$inst getName]] && [$inst findITerm QN] != "NULL"} {
+      lappend pending [[$inst findITerm QN] getNet]
+    }
+  }
+  if {[llength $pending] != 2} {
+    error "scan: expected the two domains' reset registers, found [llength $pending]"
+  }
+  set found [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net == "NULL" || [dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] == "D"} {
+        foreach pin {QN Q} {
+          if {[$inst findITerm $pin] != "NULL"} {
+            lappend pending [[$inst findITerm $pin] getNet]
+          }
+        }
       }
     }
   }
-  foreach bterm [$net getBTerms] {
-    return [linsert [lrange $flops 0 end-1] end-1 $last]
+  return $found
+}
+
+# A flop with a synchronous reset, whose D comes from a gate that a reset net drives, and whose
+# gate reads no other domain and no port, so that it is no synchronizer stage.
+proc reset_flop {flop resets} {
+  set domain [scan_domain $flop]
+  set net [[$flop findITerm D] getNet]
+  set gate "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
   }
-  return $flops
+  if {$gate == "NULL" || [string match *sync* [$flop getName]]} {
+    return 0
+  }
+  set reset 0
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    set input [$iterm getNet]
+    if {[dict exists $resets [$input getName]]} {
+      set reset 1
+    }
+    if {[llength [$input getBTerms]]} {
+      return 0
+    }
+    foreach other [$input getITerms] {
+      if {[$other isOutputSignal] && [[$other getInst] findITerm CLK] != "NULL" && [scan_domain [$other getInst]] != $domain} {
+        return 0
+      }
+    }
+  }
+  return $reset
+}
+
+# In the functional mode scan_out shows the last flop of its chain, which must be known after
+# reset. A datapath register without a reset is unknown until data reaches it, so each chain ends
+# on the flop with a synchronous reset that lies nearest its last one.
+proc scan_end_on_reset {flops resets} {
+  set last [lindex $flops end]
+  if {[reset_flop $last $resets]} {
+    return $flops
+  }
+  lassign [$last getLocation] x y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    if {[reset_flop $flop $resets]} {
+      lassign [$flop getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "scan: no flop with a reset in the chain that ends on [$last getName]"
+  }
+  set flop [lindex $flops $best]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "scan: chain ends on %s, %.1f um from %s" [$flop getName] [expr {$best_distance / double($dbu)}] [$last getName]]
+  return [linsert [lreplace $flops $best $best] end $flop]
 }
 
 # The rising-edge flops of clk are split by x into columns, one chain each, so that no chain is
@@ -135,13 +225,14 @@ proc top_scan_stitch {strip chain_count} {
     lappend chains [lrange $rising $first $last]
   }
   lappend chains [dict get $domains "clk fall"] [dict get $domains "reg_clk rise"]
+  set resets [reset_nets]
   set lengths {}
   set index 0
   foreach flops $chains {
     if {[llength $flops] < 2} {
       error "scan: chain $index would hold [llength $flops] flops"
     }
-    set order [scan_end_clear [scan_loop $flops $strip]]
+    set order [scan_end_on_reset [scan_loop $flops $strip] $resets]
     scan_link $index $order
     lappend lengths [llength $order]
     incr index

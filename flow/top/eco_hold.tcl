@@ -1,0 +1,37 @@
+source flow/top/corner.tcl
+
+# Hold at the fast corner as sign-off times it, with that corner alone loaded. With both corners
+# in one session the symbol inputs' reference register takes the slow corner's latency, and the
+# capture registers look about 18 ps better than they are.
+set build_dir $::env(BUILD_DIR)
+set mode $::env(ECO_MODE)
+read_corner_libraries FF
+read_liberty $::env(ABSTRACT_DIR)/pmon_accum_FF.lib
+read_db $build_dir/5_3_eco.odb
+set_parasitic_layers
+read_spef $build_dir/5_2_route.spef
+
+set ::clock_tree_built 1
+read_sdc constraints/pmon.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Paths into the partitions keep a margin, because their views carry no derate: flat timing found
+# the symbol-bus hops about 5 ps worse than the views (run top-eco-4), and signoff's extraction
+# differs a little from the flow's.
+set partition_margin 10.0
+set top_margin 3.0
+set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $partition_margin]
+set handle [open $::env(ECO_HOLD_LIST) w]
+set count 0
+foreach end $ends {
+  set pin [get_property $end endpoint]
+  set slack [get_property $end slack]
+  set cell [get_cells -of_objects $pin]
+  set margin [expr {[get_property $cell ref_name] == "pmon_accum" ? $partition_margin : $top_margin}]
+  if {$slack < $margin} {
+    puts $handle [format "%s %.2f" [get_full_name $pin] [expr {$margin - $slack}]]
+    incr count
+  }
+}
+close $handle
+puts [format "eco hold: %s mode, %d endpoints short of their margin, worst hold %.1f ps" $mode $count [worst_slack -min]]

@@ -1,0 +1,76 @@
+source flow/top/level.tcl
+source flow/common/eco_route.tcl
+
+# Hold endpoints from sessions of one corner each, in both modes, each with the delay it lacks
+set needs [dict create]
+foreach mode {func shift} {
+  set env(ECO_MODE) $mode
+  set env(ECO_HOLD_LIST) $report_dir/eco_route_hold_$mode.txt
+  exec openroad -no_init -no_splash -exit flow/top/eco_hold.tcl >@ stdout 2>@ stderr
+  set handle [open $env(ECO_HOLD_LIST)]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line pin need
+    if {![dict exists $needs $pin] || [dict get $needs $pin] < $need} {
+      dict set needs $pin $need
+    }
+  }
+  close $handle
+}
+puts "eco route: [dict size $needs] hold endpoints"
+
+set ::clock_tree_built 1
+open_top_stage 5_3_eco
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+read_spef -corner slow $build_dir/5_2_route.spef
+read_spef -corner fast $build_dir/5_2_route.spef
+report_stage eco_route_before
+set started [clock seconds]
+
+eco_begin
+
+# A small buffer where a few ps are missing and a delay cell where more are, each in front of the
+# endpoint, so that no other load of the net is slowed. At FF the buffer adds about 8 ps and the
+# delay cell 12 to 15 ps with their wiring.
+set short {}
+set long {}
+dict for {pin need} $needs {
+  if {$need <= 6.0} {
+    lappend short $pin
+  } else {
+    lappend long $pin
+  }
+}
+eco_insert_delay $short BUFx2_ASAP7_75t_R
+eco_insert_delay $long HB1xp67_ASAP7_75t_R
+
+# load pins over the slew limit get a repeater halfway along their wire
+eco_buffer_slew [eco_slew_violators slow] BUFx12f_ASAP7_75t_SL
+
+eco_legalize
+puts [format "eco route: worst setup %.1f ps at SS before routing, new wires not yet estimated" [worst_slack -max -corner slow]]
+set changed [eco_changed_nets]
+eco_destroy_wires $changed
+set violations [eco_route $report_dir/eco_route_drc.rpt 64 \
+  {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}]
+eco_write_inserted $report_dir/eco_route_cells.txt
+puts [format "eco route: %d cells inserted, %d nets rerouted, %d violations, %d s" \
+  [dict size [eco_inserted]] [llength $changed] $violations [expr {[clock seconds] - $started}]]
+
+# the delay cells count among the hold buffers
+set handle [open $report_dir/eco_route_hold_cells.txt w]
+dict for {name master} [eco_inserted] {
+  if {[string match eco_hold* $name]} {
+    puts $handle $name
+  }
+}
+close $handle
+
+report_stage eco_route
+set handle [open $report_dir/eco_route.rpt a]
+puts $handle "router_violations $violations"
+close $handle
+save_stage 5_4_eco_route
