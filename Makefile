@@ -119,6 +119,15 @@ clean-top:
 -include flow/top.mk
 -include flow/handoff.mk
 
+# every bench run on the synthesized and the final netlists of both levels, two-state, from random
+# register values
+.PHONY: bench-netlists
+bench-netlists:
+	python3 scripts/netlist_bench.py --view synth --build $(BUILD)/netlist_bench --top-netlist $(TOP)/synth/pmon.v \
+	  --partition-netlist $(ACCUM)/synth/pmon_accum.v --seeds 1 2 3
+	python3 scripts/netlist_bench.py --view final --build $(BUILD)/netlist_bench --top-netlist $(TOP)/final/pmon.v \
+	  --partition-netlist $(ACCUM)/final/pmon_accum.v --seeds 1 2 3
+
 # every level from this checkout to GDS, the sign-off command on each, and the project's own
 # checks; hours of work, outside CI
 .PHONY: signoff

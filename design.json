@@ -73,8 +73,8 @@
       "+test=edge",
       "+test=hold",
       "+test=enable",
-      "+test=reset_main",
-      "+test=reset_reg",
+      "+test=reset_main +verilator+rand+reset+2",
+      "+test=reset_reg +verilator+rand+reset+2",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=config",
       "+test=registers"

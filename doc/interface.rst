@@ -373,17 +373,80 @@ Requests that meet
 Where two requests can meet on one address or resource, the outcome is
 given below, or that the order is free. Where the order is free a
 testbench must accept either outcome. Two register accesses never meet,
-because the handshake carries one at a time.
+because the handshake carries one at a time. The table lists every such
+case with the bench test (by its ``+test`` value) that shows the outcome,
+and the sections after it give the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+     - bench test
+   * - ``RESULT`` read and a pass that writes the result memory
+     - The read waits for the end of the pair and returns the word the
+       pair wrote. A read that reaches the main side before the pair is
+       performed first. Which of the two happens is free.
+     - ``registers`` (lower half read during a pair, acknowledged after
+       its ``rate_valid`` with the new word)
+   * - ``PRIOR`` write or read and the passes that read the prior table
+     - The access waits for the end of the pair, so both passes of a pair
+       use one table.
+     - ``registers`` (write of ``PRIOR[27]`` during a pair, acknowledged
+       after its ``rate_valid``, with rates as from the old entry, and a
+       read of ``PRIOR[3]`` during a pair), ``reset_main`` and ``reset_reg``
+       (the same with a reset)
+   * - ``RATE_TABLE`` write or read and the rate step
+     - As for ``PRIOR``.
+     - ``registers`` (writes of entries 175 and 176 and a read of entry
+       177 during pairs)
+   * - ``RESULT`` write
+     - Ignored, because the results are read-only on the port.
+     - ``registers``
+   * - read and write of one address of a lane macro on one edge
+     - The macro's output is undefined and never used.
+     - ``forward``, with a macro model that corrupts such a read
+   * - ``WINDOW`` or ``ENTROPY`` write and an X close
+     - Copied at the next X close. A write in the cycle of the close is
+       copied at that close or the next, and the order is free.
+     - ``edge``, ``config``
+   * - ``INJECT`` write and the lane's symbols
+     - Fires on a later symbol of the lane on that point. Which one is
+       free. A drain neither fires nor clears it.
+     - ``parity``
+   * - ``CTRL`` write that sets ``enable`` and the clearing sweep
+     - Cannot meet, because the port performs no access until the sweep
+       has ended.
+     - ``reset_main`` (accesses in the first cycle after ``rst_n``,
+       acknowledged after the sweep)
+   * - ``CTRL`` write that clears ``enable`` and a pair
+     - Waits for the end of the pair, including its ``rate_valid``.
+     - ``enable``
+   * - ``CTRL`` write of ``hold`` and a pass
+     - Sampled at the start of each pass, so a write between the X and Y
+       passes holds only the Y results.
+     - ``hold``
+   * - reads of the two halves of a ``RESULT`` word and a pass between them
+     - The upper half comes from the capture register, so both halves come
+       from the word as it was at the lower-half read.
+     - ``hold`` (other addresses between the halves), ``registers`` (a
+       pass between the halves)
+   * - result register read and the pass that updates it
+     - The value from before or after the update, never a mix. Which one
+       is free.
+     - ``registers`` (every result register read during a pair)
 
 Register access and statistics pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The statistics pass has priority on the three top memories. An access to
-``RESULT``, ``PRIOR`` or ``RATE_TABLE`` that reaches the main side while a
-window pair is in progress (``STATUS`` bit 4) waits until the pair has
-ended, and is then performed and acknowledged. An access that reaches the
-main side before the pair starts is performed first. The pass is never
-delayed.
+The statistics pass has priority on the three top memories. A read of the
+lower half of a ``RESULT`` word, or an access to ``PRIOR`` or
+``RATE_TABLE``, that reaches the main side while a window pair is in
+progress (``STATUS`` bit 4) waits until the pair has ended, and is then
+performed and acknowledged. An access that reaches the main side before
+the pair starts is performed first. The pass is never delayed. A read of
+an upper half and a write to ``RESULT`` do not use the memory and never
+wait.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +579,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - low and zero
      - as usual
    * - ``reg_req``, ``reg_ack``, ``reg_rdata``
-     - a request waits, and nothing is acknowledged
+     - a request waits, and nothing is acknowledged after the first three
+       ``reg_clk`` cycles (see below)
      - ``reg_req`` ignored, ``reg_ack`` low, ``reg_rdata`` zero
 
 After ``rst_n`` alone, every register of the register map holds its reset
@@ -539,10 +603,54 @@ An access that meets a reset has the following outcome:
   memory write, which is written again with the same data.
 - An access pending when ``reg_rst_n`` asserts is abandoned. The main side
   drops it if it has not yet been performed.
-- While the main domain is in reset, the port acknowledges nothing. While
-  the register domain is in reset, ``reg_ack`` is low and ``reg_req`` is
-  ignored.
+- While the main domain is in reset, the port acknowledges no access that
+  the main side has not performed. An access performed just before
+  ``rst_n`` asserts may still be acknowledged in the first three
+  ``reg_clk`` cycles of the reset, and is then not performed again.
+- While the register domain is in reset, ``reg_ack`` is low and
+  ``reg_req`` is ignored.
+- A read returns the data of its own address whenever it is acknowledged,
+  whatever reset it met, and the next access returns its own data.
 
 A request raised in the first ``reg_clk`` cycle after ``reg_rst_n`` is
 removed, or held high through ``rst_n``, waits until the bridge is ready
-and then completes as usual.
+and then completes as usual. Symbols on the bus in the first ``clk`` cycle
+after ``rst_n`` is removed reach partitions that are still in reset or in
+their clearing sweep, so they are never counted. Those in the first cycle
+after ``reg_rst_n`` is removed are taken as usual.
+
+The bench tests that show these outcomes apply each reset at exactly its
+minimum length. The register clock starts at a phase to ``clk`` drawn from
+the seed, and ``reset_both`` starts every register from a random value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - bench test
+   * - registers, rates and counters after ``rst_n`` alone, the capture
+       register cleared, no ``rate_valid`` until ``enable`` is set, and the
+       first measured pair after it counted from one
+     - ``reset_main``, ``reset_both``
+   * - nothing changes after ``reg_rst_n`` alone, the capture register and
+       the pair count included
+     - ``reset_reg``
+   * - a write or read pending at ``rst_n`` performed once after it, with
+       the reset started in every ``clk`` cycle of a transfer from the
+       request to the fall of ``reg_ack``
+     - ``reset_main``
+   * - the same for ``reg_rst_n``, and for both resets together, where the
+       access is abandoned unless already acknowledged
+     - ``reset_reg``, ``reset_both``
+   * - a memory access waiting for a pair when a reset asserts, the pair
+       cut short without ``rate_valid`` by ``rst_n`` and completed as usual
+       after ``reg_rst_n``
+     - ``reset_main``, ``reset_reg``
+   * - a request sampled first by the ``reg_clk`` edge after a reset ends,
+       with symbols on the bus in that cycle
+     - ``reset_main``, ``reset_reg``, ``reset_both``
+   * - a request raised or held inside a reset
+     - ``reset_main`` (held through ``rst_n``), ``reset_reg`` (raised
+       inside ``reg_rst_n`` and lowered as it ends, ignored)
+   * - the port inside each reset, and no ``reg_ack`` without a request
+     - every run, by the bench's port monitors

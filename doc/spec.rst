@@ -646,6 +646,40 @@ After ``rst_n`` is removed the partitions run their 64-cycle clearing
 sweep. The register port needs no further wait, because accesses are held
 by the handshake until the main side is ready.
 
+Each domain can be reset while the other runs. The minimum length of each
+reset, and what the ports show meanwhile, are given in the interface
+description.
+
+A reset of the main domain alone returns every register of the main domain
+and of the partitions to its reset value, so ``enable`` and ``hold`` are
+clear, no window closes and ``rate_valid`` stays low until the host sets
+``enable`` again. The window counter and every result register read zero.
+The three top memories have no reset and keep their contents, except that
+a pass cut short by the reset may have rewritten part of the result
+memory. The upper-half capture register is cleared. ``xack`` and ``xrdy``
+fall. The register side then withdraws a request whose ``xack`` it has not
+yet seen and raises it again once ``xrdy`` is back (register side, step 4),
+so the access is performed after the reset, once. ``xrdy`` rises no
+earlier than 127 ``clk`` cycles after the main domain leaves reset, which
+covers the clearing sweep, and only after ``xreq`` has been seen low. An
+access that the main side performed just before the reset may still be
+acknowledged on the port in the first three ``reg_clk`` cycles of the
+reset, because its ``xack`` was already in the register side's
+synchronizer. The register side raises ``reg_ack`` only two cycles after
+it captured the read data, when it knows that ``xrdy`` was still high at
+the capture, because a main reset clears the read data together with
+``xack``.
+
+A reset of the register domain alone returns the register side to idle,
+with ``xreq`` and ``reg_ack`` low and ``reg_rdata`` zero. The main side
+drops an access whose ``xreq`` falls before it is performed (main side,
+step 3), and lowers ``xack`` of a performed one as usual. The register
+side starts its next access only after it has seen ``xrdy`` high and
+``xack`` low, so a late acknowledge of the abandoned access can never end
+a new one. Nothing in the main domain changes, the configuration and the
+upper-half capture register included, and windows, passes and
+``rate_valid`` go on.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -1039,3 +1073,172 @@ limit. In the workload test of the bench with ``LANES = 6``
 ``rate_valid`` came at most 634 cycles after the X close, within the 128 to
 700 cycles that the bench accepts, so 66 cycles of the interface limit
 remained.
+
+Bench runs
+----------
+
+The testbench ``tb/pmon_tb.sv`` drives the top through its ports alone and
+checks rates, registers and results against the vectors that
+``model/make_vectors.py`` computes with the reference model from the cases
+in ``tests/cases/``. A run is named by its ``+test`` value, and the
+sign-off bench runs the eleven below. In every run, monitors check the
+four-phase handshake of the register port, that ``reg_ack`` never rises
+without a request, that ``reg_rdata`` is zero while ``reg_ack`` is low,
+that ``rate_valid`` is a single-cycle pulse between 128 and 700 cycles
+after its X close and that the rates hold between pulses, and what the
+ports show inside each reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``workload``
+     - Traffic on all 16 lanes in every cycle for five pairs. Symbols per
+       cycle, the latency of ``rate_valid``, rates, result registers and
+       results.
+   * - ``forward``
+     - Symbols on one point at distances of one, two and three cycles in
+       a lane, so that each forwarding source supplies the operand, with a
+       macro model that corrupts a read that meets a write of its address.
+   * - ``parity``
+     - Injected parity errors, forwarded and not, flagged in the results
+       and ``STATUS``, and every lane disarmed by a main reset.
+   * - ``edge``
+     - Empty windows and rings, writes of ``ENTROPY`` and ``WINDOW`` during
+       a window, and a long window that fills the upper bits of every sum.
+   * - ``hold``
+     - Results kept under ``hold`` while the traffic changes, the upper
+       half taken from the capture register whatever its address, and
+       ``hold`` set or cleared between the X and Y passes.
+   * - ``enable``
+     - Tables loaded with ``enable`` clear, the discarded pair, and
+       ``enable`` cleared in mid-window and during a pair.
+   * - ``reset_main``
+     - ``rst_n`` alone, see below.
+   * - ``reset_reg``
+     - ``reg_rst_n`` alone, see below.
+   * - ``reset_both``
+     - Both resets together, from a random power-up state, see below.
+   * - ``config``
+     - Clamping of ``WINDOW``, the ``ENTROPY`` field, and configuration
+       writes that take effect at the next window.
+   * - ``registers``
+     - Reset values, unlisted and read-only addresses, field widths, table
+       read-back and ``INJECT``. Accesses to each of the three top
+       memories during a pair, result registers read while a pass updates
+       them, and a pass between the reads of a result's two halves. Resets
+       with ``test_mode`` set.
+
+Reset runs
+~~~~~~~~~~
+
+The reset runs apply each reset at exactly its minimum length (8 ``clk``
+cycles, 4 ``reg_clk`` cycles) and start ``reg_clk`` at a phase to ``clk``
+drawn from the seed. Each measures one undisturbed read at its start. A
+transfer takes 60 ``clk`` cycles from the request to ``reg_ack`` and 70 to
+the fall of ``reg_ack``. The sweeps start the reset in every ``clk`` cycle
+from the request to 30 cycles after that fall, 100 in all, so every
+``reg_clk`` cycle of the transfer is met ten times. Each read in a sweep
+draws how long the requester holds ``reg_req`` after ``reg_ack``, and which
+entry of the prior table it reads, from the seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``reset_main``
+     - ``reset_reg``
+     - ``reset_both``
+   * - reset in mid-traffic, windows running
+     - registers, counters, rates and the capture register at their reset
+       values, no ``rate_valid`` until ``enable``
+     - nothing changes, the capture register included, and pairs and
+       their count go on
+     - as ``reset_main``, with a read in flight
+   * - access in the first ``reg_clk`` cycle after the reset, symbols on
+       the bus in that ``clk`` cycle
+     - read of ``ID``, write and read of ``WINDOW``, performed after the
+       clearing sweep
+     - read of ``CTRL`` and ``ID``, write of ``WINDOW``
+     - read of ``ID``, write and read of ``ENTROPY``
+   * - reset in every cycle of a write, then a rewrite and read-back of the
+       same address, so that a lost or repeated write shows
+     - ``PRIOR`` and ``WINDOW``, the write performed once after the reset
+     - ``PRIOR``, passes running, the write performed or abandoned
+     - ``PRIOR``, the write performed or abandoned
+   * - reset in every cycle of a read, then a read of another address
+     - ``ID`` and ``PRIOR``, always acknowledged with the right data
+     - ``ID`` and ``PRIOR``, right data whenever acknowledged
+     - as ``reset_reg``
+   * - reset while a memory access waits for a pair
+     - two writes and two reads, performed after the reset, and no
+       ``rate_valid`` for the pair
+     - twenty ``PRIOR`` writes, the reset early in the wait and around
+       the end of the pair
+     -
+   * - requests inside the reset
+     - held through a long ``rst_n``, acknowledged after it
+     - raised and lowered inside ``reg_rst_n``, ignored
+     - ``reg_rst_n`` inside a long ``rst_n``
+   * - after the reset
+     - the first measured pair after ``enable`` counts from one and
+       matches the model
+     - the pair count and result registers still match the model
+     - as ``reset_main``, results included
+
+Results
+~~~~~~~
+
+On the RTL every run passes in the sign-off bench (``signoff run
+signoff/pmon.toml --only lock,design,bench``), the eleven together in
+5.6 s of simulation against the 40 s that the bench allows. The reset
+runs and ``registers`` have also passed from eight seeds each with every
+register starting random (``+verilator+rand+reset+2``).
+
+``scripts/netlist_bench.py`` builds the same bench on the netlists of
+both levels, with cell models from the slow-corner Liberty files, and runs
+the named tests from random register values at the given seeds. The
+figures below are from three seeds on the synthesized netlists of the
+four-lane design and on the final netlists of runs top-eco-4 and
+accum-eco-3, one run at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL (sign-off bench)
+     - synthesized netlists, seeds 1 to 3
+     - final netlists, seeds 1 to 3
+   * - ``reset_main`` (186,000 ``clk`` cycles)
+     - pass, 0.9 s
+     - pass, 16 to 18 s each
+     - pass, 37 to 39 s each
+   * - ``reset_reg`` (310,500 ``clk`` cycles)
+     - pass, 1.6 s
+     - pass, 24 to 30 s each
+     - pass, 63 to 69 s each
+   * - ``reset_both`` (129,300 ``clk`` cycles)
+     - pass, 0.6 s
+     - pass, 9 to 14 s each
+     - pass, 26 to 27 s each
+   * - ``registers`` (108,500 ``clk`` cycles)
+     - pass, 0.5 s
+     - pass, 8 s each
+     - pass, 21 to 22 s each
+
+The other seven runs pass on both kinds of netlist as well, from seed 1,
+in 3 to 7 s each on the synthesized netlists and 6 to 20 s each on the
+final ones. Building the model takes 230 s from the synthesized netlists
+and 319 s from the final ones, with two compiler jobs. The model is
+two-state, so unknown values cannot show in these runs. The four-state
+check after reset is ``scripts/xcheck.py``.
+
+With these runs the RTL coverage is 99.91% of lines and 99.78% of
+branches, and the benches catch 27 of 30 mutants and 17 of 20 in control
+logic (``signoff run signoff/pmon.toml --only coverage,mutants``). One
+survivor in control logic is the bridge's ``abandoned`` flag stuck at
+zero. The flag matters only when ``xreq`` falls and rises again within the
+three or four ``clk`` cycles of one memory access, and a reset of the
+register side at its minimum length holds ``xreq`` low far longer, so no
+port shows it.

@@ -66,6 +66,12 @@ step xcheck python3 scripts/xcheck.py
 step xcheck-netlist python3 scripts/xcheck.py --netlist --full --top-netlist $top/pmon.v \
   --partition-netlist $accum/pmon_accum.v --build build/targets/xcheck_final
 
+# every bench run, the reset runs among them, on the synthesized and the final netlists
+step bench-synth python3 scripts/netlist_bench.py --view synth --top-netlist build/pmon/synth/pmon.v \
+  --partition-netlist build/pmon_accum/synth/pmon_accum.v --seeds 1 2 3 --build build/netlist_bench
+step bench-final python3 scripts/netlist_bench.py --view final --top-netlist $top/pmon.v \
+  --partition-netlist $accum/pmon_accum.v --seeds 1 2 3 --build build/netlist_bench
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -63,9 +63,9 @@ module pmon_tb;
   localparam int RESET_REGISTER = 2;
   localparam int RESET_BOTH = 3;
 
-  // a reg_ack may still rise this many clk cycles after rst_n falls, from an
-  // acknowledge that was already in the register-side synchronizer
-  localparam int ACK_IN_FLIGHT = 45;
+  // a reg_ack may still rise in the first three reg_clk cycles after rst_n falls,
+  // from an acknowledge that was already in the register-side synchronizer
+  localparam int ACK_IN_FLIGHT = 30;
   localparam int ACCESS_LIMIT = 100;
   localparam int MAIN_RESET_CYCLES = 8;
   localparam real REGISTER_RESET_NS = 40.0;
@@ -136,9 +136,16 @@ module pmon_tb;
     forever #(clock_half) clk = ~clk;
   end
 
+  // The reset runs start reg_clk at a random phase against clk, in steps of
+  // 0.1 ns that never meet a clk edge, so that each seed sees other crossings.
   initial begin
+    real phase;
+    string name;
+    phase = 0.3;
+    if ($value$plusargs("test=%s", name) && name.len() > 5 && name.substr(0, 5) == "reset_")
+      phase = 0.05 + 0.1 * real'($urandom % 100);
     reg_clk = 1'b0;
-    #(0.3);
+    #(phase);
     forever #(5.0) reg_clk = ~reg_clk;
   end
 
@@ -197,6 +204,8 @@ module pmon_tb;
   logic [31:0] access_data;
   longint access_request_cycle;
   longint access_ack_cycle;
+  longint access_release_cycle;
+  int linger_next;
 
   task automatic begin_main_reset(input int length);
     rst_n = 1'b0;
@@ -320,6 +329,7 @@ module pmon_tb;
       if (reg_ack === 1'b1 && !ack_previous) begin
         if (!req_sampled) fail("reg_ack rose without a request");
         if (!rst_n && cycle - main_reset_fall > ACK_IN_FLIGHT) fail("reg_ack rose while the main domain is in reset");
+        if (!rst_n && debug) $display("reg_ack rose %0d clk cycles into a main reset", cycle - main_reset_fall);
       end
       if (reg_ack !== 1'b1 && ack_previous && req_sampled) fail("reg_ack fell while reg_req was high");
       if (reg_ack === 1'b1 && ack_previous && req_sampled && reg_rdata !== rdata_held) fail("reg_rdata moved while reg_ack was high");
@@ -354,6 +364,8 @@ module pmon_tb;
           access_count++;
           access_phase = 2;
           access_linger = access_count % 5 == 2 ? access_count % 3 + 1 : 0;
+          if (linger_next >= 0) access_linger = linger_next;
+          linger_next = -1;
           if (access_linger == 0) begin
             reg_req <= 1'b0;
             reg_we <= 1'b1;
@@ -378,6 +390,7 @@ module pmon_tb;
             reg_wdata <= 32'hffffffff;
           end
         end else if (reg_ack === 1'b0) begin
+          access_release_cycle = cycle;
           access_pending = 1'b0;
           access_phase = 0;
         end else begin
@@ -703,11 +716,12 @@ module pmon_tb;
   longint across_fall;
   longint across_target;
 
-  task automatic write_across_reset(input int kind, input int fixed_delay, input logic [15:0] address, input logic [31:0] data);
+  task automatic access_across_reset(input int kind, input int fixed_delay, input logic write, input logic [15:0] address,
+                                     input logic [31:0] data);
     int steps;
     int delay;
     delay = fixed_delay;
-    access_write = 1'b1;
+    access_write = write;
     access_address = address;
     access_wdata = data;
     access_done = 1'b0;
@@ -738,6 +752,10 @@ module pmon_tb;
     end
   endtask
 
+  task automatic write_across_reset(input int kind, input int fixed_delay, input logic [15:0] address, input logic [31:0] data);
+    access_across_reset(kind, fixed_delay, 1'b1, address, data);
+  endtask
+
   // readback after a write that a reset met
   task automatic check_across(input int kind, input logic [15:0] address, input logic [31:0] earlier, input logic [31:0] written,
                               input logic [31:0] cleared);
@@ -764,6 +782,96 @@ module pmon_tb;
     wait_cycles(150);
     read_register(address, second);
     check($sformatf("%04x read again after a reset met its write", address), second, first);
+  endtask
+
+  // one undisturbed read gives the clk cycles of a whole transfer, from the request to the
+  // fall of reg_ack; a sweep covers all of them and some more
+  int transfer_ack;
+  int transfer_release;
+
+  task automatic measure_transfer(output int span);
+    logic [31:0] value;
+    read_register(ADDRESS_ID, value);
+    linger_next = 0;
+    read_register(ADDRESS_ID, value);
+    check("ID read to time a transfer", value, CHECK_WORD);
+    transfer_ack = int'(access_ack_cycle - access_request_cycle);
+    transfer_release = int'(access_release_cycle - access_request_cycle);
+    span = transfer_release + 30 > 90 ? transfer_release + 30 : 90;
+    $display("%s: a transfer takes %0d clk cycles to reg_ack and %0d to its fall; resets swept over cycles 0 to %0d",
+             test_name, transfer_ack, transfer_release, span - 1);
+  endtask
+
+  // A read that a reset meets returns the right data whenever it is acknowledged. Only a
+  // reset of the register side may abandon it, and the next access gets its own data.
+  task automatic read_across_reset(input int kind, input int delay, input logic [15:0] address, input logic [31:0] expected,
+                                   input logic [15:0] next_address, input logic [31:0] next_expected);
+    logic [31:0] value;
+    linger_next = int'($urandom % 4);
+    access_across_reset(kind, delay, 1'b0, address, 32'h5a5a5a5a);
+    if (across_acknowledged) begin
+      if (access_data !== expected)
+        fail($sformatf("%s read across a reset %0d cycles after its request: expected %08x, seen %08x",
+                       register_name(address), delay, expected, access_data));
+    end else if (!(kind & RESET_REGISTER)) begin
+      fail($sformatf("%s read across a main reset %0d cycles after its request was never acknowledged", register_name(address), delay));
+    end
+    read_register(next_address, value);
+    if (value !== next_expected)
+      fail($sformatf("%s read after a reset met a read of %s: expected %08x, seen %08x", register_name(next_address),
+                     register_name(address), next_expected, value));
+  endtask
+
+  // reads of ID and of the prior table, the reset started in every clk cycle of the transfer
+  task automatic read_sweep(input int kind, input int span);
+    int point;
+    int first;
+    first = int'($urandom % 2);
+    for (int delay = 0; delay < span; delay++) begin
+      point = int'($urandom % 64);
+      if ((delay + first) % 2 == 0)
+        read_across_reset(kind, delay, ADDRESS_ID, CHECK_WORD, ADDRESS_PRIOR + 16'(point), prior_shadow[point]);
+      else
+        read_across_reset(kind, delay, ADDRESS_PRIOR + 16'(point), prior_shadow[point], ADDRESS_ID, CHECK_WORD);
+    end
+  endtask
+
+  // A request whose first sampling edge is the first reg_clk edge after a reset ends, with
+  // symbols on the bus in the first clk cycle after it. The access completes once.
+  task automatic access_at_release(input int kind, input logic write, input logic [15:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data);
+    int length;
+    logic valid;
+    length = kind & RESET_REGISTER ? int'(REGISTER_RESET_NS) : MAIN_RESET_CYCLES;
+
+    // a start from which the traffic pattern has symbols around the end of the reset
+    for (int tries = 0; tries < 64; tries++) begin
+      @(negedge clk);
+      valid = 1'b1;
+      for (int k = length - 2; k <= length + 2; k++)
+        valid &= patterns[traffic_pattern * PATTERN_WORDS + ((traffic_phase + k) % 64) * LANE_COUNT][26];
+      if (valid) break;
+    end
+    if (kind & RESET_MAIN) begin_main_reset(MAIN_RESET_CYCLES);
+    if (kind & RESET_REGISTER) begin_register_reset();
+    if (kind & RESET_REGISTER) wait (reg_rst_n === 1'b1);
+    else wait (rst_n === 1'b1);
+    if (sym_valid !== 1'b1) fatal("no symbols on the bus in the cycle in which a reset ends");
+    access_write = write;
+    access_address = address;
+    access_wdata = data;
+    access_done = 1'b0;
+    access_waited = 0;
+    access_request_cycle = cycle;
+    access_pending = 1'b1;
+    access_phase = 1;
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    wait (!access_pending);
+    read_data = access_data;
+    wait_resets();
   endtask
 
   // runs
@@ -1124,8 +1232,11 @@ module pmon_tb;
     logic [15:0] address;
     logic [31:0] earlier;
     logic [31:0] written;
+    logic [31:0] value;
+    int span;
     window = window_of(0);
     start_up(0);
+    measure_transfer(span);
     start_periodic(int'(word(0, FIELD_PATTERN)));
     prepare(0);
     enable_windows(1'b0, window);
@@ -1144,6 +1255,16 @@ module pmon_tb;
     expect_register(ADDRESS_RESULT + 16'd1, 32'h0, "capture register after a main reset");
     check_reset_values();
 
+    // requests sampled first by the reg_clk edge after rst_n rises, symbols on the bus meanwhile
+    access_at_release(RESET_MAIN, 1'b0, ADDRESS_ID, 32'h0, value);
+    check("ID requested as a main reset ends", value, CHECK_WORD);
+    if (access_ack_cycle < main_reset_rise + 64) fail("access performed during the clearing sweep");
+    access_at_release(RESET_MAIN, 1'b1, ADDRESS_WINDOW, 32'd8256, value);
+    if (access_ack_cycle < main_reset_rise + 64) fail("access performed during the clearing sweep");
+    expect_register(ADDRESS_WINDOW, 32'd8256, "WINDOW written as a main reset ends");
+    access_at_release(RESET_MAIN, 1'b0, ADDRESS_WINDOW, 32'h0, value);
+    check("WINDOW requested as a main reset ends", value, 32'd4096);
+
     // accesses made while rst_n is low wait for its end
     begin_main_reset(400);
     wait_cycles(60);
@@ -1155,8 +1276,8 @@ module pmon_tb;
     if (access_ack_cycle < main_reset_rise) fail("access acknowledged during a main reset");
     expect_register(ADDRESS_WINDOW, 32'd8192, "WINDOW written during a main reset");
 
-    // a main reset in each clk cycle of a write
-    for (int delay = 0; delay < 90; delay++) begin
+    // a main reset in each clk cycle of a write, then of a read
+    for (int delay = 0; delay < span; delay++) begin
       if (delay % 2 == 0) begin
         address = ADDRESS_PRIOR + 16'(delay % 64);
         earlier = prior_shadow[delay % 64];
@@ -1171,13 +1292,19 @@ module pmon_tb;
       end
       write_register(ADDRESS_WINDOW, 32'd4160 + 32'(delay));
       expect_register(ADDRESS_WINDOW, 32'd4160 + 32'(delay), "WINDOW written after a reset met a write");
+      if (delay % 2 == 0) begin
+        write_register(address, {4'h0, written[27:0] ^ 28'h5555555});
+        expect_register(address, {4'h0, written[27:0] ^ 28'h5555555}, "PRIOR written after a reset met a write");
+        prior_shadow[delay % 64] = {4'h0, written[27:0] ^ 28'h5555555};
+      end
     end
+    read_sweep(RESET_MAIN, span);
     if (pulse_count != pulses) fail("rate_valid after a main reset cleared enable");
     forget_tables();
 
-    // a prior write waiting for a pass when the main reset comes is written afterwards
+    // a prior write or read waiting for a pass when the main reset comes is performed afterwards
     start_periodic(int'(word(0, FIELD_PATTERN)));
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 4; k++) begin
       prepare(0);
       enable_windows(1'b0, window);
       wait_first_pulse(window, index);
@@ -1185,10 +1312,17 @@ module pmon_tb;
       approach_pair(window, index);
       wait_pair_in_progress(1000);
       address = ADDRESS_PRIOR + 16'(5 + k);
-      written = 32'h0123456 + 32'(k);
-      write_across_reset(RESET_MAIN, 12 + 20 * k, address, written);
-      check_across(RESET_MAIN, address, prior_shadow[5 + k], written, written);
-      write_register(address, prior_shadow[5 + k]);
+      if (k < 2) begin
+        written = 32'h0123456 + 32'(k);
+        write_across_reset(RESET_MAIN, 12 + 20 * k, address, written);
+        check_across(RESET_MAIN, address, prior_shadow[5 + k], written, written);
+        write_register(address, prior_shadow[5 + k]);
+      end else begin
+        read_across_reset(RESET_MAIN, 12 + 20 * k, address, prior_shadow[5 + k], ADDRESS_ID, CHECK_WORD);
+      end
+      if (pulse_count != index + 1) fail("rate_valid for a pair that a main reset cut short");
+      expect_register(ADDRESS_WINDOW_COUNT, 32'h0, "WINDOW_COUNT after a main reset in a pair");
+      expect_register(ADDRESS_STATUS, 32'h0, "STATUS after a main reset in a pair");
     end
 
     prepare(0);
@@ -1205,8 +1339,10 @@ module pmon_tb;
     logic [31:0] value;
     logic [15:0] address;
     logic [31:0] written;
+    int span;
     window = window_of(0);
     start_up(1);
+    measure_transfer(span);
     start_periodic(int'(word(0, FIELD_PATTERN)));
     prepare(0);
     enable_windows(1'b0, window);
@@ -1223,6 +1359,15 @@ module pmon_tb;
     expect_register(ADDRESS_CTRL, 32'h1, "read right after a register reset");
     expect_register(ADDRESS_RESULT + 16'd1, word(0, EXPECT_RESULT + 2 * 27 + 1), "capture register after a register reset");
     expect_register(ADDRESS_WINDOW, word(0, FIELD_WINDOW), "WINDOW after a register reset");
+
+    // requests sampled first by the reg_clk edge after reg_rst_n rises, one with a read in flight
+    access_at_release(RESET_REGISTER, 1'b0, ADDRESS_CTRL, 32'h0, value);
+    check("CTRL requested as a register reset ends", value, 32'h1);
+    access_at_release(RESET_REGISTER, 1'b1, ADDRESS_WINDOW, word(0, FIELD_WINDOW_RAW), value);
+    expect_register(ADDRESS_WINDOW, word(0, FIELD_WINDOW), "WINDOW written as a register reset ends");
+    read_across_reset(RESET_REGISTER, int'($urandom % 60), ADDRESS_ID, CHECK_WORD, ADDRESS_CTRL, 32'h1);
+    access_at_release(RESET_REGISTER, 1'b0, ADDRESS_ID, 32'h0, value);
+    check("ID requested as a register reset ends", value, CHECK_WORD);
     wait_pulse(window, index);
     pairs++;
     check_pins(index, 0);
@@ -1240,8 +1385,8 @@ module pmon_tb;
     reg_req <= 1'b0;
     expect_register(ADDRESS_WINDOW, word(0, FIELD_WINDOW), "WINDOW after a request inside a register reset");
 
-    // a register reset in each clk cycle of a prior write, passes running meanwhile
-    for (int delay = 0; delay < 90; delay++) begin
+    // a register reset in each clk cycle of a prior write, then of a read, passes running meanwhile
+    for (int delay = 0; delay < span; delay++) begin
       address = ADDRESS_PRIOR + 16'(delay % 64);
       written = {4'h0, 28'(32'h03c5a97 * (delay + 3))};
       write_across_reset(RESET_REGISTER, delay, address, written);
@@ -1252,6 +1397,7 @@ module pmon_tb;
       expect_register(address, {4'h0, prior_shadow[delay % 64][27:0] ^ 28'h5555555}, "PRIOR written after a register reset");
       prior_shadow[delay % 64] = {4'h0, prior_shadow[delay % 64][27:0] ^ 28'h5555555};
     end
+    read_sweep(RESET_REGISTER, span);
 
     // the same while the write waits for a pair that owns the prior table, with the reset
     // early in the wait and then around the end of the pair, when the write is performed
@@ -1282,12 +1428,15 @@ module pmon_tb;
     int pulses;
     logic [15:0] address;
     logic [31:0] written;
+    logic [31:0] value;
+    int span;
     window = window_of(0);
 
     // first access in the first cycle after both minimum resets
     start_up(0);
     expect_register(ADDRESS_ID, CHECK_WORD, "ID right after reset");
     check_reset_values();
+    measure_transfer(span);
     start_periodic(int'(word(0, FIELD_PATTERN)));
     prepare(0);
     enable_windows(1'b0, window);
@@ -1295,22 +1444,29 @@ module pmon_tb;
     check_pins(index, 0);
     check_registers(0, 1, STATUS_ENABLE);
 
-    // both resets together in mid-traffic
+    // both resets together in mid-traffic, with a read in flight
     wait_until(pulse_cycle[index] + 2500);
-    begin_main_reset(MAIN_RESET_CYCLES);
-    begin_register_reset();
-    wait_resets();
+    read_across_reset(RESET_BOTH, int'($urandom % span), ADDRESS_ID, CHECK_WORD, ADDRESS_CTRL, 32'h0);
     pulses = pulse_count;
     check_reset_values();
 
-    // both resets in each clk cycle of a write, and the register reset alone inside a long main reset
-    for (int delay = 0; delay < 90; delay++) begin
+    // requests sampled first by the reg_clk edge after both resets end
+    access_at_release(RESET_BOTH, 1'b0, ADDRESS_ID, 32'h0, value);
+    check("ID requested as both resets end", value, CHECK_WORD);
+    access_at_release(RESET_BOTH, 1'b1, ADDRESS_ENTROPY, 32'h6, value);
+    expect_register(ADDRESS_ENTROPY, 32'h6, "ENTROPY written as both resets end");
+    access_at_release(RESET_BOTH, 1'b0, ADDRESS_ENTROPY, 32'h0, value);
+    check("ENTROPY requested as both resets end", value, 32'h0);
+
+    // both resets in each clk cycle of a write, then of a read, and the register reset alone inside a long main reset
+    for (int delay = 0; delay < span; delay++) begin
       address = ADDRESS_PRIOR + 16'(delay % 64);
       written = {4'h0, 28'(32'h07d3b11 * (delay + 5))};
       write_across_reset(RESET_BOTH, delay, address, written);
       check_across(RESET_BOTH, address, prior_shadow[delay % 64], written, written);
       read_register(address, prior_shadow[delay % 64]);
     end
+    read_sweep(RESET_BOTH, span);
     begin_main_reset(300);
     wait_cycles(40);
     begin_register_reset();
@@ -1391,6 +1547,11 @@ module pmon_tb;
     int window;
     int pulses;
     logic [31:0] value;
+    logic [31:0] upper;
+    logic [31:0] earlier;
+    logic [15:0] address;
+    int reads;
+    int updated;
     logic [15:0] unlisted [0:15];
     logic [15:0] read_only [0:8];
     window = window_of(0);
@@ -1447,7 +1608,34 @@ module pmon_tb;
     check_registers(0, 1, STATUS_ENABLE);
     check_results(0);
     check_budget(index, window);
-    wait_pulse(window, index);
+
+    // a pass that rewrites a result between the reads of its halves leaves the captured upper half
+    if (word(0, EXPECT_RESULT + 255) == word(1, EXPECT_RESULT + 255)) fatal("the registers case must change Y point 63 in its second pair");
+    expect_register(ADDRESS_RESULT + 16'd254, word(0, EXPECT_RESULT + 254), "lower half before a pass rewrites it");
+    check_budget(index, window);
+
+    // result registers read while the passes update them hold the old or the new value, never a mix
+    wait_pair_in_progress(window + 1000);
+    pulses = pulse_count;
+    reads = 0;
+    updated = 0;
+    while (pulse_count == pulses) begin
+      read_register(pair_address(reads % 26), value);
+      if (pair_address(reads % 26) == ADDRESS_STATUS) value = value & ~32'h10;
+      if (value !== (word(0, pair_offset(reads % 26)) | (reads % 26 == 1 ? STATUS_ENABLE : 32'h0)) &&
+          value !== (word(1, pair_offset(reads % 26)) | (reads % 26 == 1 ? STATUS_ENABLE : 32'h0)))
+        fail($sformatf("%s read during a pass: %08x is neither the value before nor after it", register_name(pair_address(reads % 26)), value));
+      if (value === (word(1, pair_offset(reads % 26)) | (reads % 26 == 1 ? STATUS_ENABLE : 32'h0)) &&
+          word(0, pair_offset(reads % 26)) != word(1, pair_offset(reads % 26)))
+        updated++;
+      reads++;
+    end
+    if (debug) $display("%0d result registers read during the pair, %0d of them already updated", reads, updated);
+    if (reads < 5 || updated == 0) fatal("the reads during a pair saw no register updated");
+    index = pulses;
+    expect_register(ADDRESS_RESULT + 16'd255, word(0, EXPECT_RESULT + 255), "upper half after a pass rewrote the word");
+    expect_register(ADDRESS_RESULT + 16'd254, word(1, EXPECT_RESULT + 254), "lower half of the rewritten word");
+    expect_register(ADDRESS_RESULT + 16'd255, word(1, EXPECT_RESULT + 255), "upper half of the rewritten word");
     check_pins(index, 1);
     check_registers(1, 2, STATUS_ENABLE);
     check_results(1);
@@ -1466,10 +1654,55 @@ module pmon_tb;
     write_register(ADDRESS_CTRL, 32'h1);
     expect_register(ADDRESS_RATE_TABLE + 16'd161, tables[256 + 256 * int'(word(0, FIELD_RATES)) + 161], "read back");
     check_result(1, 63);
-    wait_pulse(window, index);
+
+    // a result read that reaches the main side during a pair returns the word that the pair wrote
+    approach_pair(window, index);
+    wait_pair_in_progress(1000);
+    pulses = pulse_count;
+    expect_register(ADDRESS_RESULT + 16'd254, word(0, EXPECT_RESULT + 254), "lower half read while a pair was in progress");
+    if (pulse_count != pulses + 1 || access_ack_cycle < pulse_cycle[pulses])
+      fail("a result read that reached the main side during a pair was acknowledged before the pair ended");
+    expect_register(ADDRESS_RESULT + 16'd255, word(0, EXPECT_RESULT + 255), "upper half after a read during a pair");
+    index = pulses;
     check_pins(index, 0);
     check_registers(0, 3, STATUS_ENABLE);
     check_results(0);
+
+    // table writes during a pair wait for its end, so the pair uses the table as it was
+    for (int k = 0; k < 3; k++) begin
+      approach_pair(window, index);
+      wait_pair_in_progress(1000);
+      pulses = pulse_count;
+      if (k == 0) begin
+        address = ADDRESS_PRIOR + 16'd27;
+        value = prior_shadow[27] ^ 32'h0000ffff;
+      end else if (k == 1) begin
+        address = ADDRESS_RATE_TABLE + 16'(32 * 5 + 15);
+        value = ~tables[256 + 256 * int'(word(0, FIELD_RATES)) + 32 * 5 + 15];
+      end else begin
+        address = ADDRESS_RATE_TABLE + 16'(32 * 5 + 16);
+        value = tables[256 + 256 * int'(word(0, FIELD_RATES)) + 32 * 5 + 16] ^ 32'h00007fff;
+        read_register(ADDRESS_RATE_TABLE + 16'(32 * 5 + 17), upper);
+        if (pulse_count != pulses + 1 || access_ack_cycle < pulse_cycle[pulses])
+          fail("a rate table read that reached the main side during a pair was acknowledged before the pair ended");
+        check($sformatf("%s read while a pair was in progress", register_name(ADDRESS_RATE_TABLE + 16'(32 * 5 + 17))), upper,
+              tables[256 + 256 * int'(word(0, FIELD_RATES)) + 32 * 5 + 17]);
+        wait_pair_in_progress(window + 1000);
+        pulses = pulse_count;
+      end
+      earlier = k == 0 ? prior_shadow[27] : tables[256 + 256 * int'(word(0, FIELD_RATES)) + address - ADDRESS_RATE_TABLE];
+      write_register(address, value);
+      if (pulse_count != pulses + 1 || access_ack_cycle < pulse_cycle[pulses])
+        fail($sformatf("a %s write that reached the main side during a pair was acknowledged before the pair ended", register_name(address)));
+      check_pins(pulses, 0);
+      expect_register(address, value, "written while a pair was in progress");
+      write_register(address, earlier);
+      index = pulses;
+      check_budget(index, window);
+    end
+    wait_pulse(window, index);
+    check_pins(index, 0);
+    check_registers(0, 8, STATUS_ENABLE);
 
     // resets with the synchronizers bypassed
     begin_register_reset();
@@ -1506,6 +1739,8 @@ module pmon_tb;
     access_data = 32'h0;
     access_request_cycle = 0;
     access_ack_cycle = 0;
+    access_release_cycle = 0;
+    linger_next = -1;
     rate_armed = 1'b0;
     rate_previous = 1'b0;
     rate_held_x = 16'h0;
