@@ -41,3 +41,8 @@ top-route-4,pmon,detailed route (estimate at the stage),12.9,0.0,4.4,0,0,8011,56
 top-eco-2,pmon,ECO (extracted; leaf threshold-voltage swaps; setup swaps),5.6,0.0,-4.3,,0,8011,56058
 top-eco-3,pmon,ECO (hold swaps while walking the paths; crashed in get_property),,,,,,,
 top-eco-4,pmon,ECO (hold: 256 cells on short paths and into the partitions slowed by threshold voltage),5.6,0.0,-4.3,,0,8011,56058
+accum-cts-4,pmon_accum,clock tree (leaves balanced on each sink's active edge; second pass raised the target; spread 27.3 ps),9.8,0.0,14.9,,,2527,18769
+accum-eco-4,pmon_accum,ECO (extracted; partition spread 29.8 ps and boundary 18.1 ps from the pin: fail),6.3,0.0,8.2,0,0,2529,18790
+accum-cts-5,pmon_accum,clock tree (active edges; leaves rebalanced to a fixed target after legalization; spread 17.4 ps),10.1,0.0,15.0,,,2535,18814
+accum-eco-5,pmon_accum,ECO (extracted; leaves to the median by threshold voltage; spread 24.5 ps and boundary 8.1 ps from the pin),8.0,0.0,8.4,0,0,2536,18826
+accum-eco-6,pmon_accum,ECO with 2 clock delay buffers and incremental routing (DRT-1231 then 177 router violations; not kept),8.0,0.0,8.4,,177,,

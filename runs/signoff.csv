@@ -16,15 +16,15 @@ pmon,timed_endpoints,33778
 pmon,wire_length_um,406977
 pmon_accum,bench_rate_latency_cycles,634
 pmon_accum,bench_symbols_per_cycle,16
-pmon_accum,cell_area_um2,2531.53
+pmon_accum,cell_area_um2,2535.8
 pmon_accum,core_area_um2,7619.51
 pmon_accum,die_area_um2,8044.66
 pmon_accum,excepted_endpoints,0
 pmon_accum,exceptions,2
-pmon_accum,hold_slack_ns,0.010558
+pmon_accum,hold_slack_ns,0.008422
 pmon_accum,period_ns,1
-pmon_accum,power_mw,54.0823
-pmon_accum,setup_slack_ns,0.011195
+pmon_accum,power_mw,54.1782
+pmon_accum,setup_slack_ns,0.008021
 pmon_accum,synth_cells,15170
 pmon_accum,timed_endpoints,10062
-pmon_accum,wire_length_um,102213
+pmon_accum,wire_length_um,102163
