@@ -46,3 +46,9 @@ accum-eco-4,pmon_accum,ECO (extracted; partition spread 29.8 ps and boundary 18.
 accum-cts-5,pmon_accum,clock tree (active edges; leaves rebalanced to a fixed target after legalization; spread 17.4 ps),10.1,0.0,15.0,,,2535,18814
 accum-eco-5,pmon_accum,ECO (extracted; leaves to the median by threshold voltage; spread 24.5 ps and boundary 8.1 ps from the pin),8.0,0.0,8.4,0,0,2536,18826
 accum-eco-6,pmon_accum,ECO with 2 clock delay buffers and incremental routing (DRT-1231 then 177 router violations; not kept),8.0,0.0,8.4,,177,,
+top-place-9,pmon,detailed placement (chains end on the nearest flop with a synchronous reset),0.9,0.0,7.7,0,,7305,48447
+top-cts-4,pmon,clock tree (leaves balanced on each sink's active edge; spread 37.8 ps; window estimate 86.3 ps at placement),11.4,0.0,9.8,,,7905,54606
+top-route-5,pmon,global route (window estimate 99.0 ps; partition clk pins 6.3 ps apart),6.0,0.0,12.0,0,,7994,55811
+top-route-6,pmon,detailed route (window 95.5 ps extracted at the level; partition clk pins 6.2 ps apart),20.0,0.0,9.3,0,0,7994,55811
+top-eco-5,pmon,ECO (threshold-voltage swaps; hold slowing leaves the clock tree alone; superseded by top-eco-6),6.1,0.0,-4.2,,0,7994,55811
+top-eco-6,pmon,ECO (partition clk pins 6.6 to 0.7 ps by threshold voltage of the arm and leaf buffers; leaves; setup and hold swaps),8.0,0.0,-2.4,,0,7994,55811

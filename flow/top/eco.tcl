@@ -24,6 +24,34 @@ source flow/top/clock.tcl
 set clock_balance_same_size 1
 set clock_balance_insert 0
 set clock_balance_parasitics extracted
+
+# The partitions' clock pins hang on a symmetric tree, but routing left the eastern pair about
+# 6 ps before the western one. The arm and leaf buffers of that tree take, one at a time, the
+# threshold voltage that gives the four pins the least spread.
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == pmon_accum" *] -filter "name == clk"]
+proc partition_pin_spread {} {
+  set arrivals [lmap pin $::partition_pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+puts [format "clock: partition pins spread %.1f ps" [partition_pin_spread]]
+foreach name {clock_partition_west clock_partition_east clock_partition_leaf_0 clock_partition_leaf_1 \
+    clock_partition_leaf_2 clock_partition_leaf_3} {
+  set inst [[ord::get_db_block] findInst $name]
+  set best [$inst getMaster]
+  set best_spread [partition_pin_spread]
+  foreach master [leaf_masters [$best getName]] {
+    set previous [$inst getMaster]
+    $inst swapMaster $master
+    if {[partition_pin_spread] < $best_spread - 0.2} {
+      set best $master
+      set best_spread [partition_pin_spread]
+    }
+    $inst swapMaster $previous
+  }
+  $inst swapMaster $best
+}
+puts [format "clock: partition pins spread %.1f ps after the swaps" [partition_pin_spread]]
+
 balance_top_tree [partition_sink_arrival [partition_insertion $::env(ABSTRACT_DIR)/pmon_accum_SS.lib]]
 
 # The global router is told of every cell swap, so it is set up first. On each of the worst
