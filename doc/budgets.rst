@@ -5,8 +5,8 @@ Partition budgets
 of ``pmon``, each copy below its hop registers in the north strip. The top
 sees it only through its abstract and timing views, so the budgets below
 are the figures that those views and the partition's clock report give for
-the routed partition of run accum-eco-3. Every copy has the same figures.
-The flat figures, with the routed top of run top-eco-4, show where the top
+the routed partition of run accum-eco-5. Every copy has the same figures.
+The flat figures, with the routed top of run top-eco-7, show where the top
 meets them and where it does not.
 
 .. list-table::
@@ -36,7 +36,7 @@ Outline and pins
    :header-rows: 1
 
    * - item
-     - routed abstract (run accum-eco-3)
+     - routed abstract (run accum-eco-5)
    * - outline
      - 56.43 by 142.56 um, 8,044.7 um squared, class ``BLOCK``, origin at
        the lower left corner
@@ -93,11 +93,11 @@ edge. The clock report measures every flop and register-file clock pin,
 each on its active edge, and gives the nominal arrival midway between the
 early and the late arrival with OCV. It counts from the clock edge at the
 input of the driving cell that the constraints put on ``clk``
-(``BUFx4_ASAP7_75t_R``), so 25.5 ps of each figure lie between that edge
+(``BUFx4_ASAP7_75t_R``), so 26.8 ps of each figure lie between that edge
 and the first load inside the partition. In the flat design the top's
 trunk drives the pin instead.
 
-.. list-table:: Insertion delay at SS, ps (run accum-eco-3, clock report)
+.. list-table:: Insertion delay at SS, ps (run accum-eco-5, clock report)
    :header-rows: 1
 
    * - sinks
@@ -109,44 +109,44 @@ trunk drives the pin instead.
      - late max
    * - flops
      - 2,135
-     - 151.6
-     - 165.5
-     - 181.4
-     - 193.6
-     - 210.0
+     - 154.1
+     - 168.2
+     - 181.1
+     - 192.7
+     - 209.6
    * - register-file clock pins (``wclk``, ``rclk``)
      - 16
-     - 151.0
-     - 163.3
-     - 179.9
-     - 186.3
-     - 200.0
+     - 164.0
+     - 177.7
+     - 182.8
+     - 187.6
+     - 202.1
    * - boundary registers (L0 and the ``drain_*`` registers)
      - 265
-     - 151.6
-     - 165.5
-     - 180.8
-     - 190.4
-     - 207.0
+     - 156.6
+     - 171.1
+     - 179.2
+     - 185.4
+     - 201.5
    * - all sinks
      - 2,151
-     - 151.0
-     - 163.3
-     - 181.4
-     - 193.6
-     - 210.0
+     - 154.1
+     - 168.2
+     - 181.1
+     - 192.7
+     - 209.6
 
-The earliest sink is the ``wclk`` pin of lane 3's word A register file,
-and the latest is a falling-edge write-address register of lane 0. Over
-the partition alone the window with OCV is 59.0 ps, from 151.0 ps early to
-210.0 ps late. Sign-off of the same database puts the mean clock arrival
-at 181.4 ps at SS and 110.5 ps at FF.
+The earliest sink is an L3 register of lane 2 (``sum_sq_l3[39]``), and the
+latest is a falling-edge write-data register of lane 0's word A
+(``wdata[26]``). Over the partition alone the window with OCV is 55.5 ps,
+from 154.1 ps early to 209.6 ps late. Sign-off of the same database puts
+the mean clock arrival at 181.1 ps at SS and 111.6 ps at FF.
 
 The timing views carry the tree as clock tree paths from an ideal edge at
 the pin, without the derate. The top's tree builder balances against
 them.
 
-.. list-table:: Clock tree paths of the views, ps (run accum-eco-3, the partition's views)
+.. list-table:: Clock tree paths of the views, ps (run accum-eco-5, the partition's views)
    :header-rows: 1
 
    * - corner
@@ -155,49 +155,49 @@ them.
      - max, rise
      - max, fall
    * - SS
-     - 133.5
-     - 136.6
-     - 170.7
-     - 181.3
+     - 136.2
+     - 140.1
+     - 165.7
+     - 175.1
    * - FF
-     - 88.0
-     - 90.3
-     - 115.4
-     - 120.7
+     - 88.9
+     - 90.8
+     - 117.2
+     - 123.2
 
 Share of the clock window
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification (section Clocking, Spread) gives the partition 25 ps of
 nominal spread over every flop and register-file clock pin, and holds its
-boundary registers within 10 ps of their mean. The partition misses both.
+boundary registers within 10 ps of their mean. The partition meets both.
 
 .. list-table::
    :header-rows: 1
 
    * - measure
      - allowed
-     - measured (run accum-eco-3)
+     - measured (run accum-eco-5)
      - result
    * - nominal spread of all sinks
      - 25 ps
-     - 30.4 ps, 163.3 to 193.6 ps
-     - missed by 5.4 ps
-   * - boundary registers from their mean of 180.8 ps
+     - 24.5 ps, 168.2 to 192.7 ps
+     - met, 0.5 ps to spare
+   * - boundary registers from their mean of 179.2 ps
      - 10 ps
-     - 15.3 ps
-     - missed by 5.3 ps
+     - 8.1 ps
+     - met
    * - port registers from their mean, sign-off at SS
      - 50 ps
-     - 15.8 ps
+     - 10.0 ps
      - met
 
-The miss comes out of the top's share. With the partition pins within
-5 ps of each other, the partitions' sinks span 35.4 ps instead of 30 ps.
-At a latest nominal arrival of 300 ps the window formula of the
-specification (section Clocking, Window with OCV) allows 58.9 ps of
-nominal spread in all, so the top's own sinks must lie within about
-23.5 ps of the partitions' mean instead of 25 ps.
+With the partition pins within 5 ps of each other, the partitions' sinks
+span at most 29.5 ps. At a latest nominal arrival of 300 ps the window
+formula of the specification (section Clocking, Window with OCV) allows
+58.9 ps of nominal spread in all, which leaves the top's own sinks their
+25 ps with 4.4 ps to spare. The partition's margin is only 0.5 ps, so a
+later change of the partition can miss its share again.
 
 In the flat design
 ~~~~~~~~~~~~~~~~~~
@@ -207,7 +207,7 @@ SDC's driving cell on its pin. The flat clock report, on the final
 netlists and parasitics of both levels, measures every copy from the
 ``clk`` port at SS.
 
-.. list-table:: Flat clock report at SS, nominal unless marked, ps (run top-eco-4 with accum-eco-3)
+.. list-table:: Flat clock report at SS, nominal unless marked, ps (run top-eco-7 with accum-eco-5)
    :header-rows: 1
 
    * - measure
@@ -216,32 +216,37 @@ netlists and parasitics of both levels, measures every copy from the
      - ``u_accum2``
      - ``u_accum3``
    * - ``clk`` pin from the ``clk`` port
-     - 196.1
-     - 196.1
-     - 197.4
-     - 196.1
+     - 182.6
+     - 182.3
+     - 183.4
+     - 183.1
    * - sinks from the pin
-     - 134.1 to 179.8
-     - 134.0 to 179.8
-     - 134.1 to 179.8
-     - 134.1 to 179.7
+     - 137.8 to 176.5
+     - 137.8 to 176.5
+     - 137.8 to 175.3
+     - 137.8 to 175.3
    * - boundary registers from the port, mean
-     - 347.8
-     - 347.7
-     - 349.1
-     - 347.7
+     - 331.3
+     - 331.0
+     - 332.1
+     - 331.8
    * - latest sink, late with OCV
-     - 404.7
-     - 404.7
-     - 406.1
-     - 404.5
+     - 387.5
+     - 387.2
+     - 387.0
+     - 386.7
 
-The four pins lie within 1.4 ps of each other, inside their 5 ps share.
-Each partition spreads 45.8 ps from its pin, where it spread 30.4 ps
-alone, against its share of 25 ps. Over the whole block the window with
-OCV is 114.2 ps against 100 ps, from 291.9 ps early at a register of the
-bridge to 406.1 ps late at a falling-edge write-address register of
-``u_accum2``. The latest arrival is within the 600 ps cap.
+The four pins lie within 1.1 ps of each other, inside their 5 ps share.
+Each partition spreads 37.4 to 38.7 ps from its pin, where it spread
+24.5 ps alone, against its share of 25 ps. The top's trunk takes about
+38 ps longer to bring the falling edge to the partition pins than the
+rising edge, while the partition's own analysis drives its pin with two
+nearly equal edges (run record Top rebuilt on the balanced partition). The partition's
+falling-edge registers, balanced against its rising-edge registers,
+therefore land at the late end. Over the whole block the window with OCV
+is 110.0 ps against 100 ps, from 277.5 ps early at a register of the
+bridge to 387.5 ps late at a falling-edge write-data register of
+``u_accum0``. The latest arrival is within the 600 ps cap.
 
 Port timing
 -----------
@@ -250,9 +255,9 @@ The partition is closed against its own constraints. Every hop input
 (``sym_*``, ``ctl_*``, ``rst_n``) and every ``drain_*`` output has a
 delay outside the partition of at most 500 ps and at least 50 ps, counted
 from the mean clock arrival at the partition's registers. Sign-off of run
-accum-eco-3 meets them at SS, TT and FF. Its worst setup
-slack (11.2 ps) and hold slack (10.6 ps) lie on internal paths, and the
-worst hold slack at a ``drain_*`` output is 94.9 ps at FF.
+accum-eco-5 meets them at SS, TT and FF. Its worst setup slack (8.0 ps)
+and hold slack (8.4 ps) lie on internal paths, and the worst hold slack
+at a ``drain_*`` output is 93.4 ps at FF.
 
 The figures that the top must meet are those of the views. They are
 given at the pins and count from the clock edge at the ``clk`` pin. A
@@ -266,9 +271,10 @@ constraints' derates aside. The columns with OCV were measured on the same
 netlist and parasitics with the views' constraints and the 5% derate kept,
 by timing each hop input against an input delay of zero and each output
 against an output delay of zero. Without the derate, that measurement
-gives the views' figures again to within 1 ps.
+gives the views' figures again to within 1 ps at the hop inputs and
+within 6 ps at the ``drain_*`` outputs.
 
-.. list-table:: Hop inputs, ps (run accum-eco-3, the partition's views)
+.. list-table:: Hop inputs, ps (run accum-eco-5, the partition's views)
    :header-rows: 1
 
    * - pins
@@ -279,42 +285,42 @@ gives the views' figures again to within 1 ps.
      - hold with OCV
    * - ``sym_*`` (105)
      - SS
-     - 49.8
-     - 65.6
-     - 130.6
-     - 141.2
+     - 59.6
+     - 75.2
+     - 126.3
+     - 136.7
    * - ``ctl_*`` (11)
      - SS
-     - -82.4
-     - -72.2
-     - 129.8
-     - 140.5
+     - -76.0
+     - -66.1
+     - 126.1
+     - 136.4
    * - ``rst_n``
      - SS
-     - -104.0
-     - -95.1
-     - 140.5
-     - 150.0
+     - -95.3
+     - -86.7
+     - 133.2
+     - 142.5
    * - ``sym_*`` (105)
      - FF
-     - 18.6
-     - 28.5
-     - 100.5
-     - 107.4
+     - 22.0
+     - 31.7
+     - 99.7
+     - 106.5
    * - ``ctl_*`` (11)
      - FF
-     - -69.9
-     - -63.2
-     - 100.1
-     - 107.0
+     - -67.5
+     - -60.9
+     - 99.6
+     - 106.4
    * - ``rst_n``
      - FF
-     - -78.7
-     - -72.7
-     - 100.3
-     - 106.6
+     - -75.4
+     - -69.5
+     - 97.9
+     - 104.2
 
-The worst setup pins are ``sym_err_q[31]``, ``ctl_inject_lane[0]`` and
+The worst setup pins are ``sym_err_i[37]``, ``ctl_inject_lane[0]`` and
 ``rst_n``, and the worst hold pins ``sym_err_i[2]``,
 ``ctl_inject_point[5]`` and ``rst_n``, at both corners.
 
@@ -322,7 +328,7 @@ The views give each ``drain_*`` output its latest clock-to-output delay
 only, here at a load of 10 fF. The earliest, which hold needs, comes from
 the measurement with OCV.
 
-.. list-table:: Drain outputs, clock-to-output delay, ps (run accum-eco-3, the partition's views)
+.. list-table:: Drain outputs, clock-to-output delay, ps (run accum-eco-5, the partition's views)
    :header-rows: 1
 
    * - corner
@@ -331,15 +337,15 @@ the measurement with OCV.
      - earliest with OCV
      - latest with OCV
    * - SS
-     - 280.3 (``drain_point[1]``)
-     - 328.7 (``drain_count[6]``)
-     - 250.7 (``drain_point[1]``)
-     - 346.1 (``drain_count[6]``)
+     - 274.7 (``drain_sum_q[8]``)
+     - 323.6 (``drain_sum_sq[41]``)
+     - 246.4 (``drain_sum_q[8]``)
+     - 341.1 (``drain_sum_sq[41]``)
    * - FF
-     - 163.7 (``drain_sum_q[8]``)
-     - 184.4 (``drain_count[6]``)
-     - 148.1 (``drain_sum_q[8]``)
-     - 194.2 (``drain_count[6]``)
+     - 162.1 (``drain_sum_q[8]``)
+     - 185.0 (``drain_dropped[2]``)
+     - 146.8 (``drain_sum_q[8]``)
+     - 195.1 (``drain_dropped[2]``)
 
 Four of the 152 outputs, ``drain_count[23]``, ``drain_sum_sq[42]`` and
 ``drain_dropped[1:0]``, are driven from tie cells and have no arc.
@@ -354,7 +360,7 @@ pin. It must land in the window below, taken with the top's own 5% derate,
 late for setup and early for hold. The upper end is
 ``1000 - 30 - setup with OCV`` and the lower end ``hold with OCV + 10``.
 
-.. list-table:: Arrival at the partition's pins after the edge at its clk pin, ps
+.. list-table:: Arrival at the partition's pins after the edge at its clk pin, ps (run accum-eco-5)
    :header-rows: 1
 
    * - pins
@@ -363,74 +369,76 @@ late for setup and early for hold. The upper end is
      - FF, latest
      - FF, earliest
    * - ``sym_*``
-     - 904.4
-     - 151.2
-     - 941.5
-     - 117.4
+     - 894.8
+     - 146.7
+     - 938.3
+     - 116.5
    * - ``ctl_*``
-     - 1,042.2
-     - 150.5
-     - 1,033.2
-     - 117.0
+     - 1,036.1
+     - 146.4
+     - 1,030.9
+     - 116.4
    * - ``rst_n``
-     - 1,065.1
-     - 160.0
-     - 1,042.7
-     - 116.6
+     - 1,056.7
+     - 152.5
+     - 1,039.5
+     - 114.2
 
 A drain return register takes the output in the next cycle. Its path from
 the partition's pin plus its setup time, less its clock arrival after the
 partition's ``clk`` pin, may take at most ``970 - latest with OCV``, which
-is 623.9 ps at SS and 775.8 ps at FF. For hold, its clock arrival after
+is 628.9 ps at SS and 774.9 ps at FF. For hold, its clock arrival after
 the partition's pin plus its hold time, less its path from the pin, may
-be at most ``earliest with OCV - 10``, which is 240.7 ps at SS and
-138.1 ps at FF.
+be at most ``earliest with OCV - 10``, which is 236.4 ps at SS and
+136.8 ps at FF.
 
 The top balances its own registers to the mean of the partitions'
-registers, nominally about 154 ps after the partition's pin at SS and
-100 ps at FF on the same measurement. A hop register there leaves about
-750 ps at SS for its clock-to-output delay and wire. For hold, its path
-from its clock pin to the partition's pin must take at least 17.5 ps at
-FF. At SS the need is 2.5 ps below zero, so any path will do. Each
+registers, nominally about 153 ps after the partition's pin at SS and
+101 ps at FF on the same measurement. A hop register there leaves about
+742 ps at SS for its clock-to-output delay and wire. For hold, its path
+from its clock pin to the partition's pin must take at least 15.9 ps at
+FF. At SS the need is 6.0 ps below zero, so any path will do. Each
 picosecond by which the register clocks before the mean adds one to
 either need, so hold at FF on the hop paths is the tightest of these
 figures. A drain return register at the mean meets hold at both corners
-by at least 38 ps less its hold time, and has about 778 ps at SS for its
+by at least 36 ps less its hold time, and has about 782 ps at SS for its
 path and setup time. Flat timing judges these paths on both levels'
 parasitics.
 
-In the flat design the top's port registers lie at 325.5 to 343.2 ps
-nominal from the ``clk`` port at SS, with a mean of 333.2 ps, and the
-partitions' boundary registers at a mean of 347.7 to 349.1 ps. A hop
-register therefore clocks about 15 ps before the L0 register it feeds,
-which adds to the hold need on the hop paths. ``scripts/flat_timing.py``
-on the final netlists and parasitics of both levels gives:
+In the flat design the top's port registers lie at 311.1 to 325.1 ps
+nominal from the ``clk`` port at SS, with a mean of 318.1 ps, and the
+partitions' boundary registers at a mean of 331.0 to 332.1 ps. A hop
+register therefore clocks about 13 ps before the L0 register it feeds,
+which adds to the hold need on the hop paths. The partitions' views carry
+no derate, so the top's routed hold ECO keeps 10 ps of hold margin on the
+paths into the partitions and 3 ps on other endpoints.
+``scripts/flat_timing.py`` on the final netlists and parasitics of both
+levels gives:
 
-.. list-table:: Symbol-bus hops into L0, flat, ps (run top-eco-4 with accum-eco-3)
+.. list-table:: Symbol-bus hops into L0, flat, ps (run top-eco-7 with accum-eco-5)
    :header-rows: 1
 
    * - partition
      - setup at SS
      - hold at FF
    * - ``u_accum0``
-     - 626.1
-     - -1.4
+     - 597.8
+     - 5.3
    * - ``u_accum1``
-     - 630.8
-     - -0.2
+     - 618.0
+     - 5.7
    * - ``u_accum2``
-     - 629.8
-     - -0.4
+     - 622.8
+     - 4.6
    * - ``u_accum3``
-     - 631.6
-     - -3.1
+     - 625.7
+     - 5.5
 
-Hold at FF misses on eight hop endpoints in both modes, by 3.1 ps at
-most, and every other flat path meets setup and hold (setup +5.6 ps at SS,
-worst over the whole block). The partitions' views carry no derate, so the
-top's own repair saw more hold slack on the hops than flat timing finds.
-The hop paths touch no memory, but the worst setup slack of the block
-includes paths into and out of the memories and is an estimate.
+Every flat path meets setup and hold in both modes. The worst setup slack
+of the whole block is +7.9 ps at SS, and the worst hold slack +3.2 ps at FF
+in the ``func`` mode and +4.6 ps in the ``shift`` mode. The hop paths touch
+no memory, but the worst setup slack of the block includes paths into and
+out of the memories and is an estimate.
 
 The scan ports are timed in the ``shift`` mode at 100 MHz and are left out
 here.
@@ -443,7 +451,7 @@ partition and 2.0% at the top, because the drops of the two levels add.
 The partition's drop is measured from its own M6 supply stripes, taken as
 ideal, and the top's from the block's M9 pins.
 
-.. list-table:: Static drop (sign-off of runs accum-eco-3 and top-eco-4, estimates)
+.. list-table:: Static drop (sign-off of runs accum-eco-5 and top-eco-7, estimates)
    :header-rows: 1
 
    * - rail
@@ -458,28 +466,29 @@ ideal, and the top's from the block's M9 pins.
      - 2.32 mV, 0.37%
      - lane 3, word B register file
      - 2.0%, 12.6 mV
-     - 10.31 mV, 1.64%
+     - 10.3 mV, 1.64%
      - 2.00%
    * - ``VSS``
      - 0.5%, 3.15 mV
      - 2.01 mV, 0.32%
      - lane 0, word B register file
      - 2.0%, 12.6 mV
-     - 8.53 mV, 1.35%
-     - 1.67%
+     - 8.55 mV, 1.36%
+     - 1.68%
 
 The shares are taken of 0.63 V, as the limit is. The sign-off command
 states each drop as a share of its own corner's 0.7 V supply (0.33% and
-0.29% in the partition, 1.47% and 1.22% at the top), and
+0.29% in the partition, 1.48% and 1.22% at the top), and
 ``scripts/check_targets.py ir`` judges the larger of the two shares and
 the sum on each rail. Every share is met.
 
-Sign-off takes the power of the workload test, 54.08 mW at TT. The
-register files' power is only what their typical-only model gives, so both
-figures are estimates. The top's own drop analysis takes 56.59 mW for
-each partition from its views (``build/pmon_accum/views/pmon_accum.power_mw``),
-44.59 mW of logic at a flat activity of 0.1 and 12.00 mW for the eight
-register files at 1.5 mW each.
+Sign-off takes the power of the workload test, 54.18 mW at TT (run
+accum-eco-5). The register files' power is only what their typical-only
+model gives, so both figures are estimates. The top's own drop analysis
+takes 56.72 mW for each partition from its views
+(``build/pmon_accum/views/pmon_accum.power_mw``), 44.72 mW of logic at a
+flat activity of 0.1 and 12.00 mW for the eight register files at 1.5 mW
+each.
 
 Symbol-bus latency
 ------------------
@@ -494,5 +503,5 @@ cycle as the window's last symbol.
 
 ``scripts/check_targets.py symbol-bus`` traces every one of the 417
 symbol-bus bits from its pin through both levels' final databases (runs
-top-eco-4 and accum-eco-3) and finds three registers on each: the capture,
+top-eco-7 and accum-eco-5) and finds three registers on each: the capture,
 hop and L0 registers.

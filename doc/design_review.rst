@@ -15,8 +15,8 @@ were then reviewed once more, against the requirements alone, and the
 findings are R5 to R14.
 
 Testbench tests are named by their ``+test`` value. Their results are
-those of the sign-off runs on the databases of runs top-eco-4 and
-accum-eco-3, in which all eleven pass on the RTL and on the synthesized and
+those of the sign-off runs on the databases of runs top-eco-7 and
+accum-eco-5, in which all eleven pass on the RTL and on the synthesized and
 final netlists, each netlist from four start states. Flow runs are named as
 in the run table and records by their titles. Every row whose result is a
 fail stands with its figure in the list of pending misses. Figures marked
@@ -74,14 +74,12 @@ as estimates rest on the memories' typical-only models.
      - The clock-gate wrapper ORs its domain's synchronized reset into the
        enable.
      - bench tests ``reset_main``, ``reset_reg`` and ``reset_both``, and the
-       four-state simulation ``scripts/xcheck.py`` on the RTL, the synthesized
-       netlists and the final netlists of runs accum-eco-3 and top-eco-2
-     - Bench tests pass. The four-state run passes on the RTL and the
-       synthesized netlists. On the final netlists ``rate_valid`` and
-       ``reg_ack`` stay known (first ``rate_valid`` at cycle 14,387), but the
-       run fails on eleven ``scan_out`` bits of the top whose chains end on
-       registers without a reset (13,887 errors). That
-       cause is not the case of this row.
+       four-state simulation ``scripts/xcheck.py`` on the RTL and on the
+       final netlists of runs top-eco-7 and accum-eco-5
+     - Pass. The four-state run passes on the RTL, and its long run on the
+       final netlists keeps ``rate_valid``, ``reg_ack`` and every
+       ``scan_out`` bit known (first ``rate_valid`` at cycle 14,387), now
+       that each of the top's chains ends on a flop with a reset.
    * - DR5
      - A clock window of 355 to 445 ps spreads to about 130 ps with 5% OCV
        against the 100 ps skew limit, because the top and partition trees share
@@ -90,18 +88,19 @@ as estimates rest on the memories' typical-only models.
      - Insertion near 300 ps with tolerances of ±5 ps on the trunk, ±20 ps in a
        partition and ±25 ps at the top, and skew judged with OCV applied. The
        window is then 80 ps.
-     - flat clock report (``scripts/clock_report.tcl``), run top-eco-4 with
-       accum-eco-3
-     - Fail. The window with OCV is 114.2 ps against 100 ps. The latest late
-       arrival is 406.1 ps. The partition alone gives 59.0 ps (run
-       accum-eco-3).
+     - flat clock report (``scripts/clock_report.tcl``), run top-eco-7 with
+       accum-eco-5
+     - Fail. The window with OCV is 110.0 ps against 100 ps. The latest late
+       arrival is 387.5 ps. The partition alone gives 55.5 ps (run
+       accum-eco-5), and the top-level report, which adds each partition's
+       own figures to its pin's arrival, 94.6 ps (run top-eco-7).
    * - DR6
      - ``fakeram7_256x32`` (8.36 by 42 um, pins on M4 at its west edge) cannot
        be rotated and does not fit a 38 um north strip.
      - serious
      - Partitions about 140 um tall and a north strip at least 48 um deep.
      - floorplan check (``scripts/check_floorplan.py``) on the final database
-       of run top-eco-4
+       of run top-eco-7
      - Pass. The north strip is 61.83 um deep, and ``fakeram7_256x32`` stands
        in R0 with its pins to the west.
    * - DR7
@@ -112,7 +111,7 @@ as estimates rest on the memories' typical-only models.
        ``8*LANES+3`` macros.
      - bench test ``workload``, which measures the symbols taken per cycle
      - Pass. 16.000 symbols a cycle with ``LANES = 4`` (sign-off of run
-       top-eco-4), and 24 with ``LANES = 6`` (sign-off of run accum-eco-2).
+       top-eco-7), and 24 with ``LANES = 6`` (sign-off of run accum-eco-2).
    * - DR8
      - Rewriting the prior table takes at least 3.8 us and the rate table 15
        us, so a window close falls inside the update and a pass runs on a
@@ -128,11 +127,11 @@ as estimates rest on the memories' typical-only models.
        registers on port paths to spread around their mean.
      - moderate
      - The top's port registers get their own ±10 ps budget.
-     - sign-off's port-register skew at SS, runs top-eco-4 and accum-eco-3, and
+     - sign-off's port-register skew at SS, runs top-eco-7 and accum-eco-5, and
        the flat clock report
-     - Pass. 33.1 ps at the top and 15.8 ps in the partition, against 50 ps.
-       Flat, the top's port registers lie at 325.5 to 343.2 ps nominal, within
-       10.0 ps of their mean of 333.2 ps.
+     - Pass. 15.4 ps at the top and 10.0 ps in the partition, against 50 ps.
+       Flat, the top's port registers lie at 311.1 to 325.1 ps nominal, within
+       7.0 ps of their mean of 318.1 ps.
    * - DR10
      - Squaring in series with the 40-bit accumulate in L1 takes about 1,000 ps
        in RVT at SS against about 855 ps. The parity tree from L2 to the
@@ -141,9 +140,9 @@ as estimates rest on the memories' typical-only models.
      - moderate
      - The square moves to L0. The parity half-cycle path is budgeted with
        low-threshold cells, with no third forwarding source.
-     - sign-off timing of run accum-eco-3 and bench test ``forward``
-     - Pass. The worst setup slack, +11.2 ps at SS, is the half-cycle path from
-       the L2 sum to the falling-edge parity bit of word B (``sum_q[5]`` to
+     - sign-off timing of run accum-eco-5 and bench test ``forward``
+     - Pass. The worst setup slack, +8.0 ps at SS, is the half-cycle path from
+       the L2 count to the falling-edge parity bit of word A (``count[5]`` to
        ``wdata[63]``). ``forward`` passes.
    * - R1
      - The tables kept accumulating while ``enable`` was clear, so the first
@@ -185,12 +184,13 @@ as estimates rest on the memories' typical-only models.
        registers get their own tree, the four partition pins a hand-built
        balanced trunk from the port, and delay goes at whichever root is early.
        Clock nets route on M5 to M7, which the tree was built for.
-     - top clock tree run top-cts-3, and the flat clock report and flat timing
-       of run top-eco-4 with accum-eco-3
-     - Fail. The four partition pins lie within 1.4 ps (196.1 to 197.4 ps), the
-       top's own sinks at 316.3 to 365.4 ps nominal and the latest sink at
-       406.1 ps late, where R4 found 530 to 590 ps. Hold at FF still misses by
-       0.4 ps on two endpoints at the top and by 3.1 ps on eight flat.
+     - top clock tree run top-cts-4, sign-off timing of run top-eco-7, and the
+       flat clock report and flat timing of run top-eco-7 with accum-eco-5
+     - Pass. The four partition pins lie within 1.1 ps (182.3 to 183.4 ps), the
+       top's own sinks at 300.3 to 341.7 ps nominal and the latest sink at
+       387.5 ps late, where R4 found 530 to 590 ps. Hold at FF passes with
+       +3.2 ps at the top and +3.2 ps flat. The clock window stands under
+       DR5.
    * - DR11
      - The flat clock report of the first pass moves the early arrivals 7.2%
        below nominal and the late ones 7.9% above it (top flops 378.6 ps
@@ -202,10 +202,10 @@ as estimates rest on the memories' typical-only models.
        300 ps, and the 60 ps of spread that allows is shared as 25 ps inside a
        partition, 5 ps between the partition pins and 25 ps between the top's
        sinks and the partitions' mean.
-     - flat clock report, run top-eco-4 with accum-eco-3
-     - Fail. The window with OCV is 114.2 ps against 100 ps, at a latest
-       nominal arrival of 377.3 ps. The top's flops moved from 316.3 to 291.9
-       ps early (-7.7%) and from 365.4 to 393.6 ps late (+7.7%).
+     - flat clock report, run top-eco-7 with accum-eco-5
+     - Fail. The window with OCV is 110.0 ps against 100 ps, at a latest
+       nominal arrival of 359.1 ps. The top's flops moved from 301.2 to 277.5
+       ps early (-7.9%) and from 341.7 to 370.4 ps late (+8.4%).
    * - DR12
      - The signed-off partition's sinks spread from 175.5 to 247.6 ps after its
        pin, 72 ps, so the flat window fails whatever the top's tree does, and
@@ -215,9 +215,10 @@ as estimates rest on the memories' typical-only models.
        registers within 10 ps of their mean. The project's clock report checks
        both at the partition and fails over them, before the top is balanced.
      - partition clock report (``scripts/clock_report.tcl``) on the routed
-       database of run accum-eco-3
-     - Fail. The sinks spread 30.4 ps from the pin against 25 ps, and the
-       boundary registers lie up to 15.3 ps from their mean against 10 ps.
+       database of run accum-eco-5
+     - Pass. The sinks spread 24.5 ps from the pin against 25 ps, and the
+       boundary registers lie up to 8.1 ps from their mean of 179.2 ps
+       against 10 ps.
    * - DR13
      - ``LANES = 6`` was chosen as the count nearest 24,000 cells a partition
        at synthesis, which builds 24 lanes and 51 macros for the 16 lanes that
@@ -228,9 +229,9 @@ as estimates rest on the memories' typical-only models.
      - ``LANES`` rests on the 16 lanes of the decision stage and the 35 macros,
        which only ``LANES = 4`` gives. The cell count is stated as placed
        against the estimate.
-     - Lane count record and sign-off's size check, runs top-eco-4 and
-       accum-eco-3
-     - Pass. 16 lanes and 35 macros. 131,338 standard cells as placed and
+     - Lane count record and sign-off's size check, runs top-eco-7 and
+       accum-eco-5
+     - Pass. 16 lanes and 35 macros. 131,209 standard cells as placed and
        routed, against the estimate of 111,000. The size check passes with
        44,628 logic cells at the top and 14,870 in the partition.
    * - DR14
@@ -240,7 +241,7 @@ as estimates rest on the memories' typical-only models.
      - moderate
      - The outline is sized from the routed area, about 270 by 208 um. The
        58,000 um2 limit on the die stands, with about 3% to spare.
-     - floorplan check and sign-off's ``die_area_um2``, run top-eco-4
+     - floorplan check and sign-off's ``die_area_um2``, run top-eco-7
      - Pass. The die is 267.46 by 205.74 um, 55,028 um2 and 1.300:1, against
        58,000 um2.
    * - R5
@@ -253,11 +254,11 @@ as estimates rest on the memories' typical-only models.
      - The budget document states each level's measured insertion delay and
        what the window leaves for it. The flat clock report fails on the
        window, which catches the case, but only once both levels are built.
-     - flat clock report, run top-eco-4 with accum-eco-3, and the partition
+     - flat clock report, run top-eco-7 with accum-eco-5, and the partition
        budgets, section Clock latency
      - Fail. The budgets state each level's measured insertion delay. Flat, the
-       partition pins are at 196.1 to 197.4 ps, the partitions' sinks 134.0 to
-       179.8 ps after their pins, and the window with OCV is 114.2 ps against
+       partition pins are at 182.3 to 183.4 ps, the partitions' sinks 137.8 to
+       176.5 ps after their pins, and the window with OCV is 110.0 ps against
        100 ps.
    * - R6
      - The boundary registers' 10 ps share ties them to their own mean, and the
@@ -266,11 +267,13 @@ as estimates rest on the memories' typical-only models.
        the 1,028 boundary bits needs about 99 ps of path delay.
      - moderate
      - Hold on the hop paths is judged by flat timing at FF, which reports the
-       slack of the symbol-bus hops into each partition's L0 separately. No
-       separate skew check was added.
+       slack of the symbol-bus hops into each partition's L0 separately. The
+       top's routed hold ECO keeps 10 ps of margin on paths into the
+       partitions, because their views carry no derate. No separate skew check
+       was added.
      - flat timing (``scripts/flat_timing.py``, figures
-       ``u_accumK_symbol_hop_hold_ps``), run top-eco-4 with accum-eco-3
-     - Fail. Hold at FF on the hops into L0 is -1.4, -0.2, -0.4 and -3.1 ps for
+       ``u_accumK_symbol_hop_hold_ps``), run top-eco-7 with accum-eco-5
+     - Pass. Hold at FF on the hops into L0 is +5.3, +5.7, +4.6 and +5.5 ps for
        ``u_accum0`` to ``u_accum3``.
    * - R7
      - The rate outputs leave 1000 - 550 - 30 = 420 ps for the late clock
@@ -280,18 +283,19 @@ as estimates rest on the memories' typical-only models.
      - None needed: the SDC counts port delays from the registers' mean clock
        arrival (the sign-off's own convention), so the insertion delay does not
        come out of the port budget.
-     - sign-off timing of run top-eco-4
-     - Pass. The rate outputs meet their 550 ps output delay with +152.8 ps at
-       SS (``rate_x[15]``) and hold with +64.0 ps at FF (``rate_valid``).
+     - sign-off timing of run top-eco-7
+     - Pass. Every output, the rates among them, meets its output delay. The
+       worst output setup slack is +77.2 ps at SS (``scan_out[19]``) and the
+       worst output hold slack +51.0 ps at FF (``reg_rdata[3]``).
    * - R8
      - The window formula uses +7.5% late where the top's flops measured +7.9%.
        With the measured factors the window is 0.151 L + 0.928 s and 55 ps of
        spread allow 324 ps, not 333 ps.
      - minor
      - The specification uses the measured factors.
-     - flat clock report, run top-eco-4 with accum-eco-3
-     - Pass. With a latest nominal arrival of 377.3 ps and a nominal spread of
-       61.0 ps the formula gives 113.6 ps, and the report measures 114.2 ps.
+     - flat clock report, run top-eco-7 with accum-eco-5
+     - Pass. With a latest nominal arrival of 359.1 ps and a nominal spread of
+       58.8 ps the formula gives 108.8 ps, and the report measures 110.0 ps.
    * - R9
      - The row of four partitions with 12 um channels leaves ends of about 3 um
        beside the outer partitions, which are empty.
@@ -300,7 +304,7 @@ as estimates rest on the memories' typical-only models.
        the strip's area is wider than the row. They carry the west and east
        pins' wiring and the power straps (the core's edges are the row's). A
        die sized from the row instead would put the strip at about 62%.
-     - floorplan check on the final database of run top-eco-4
+     - floorplan check on the final database of run top-eco-7
      - Pass. The channels hold no cells, and the ends of the row, 3.024 and
        3.048 um wide, hold no rows.
    * - R10
@@ -311,9 +315,9 @@ as estimates rest on the memories' typical-only models.
      - 54% is the floorplan utilization of cells at scan size and macros over
        the core, as ``flow/accum/floorplan.tcl`` and the CI floorplan check
        both measure it. The routed density is reported apart.
-     - floorplan check on the final database of run accum-eco-3
+     - floorplan check on the final database of run accum-eco-5
      - Pass. The floorplan sizes the outline for 54.0%, and the routed
-       partition fills 58.3% of its core, within the 52% to 60% that the check
+       partition fills 58.4% of its core, within the 52% to 60% that the check
        allows.
    * - R11
      - The strip needs 17,200 um2 at 54% but the table gives 16,880 um2, and
@@ -321,7 +325,7 @@ as estimates rest on the memories' typical-only models.
      - minor
      - The floorplan script sizes the strip from the synthesized area at scan
        size, the measured growth to routing and the memories with their halos.
-     - top floorplan run top-place-8 (``flow/top/floorplan.tcl`` report)
+     - top floorplan of run top-place-9 (``flow/top/floorplan.tcl`` report)
      - Pass. The strip needs 16,494 um2 and is 61.83 um deep, 16,537 um2.
    * - R12
      - The top's share of the drop (2.0%) must carry the partitions' current.
@@ -332,21 +336,21 @@ as estimates rest on the memories' typical-only models.
        view (``pmon_accum.power_mw``), and the own IR check adds the two
        levels' drops.
      - ``scripts/check_targets.py ir`` on the sign-off reports of runs
-       top-eco-4 and accum-eco-3 (estimates)
-     - Pass. Both levels together drop 2.00% on ``VDD`` and 1.67% on ``VSS`` of
-       0.63 V, against 2.5%. The top takes 56.59 mW for each partition.
+       top-eco-7 and accum-eco-5 (estimates)
+     - Pass. Both levels together drop 2.00% on ``VDD`` and 1.68% on ``VSS`` of
+       0.63 V, against 2.5%. The top takes 56.72 mW for each partition.
    * - R13
      - The falling-edge macro input registers have half-cycle paths and no
        place in the clock shares. With 25 ps of nominal spread a half-cycle
        path has about 403 ps.
      - moderate
      - Half-cycle paths are timed by the sign-off's setup check at SS. The
-       clock report measures each flop on its active edge. The balancing still
-       reads the rising edge, a known gap (Partition clock tree at four
-       lanes record).
-     - sign-off timing of run accum-eco-3
+       clock report and the balancing both measure each flop on its active
+       edge (Partition clock tree at four lanes record, section Active edges
+       and a fixed target).
+     - sign-off timing of run accum-eco-5
      - Pass. The half-cycle path into the falling-edge parity register is the
-       worst setup path of the partition, +11.2 ps at SS.
+       worst setup path of the partition, +8.0 ps at SS.
    * - R14
      - The partition is balanced with the SDC's driving cell on its clock pin,
        while in the design the trunk's leaf buffer drives it. The first pass
@@ -354,7 +358,8 @@ as estimates rest on the memories' typical-only models.
      - minor
      - Not changed. The flat clock report measures the partitions behind the
        real trunk.
-     - flat clock report, run top-eco-4 with accum-eco-3
-     - Pass for the pins, which lie within 1.4 ps of each other against 5 ps.
-       Behind the trunk each partition spreads 45.8 ps from its pin, against
-       30.4 ps alone.
+     - flat clock report, run top-eco-7 with accum-eco-5
+     - Pass for the pins, which lie within 1.1 ps of each other against 5 ps.
+       Behind the trunk each partition spreads 37.4 to 38.7 ps from its pin,
+       against 24.5 ps alone, because the trunk brings the falling edge later
+       than the rising one (Top rebuilt on the balanced partition record).

@@ -10,20 +10,19 @@ edge, gives the two rates and the register port on its north edge, and has
 its test pins on the east edge. Signals route on M1 to M7, and M8 and M9
 carry only the block's power grid.
 
-The block is not signed off. The partition gives ``SIGNOFF PASS`` on its
-routed database (run accum-eco-3). The top, routed against that partition
-(run top-eco-4), misses only hold at FF in its sign-off, by 0.4 ps on two
-scan inputs. Flat across both levels, hold at FF misses by 3.1 ps on eight
-symbol-bus hops into the partitions, and the clock window with OCV is
-114.2 ps against 100 ps.
+The block is not signed off. Both levels give ``SIGNOFF PASS`` on their
+routed databases, the partition in run accum-eco-5 and the top, routed
+against that partition, in run top-eco-7. Flat timing across both levels
+meets setup and hold in both modes. The one miss is the clock window with
+OCV across both levels, 110.0 ps against 100 ps.
 
 Basis of the figures
 --------------------
 
 Every figure below names the run that made it, as listed in the run table.
 The layout figures (outline, pins, grid, keep-outs) are read from the final
-DEF of each level, ``build/pmon/final/pmon.def`` of run top-eco-4 and
-``build/pmon_accum/final/pmon_accum.def`` of run accum-eco-3, and are
+DEF of each level, ``build/pmon/final/pmon.def`` of run top-eco-7 and
+``build/pmon_accum/final/pmon_accum.def`` of run accum-eco-5, and are
 exact. Timing, power and drop figures come from the sign-off runs on those
 databases and from the project's flat timing and clock reports, with the
 parasitics that the flow extracts with the kit's one set of rules for every
@@ -42,7 +41,7 @@ behind that pin does.
 Outline and placement
 ---------------------
 
-.. list-table:: Placement in the final DEF (run top-eco-4), um
+.. list-table:: Placement in the final DEF (run top-eco-7), um
    :header-rows: 1
 
    * - instance
@@ -89,19 +88,19 @@ Outline and placement
 ``u_accumK`` takes lanes ``4*K`` to ``4*K+3``, so ``u_accum0`` and
 ``u_accum1`` carry polarization X. The top's own logic, the hop registers
 and the three memories sit in the north strip above the partitions, which
-is 61.83 um deep. The block has 56,058 standard cells of its own and 18,820
-in each partition as placed and routed, 131,338 in all, taps and fill not
-counted (runs top-eco-4 and accum-eco-3).
+is 61.83 um deep. The block has 55,905 standard cells of its own and 18,826
+in each partition as placed and routed, 131,209 in all, taps and fill not
+counted (runs top-eco-7 and accum-eco-5).
 
 Pins
 ----
 
 Every signal pin is a rectangle on the die edge. The flow places them by
-name from ``flow/top/floorplan.tcl``, and the final DEF of run top-eco-4
+name from ``flow/top/floorplan.tcl``, and the final DEF of run top-eco-7
 holds 603 signal pins and the two supply pins. No pin lies on the south
 edge.
 
-.. list-table:: Signal pins by edge and layer (run top-eco-4)
+.. list-table:: Signal pins by edge and layer (run top-eco-7)
    :header-rows: 1
 
    * - edge
@@ -264,23 +263,23 @@ top of these figures.
    :header-rows: 1
 
    * - rail
-     - partition, run accum-eco-3
-     - top, run top-eco-4
+     - partition, run accum-eco-5
+     - top, run top-eco-7
      - both levels, of 0.63 V
    * - ``VDD``
      - 2.32 mV
-     - 10.31 mV
+     - 10.3 mV
      - 2.00%
    * - ``VSS``
      - 2.01 mV
-     - 8.53 mV
-     - 1.67%
+     - 8.55 mV
+     - 1.68%
 
 Each level's drop is the sign-off's analysis at TT, with the power of the
-workload test. The top loads each partition with 56.59 mW from its typical
+workload test. The top loads each partition with 56.72 mW from its typical
 view. The sum is ``scripts/check_targets.py ir`` on both reports. The
-block draws 235.2 mW at TT in the workload test (sign-off of run top-eco-4,
-an estimate), of which 224.8 mW is counted in the partitions and memories.
+block draws 235.6 mW at TT in the workload test (sign-off of run top-eco-7,
+an estimate), of which 225.2 mW is counted in the partitions and memories.
 
 Clocks
 ------
@@ -312,11 +311,11 @@ The requirements limit the insertion delay of ``clk`` to 600 ps from the
 pin to every flop and memory clock pin, and its skew to 100 ps, judged as
 the window from the earliest early arrival to the latest late arrival with
 OCV. ``scripts/clock_report.tcl`` on the final netlists and parasitics of
-both levels (run top-eco-4 with accum-eco-3) gives the figures below at SS.
+both levels (run top-eco-7 with accum-eco-5) gives the figures below at SS.
 Insertion delay and skew per partition and per memory clock pin are listed
 in the section Clock report.
 
-.. list-table:: ``clk`` at SS, flat (run top-eco-4 with accum-eco-3)
+.. list-table:: ``clk`` at SS, flat (run top-eco-7 with accum-eco-5)
    :header-rows: 1
 
    * - measure
@@ -325,27 +324,27 @@ in the section Clock report.
      - result
    * - latest late arrival
      - 600 ps
-     - 406.1 ps, a falling-edge write-address register of ``u_accum2``
+     - 387.5 ps, a falling-edge write-data register of ``u_accum0``
      - met
    * - window with OCV
      - 100 ps
-     - 114.2 ps, 291.9 ps early to 406.1 ps late
+     - 110.0 ps, 277.5 ps early to 387.5 ps late
      - missed
    * - partition ``clk`` pins
      - 
-     - 196.1 to 197.4 ps
+     - 182.3 to 183.4 ps
      - 
    * - top's own sinks, nominal
      - 
-     - 316.3 to 365.4 ps
+     - 300.3 to 341.7 ps
      - 
 
 The port budgets count from the mean clock arrival at the block's
-registers on the port paths. Sign-off of run top-eco-4 puts that mean
-at the figures below, and the port registers of ``clk`` within 33.1 ps of
+registers on the port paths. Sign-off of run top-eco-7 puts that mean
+at the figures below, and the port registers of ``clk`` within 15.4 ps of
 it at SS, against 50 ps.
 
-.. list-table:: Mean clock arrival at the port registers (run top-eco-4)
+.. list-table:: Mean clock arrival at the port registers (run top-eco-7)
    :header-rows: 1
 
    * - clock
@@ -353,18 +352,18 @@ it at SS, against 50 ps.
      - TT
      - FF
    * - ``clk``
-     - 332.0 ps
-     - 258.4 ps
-     - 220.7 ps
+     - 318.6 ps
+     - 249.4 ps
+     - 214.3 ps
    * - ``reg_clk``
-     - 88.9 ps
+     - 88.8 ps
      - 67.6 ps
-     - 57.5 ps
+     - 57.6 ps
 
 The port delays themselves are given in the interface description,
 section Timing at the ports. The symbol bus, for example, is timed with its
 data arriving at most 400 ps and at least 0 ps after that mean arrival,
-which at SS is 732.0 ps and 332.0 ps after the edge at the ``clk`` pin.
+which at SS is 718.6 ps and 318.6 ps after the edge at the ``clk`` pin.
 The Liberty views give the block's own requirements at its pins, counted
 from the edge at the ``clk`` pin.
 
@@ -393,8 +392,8 @@ minimum length with its clock running.
 The bench tests ``reset_main``, ``reset_reg`` and ``reset_both`` (both
 resets at their minimum lengths from a random start state) pass on the RTL
 and on the synthesized and final netlists, in the sign-off runs of
-top-eco-4 and accum-eco-3. The removal of ``rst_n`` at the synchronizer
-has 965.3 ps of recovery slack at SS in the same run.
+top-eco-7 and accum-eco-5. The removal of ``rst_n`` at the synchronizer
+has 961.3 ps of recovery slack at SS in the same run.
 
 Test
 ----
@@ -405,7 +404,7 @@ reset synchronizers, whose four flops are the only ones without scan, and
 ``scan_en`` opens every clock gate through its test enable. The block has
 32 chains, each within one clock and one edge.
 
-.. list-table:: Scan chains (floorplan check on the final database of run top-eco-4)
+.. list-table:: Scan chains (floorplan check on the final database of run top-eco-7)
    :header-rows: 1
 
    * - chains
@@ -436,17 +435,20 @@ reset synchronizers, whose four flops are the only ones without scan, and
 Chains 0 to 15 are the top's own, and chains ``16+4*K`` to ``19+4*K``
 pass straight from the pins into the chains of ``u_accumK``. Every chain
 shifted end to end in the scan shift simulation of the final netlists of
-runs accum-eco-3 and top-eco-2, whose top has the same cells as top-eco-4
-but for threshold voltages. In a four-state simulation of the same
-netlists eleven of the top's ``scan_out`` bits stay unknown after reset in
-the ``func`` mode, because their chains end on datapath registers without
-a reset. Until the stitching changes, those outputs are not known after
-reset in that mode.
+runs top-eco-7 and accum-eco-5.
+
+Each of the top's chains ends on a flop with a synchronous reset, so every
+``scan_out`` bit is known after reset in the ``func`` mode. ``scan_out[15]``,
+the end of the ``reg_clk`` chain, is known once ``reg_rst_n`` has passed
+its synchronizer, and the other bits once ``rst_n`` has. The four-state
+simulation (``scripts/xcheck.py``) passes on the RTL and, in its long form
+of 15,020 ``clk`` cycles, on the final netlists of runs top-eco-7 and
+accum-eco-5, in which the first ``rate_valid`` comes at cycle 14,387.
 
 Keep-outs and channels
 ----------------------
 
-.. list-table:: Keep-outs and channels (``flow/top/floorplan.tcl``, run top-eco-4)
+.. list-table:: Keep-outs and channels (``flow/top/floorplan.tcl``, run top-eco-7)
    :header-rows: 1
 
    * - item
@@ -477,7 +479,7 @@ Keep-outs and channels
 The partition's abstract obstructs M1 to M6 over its whole core, so top
 signals cross a partition only on M7. The floorplan check
 (``scripts/check_floorplan.py``) passes all 52 items on the final database
-of run top-eco-4 and all 17 on that of run accum-eco-3, among them the
+of run top-eco-7 and all 17 on that of run accum-eco-5, among them the
 channel widths, the pin sides, the macro orientations and the keep-out
 clearance.
 
@@ -502,7 +504,7 @@ is kept in the repository.
      - ``pmon_accum.gds``
      - The final DEF and the kit's cell layouts. The memories have no
        layout in the kit and are empty cells, which the chip must fill.
-       Sign-off of runs top-eco-4 and accum-eco-3 finds no DRC error beyond
+       Sign-off of runs top-eco-7 and accum-eco-5 finds no DRC error beyond
        the rules that stock blocks break too, and no LVS short or open.
    * - LEF
      - ``pmon.lef``, written from the final database
@@ -532,24 +534,21 @@ is kept in the repository.
        measures the mean clock arrival at the port registers on the layout.
 
 The partition's clock tree paths, port figures and drop share are given in
-the partition budgets, from run accum-eco-3. This document gives no figure
+the partition budgets, from run accum-eco-5. This document gives no figure
 read from the top's own LEF or Liberty views.
 
 Open items
 ----------
 
-Each item stands in the project's list of pending misses with its figure.
-
-- Hold at FF, -0.4 ps at the top on two scan inputs (``scan_in[24]`` and
-  ``scan_in[31]``) that reach a partition pin through the port buffer alone
-  (run top-eco-4).
-- Hold at FF, -3.1 ps flat on eight symbol-bus hops into the partitions'
-  L0 registers (run top-eco-4 with accum-eco-3).
-- The clock window with OCV is 114.2 ps against 100 ps. The partition's
-  sinks spread 30.4 ps from its pin against a share of 25 ps (run
-  accum-eco-3), and 45.8 ps behind the trunk in the flat design.
-- Eleven of the top's ``scan_out`` bits are unknown after reset in the
-  ``func`` mode in the four-state simulation of the final netlists.
+One miss stands in the project's list of pending misses with its figure.
+The clock window with OCV is 110.0 ps against 100 ps in the flat design
+(run top-eco-7 with accum-eco-5). The partition meets its 25 ps share
+alone (24.5 ps), but behind the top's trunk its sinks spread 37.4 to
+38.7 ps from its pin, because the trunk brings the falling edge to the
+partition pins later than the rising edge and the partitions'
+falling-edge registers land at the late end. The same layout gives
+94.6 ps at the top level, where each partition's sinks are taken as its
+pin's rising arrival plus its own clock report.
 
 The memories have only typical models and no layout, so the figures that
 rest on them stay estimates until the chip's own memories replace them.
@@ -558,8 +557,9 @@ Clock report
 ------------
 
 The tables give the insertion delay and skew of ``clk`` for each partition
-copy and each memory clock pin, from ``make clock-report`` on the final
-layout of runs top-eco-4 and accum-eco-3. Both levels are linked flat, each
+copy and each memory clock pin, from ``scripts/clock_report.tcl`` at the
+flat level (the step ``clock-flat`` of ``make signoff``) on the final
+layout of runs top-eco-7 and accum-eco-5. Both levels are linked flat, each
 with its own SPEF, and timed at SS with 5% OCV. Delays are in ps from the
 clock edge at the ``clk`` pin. The earliest figure is an early arrival, the
 latest a late arrival and the mean is nominal. Skew is the latest late
@@ -570,12 +570,12 @@ sink is the window that is judged against 100 ps.
 .. csv-table::
    :header: "sinks", "count", "earliest", "mean", "latest", "skew within", "skew against all"
 
-   ``u_accum0``, "2,151", 306.5, 352.7, 404.7, 98.2, 112.8
-   ``u_accum1``, "2,151", 306.5, 352.6, 404.7, 98.2, 112.7
-   ``u_accum2``, "2,151", 307.8, 354.0, 406.1, 98.3, 114.2
-   ``u_accum3``, "2,151", 306.5, 352.6, 404.5, 98.0, 112.6
-   "top's own sinks", "7,953", 291.9, 332.0, 393.6, 101.6, 114.2
-   "every sink", "16,557", 291.9, 342.9, 406.1, 114.2, 114.2
+   ``u_accum0``, "2,151", 295.8, 337.3, 387.5, 91.7, 110.0
+   ``u_accum1``, "2,151", 295.6, 337.0, 387.2, 91.6, 109.7
+   ``u_accum2``, "2,151", 296.6, 337.8, 387.0, 90.4, 109.5
+   ``u_accum3``, "2,151", 296.4, 337.5, 386.7, 90.4, 109.2
+   "top's own sinks", "7,953", 277.5, 318.5, 370.4, 92.9, 110.0
+   "every sink", "16,557", 277.5, 328.3, 387.5, 110.0, 110.0
 
 Each partition memory has a read and a write clock pin (``rclk``,
 ``wclk``), and each top memory one clock pin.
@@ -583,76 +583,78 @@ Each partition memory has a read and a write clock pin (``rclk``,
 .. csv-table::
    :header: "memory clock pin", "earliest", "nominal", "latest", "skew against all"
 
-   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 312.7, 337.0, 361.2, 93.4
-   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 312.8, 337.1, 361.3, 93.3
-   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 327.0, 352.3, 377.6, 85.6
-   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 327.0, 352.3, 377.6, 85.7
-   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 324.6, 349.4, 374.1, 82.2
-   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 325.4, 350.2, 375.0, 83.1
-   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 325.7, 350.9, 376.2, 84.2
-   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 326.5, 351.8, 377.1, 85.2
-   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 325.0, 350.1, 375.1, 83.2
-   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 324.2, 349.2, 374.2, 82.2
-   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 326.7, 351.7, 376.6, 84.7
-   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 325.9, 350.8, 375.7, 83.7
-   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 307.4, 331.0, 354.7, 98.7
-   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 306.5, 330.1, 353.8, 99.6
-   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 327.2, 352.3, 377.4, 85.4
-   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 328.0, 353.2, 378.3, 86.4
-   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 312.6, 336.9, 361.2, 93.4
-   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 312.7, 337.0, 361.3, 93.4
-   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 327.0, 352.2, 377.5, 85.6
-   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 327.0, 352.3, 377.6, 85.6
-   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 324.6, 349.3, 374.0, 82.1
-   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 325.4, 350.2, 374.9, 83.0
-   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 325.6, 350.9, 376.1, 84.2
-   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 326.5, 351.8, 377.0, 85.1
-   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 325.0, 350.0, 375.0, 83.1
-   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 324.2, 349.1, 374.1, 82.2
-   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 326.7, 351.6, 376.5, 84.6
-   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 325.9, 350.7, 375.6, 83.7
-   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 307.3, 331.0, 354.7, 98.8
-   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 306.5, 330.1, 353.7, 99.6
-   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 327.2, 352.2, 377.3, 85.4
-   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 328.0, 353.1, 378.2, 86.3
-   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 314.0, 338.3, 362.6, 92.1
-   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 314.1, 338.4, 362.7, 92.0
-   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 328.3, 353.6, 378.9, 87.0
-   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 328.4, 353.7, 379.0, 87.1
-   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 326.0, 350.7, 375.5, 83.5
-   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 326.8, 351.6, 376.3, 84.4
-   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 327.0, 352.3, 377.5, 85.6
-   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 327.8, 353.2, 378.5, 86.6
-   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 326.4, 351.4, 376.5, 84.5
-   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 325.5, 350.5, 375.5, 83.6
-   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 328.1, 353.0, 378.0, 86.1
-   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 327.2, 352.1, 377.0, 85.1
-   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 308.7, 332.4, 356.1, 97.4
-   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 307.8, 331.5, 355.1, 98.3
-   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 328.5, 353.6, 378.7, 86.8
-   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 329.4, 354.5, 379.7, 87.7
-   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 312.7, 337.0, 361.2, 93.4
-   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 312.8, 337.0, 361.3, 93.3
-   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 327.0, 352.3, 377.5, 85.6
-   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 327.1, 352.3, 377.6, 85.6
-   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 324.7, 349.3, 374.0, 82.1
-   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 325.5, 350.2, 374.9, 83.0
-   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 325.7, 350.9, 376.1, 84.2
-   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 326.6, 351.8, 377.0, 85.1
-   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 325.1, 350.1, 375.0, 83.1
-   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 324.2, 349.2, 374.1, 82.2
-   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 326.8, 351.7, 376.5, 84.6
-   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 325.9, 350.8, 375.6, 83.7
-   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 307.4, 331.0, 354.7, 98.7
-   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 306.5, 330.1, 353.7, 99.5
-   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 327.2, 352.3, 377.3, 85.4
-   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 328.1, 353.1, 378.2, 86.3
-   ``u_stats.u_prior_ram.u_macro/clk``, 303.2, 328.0, 352.7, 102.8
-   ``u_stats.u_rate_ram.u_macro/clk``, 313.0, 339.1, 365.1, 93.1
-   ``u_stats.u_result_ram.u_macro/clk``, 309.3, 333.8, 358.3, 96.8
+   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 312.6, 337.8, 363.0, 85.4
+   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 312.7, 337.9, 363.0, 85.5
+   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 306.5, 331.3, 356.0, 81.0
+   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 306.6, 331.3, 356.1, 81.0
+   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 313.9, 338.5, 363.1, 85.5
+   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 314.8, 339.4, 364.0, 86.5
+   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 305.7, 329.6, 353.6, 81.9
+   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 306.5, 330.5, 354.6, 81.0
+   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 310.5, 335.0, 359.5, 81.9
+   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 311.3, 335.8, 360.4, 82.9
+   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 311.4, 335.8, 360.2, 82.7
+   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 310.5, 334.9, 359.3, 81.7
+   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 306.4, 331.0, 355.5, 81.1
+   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 305.6, 330.1, 354.6, 82.0
+   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 313.7, 338.7, 363.6, 86.1
+   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 314.6, 339.6, 364.5, 87.0
+   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 312.4, 337.5, 362.7, 85.1
+   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 312.5, 337.6, 362.8, 85.2
+   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 306.3, 331.0, 355.8, 81.3
+   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 306.3, 331.1, 355.8, 81.2
+   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 313.7, 338.2, 362.8, 85.3
+   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 314.6, 339.1, 363.7, 86.2
+   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 305.4, 329.4, 353.3, 82.1
+   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 306.3, 330.3, 354.3, 81.2
+   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 310.3, 334.7, 359.2, 81.7
+   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 311.1, 335.6, 360.1, 82.6
+   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 311.1, 335.5, 359.9, 82.4
+   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 310.3, 334.6, 359.0, 81.5
+   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 306.2, 330.7, 355.2, 81.3
+   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 305.3, 329.8, 354.3, 82.2
+   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 313.5, 338.4, 363.3, 85.8
+   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 314.4, 339.3, 364.2, 86.7
+   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 313.4, 338.6, 363.7, 86.2
+   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 313.5, 338.7, 363.8, 86.3
+   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 307.3, 332.1, 356.8, 80.3
+   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 307.3, 332.1, 356.9, 80.2
+   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 314.7, 339.3, 363.9, 86.3
+   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 315.6, 340.2, 364.8, 87.3
+   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 306.4, 330.4, 354.4, 81.1
+   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 307.3, 331.3, 355.4, 80.2
+   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 311.2, 335.8, 360.3, 82.7
+   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 312.1, 336.6, 361.2, 83.6
+   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 312.1, 336.6, 361.0, 83.5
+   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 311.3, 335.7, 360.1, 82.5
+   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 307.2, 331.8, 356.3, 80.4
+   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 306.3, 330.9, 355.4, 81.2
+   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 314.5, 339.4, 364.4, 86.8
+   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 315.4, 340.3, 365.3, 87.8
+   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 313.2, 338.3, 363.5, 86.0
+   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 313.3, 338.4, 363.6, 86.1
+   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 307.0, 331.8, 356.6, 80.5
+   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 307.1, 331.9, 356.7, 80.4
+   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 314.5, 339.0, 363.6, 86.1
+   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 315.3, 339.9, 364.6, 87.0
+   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 306.2, 330.2, 354.2, 81.3
+   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 307.1, 331.1, 355.1, 80.5
+   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 311.0, 335.5, 360.0, 82.5
+   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 311.8, 336.4, 360.9, 83.4
+   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 311.9, 336.3, 360.8, 83.3
+   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 311.0, 335.4, 359.8, 82.3
+   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 307.0, 331.5, 356.1, 80.6
+   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 306.1, 330.6, 355.1, 81.4
+   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 314.3, 339.2, 364.1, 86.6
+   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 315.1, 340.1, 365.1, 87.6
+   ``u_stats.u_prior_ram.u_macro/clk``, 289.3, 313.3, 337.3, 98.3
+   ``u_stats.u_rate_ram.u_macro/clk``, 290.3, 314.9, 339.4, 97.2
+   ``u_stats.u_result_ram.u_macro/clk``, 278.0, 300.3, 322.5, 109.5
 
-The latest sink is 406.1 ps late, within 600 ps, but the window is
-114.2 ps, a miss against 100 ps. Each partition spans about 98 ps on its
-own, and the clock pin of ``u_stats.u_prior_ram`` alone sees 102.8 ps
-against the rest. The memories have a typical model only, so the figures at
-their pins are estimates.
+The latest sink is 387.5 ps late, within 600 ps, but the window is
+110.0 ps, a miss against 100 ps. The latest sinks are the partitions'
+falling-edge write-data registers, which the top's trunk reaches late on
+the falling edge, and the earliest is a register of the bridge. Each
+partition spans 90.4 to 91.7 ps on its own, and the clock pin of
+``u_stats.u_result_ram`` alone sees 109.5 ps against the rest. The memories
+have a typical model only, so the figures at their pins are estimates.

@@ -1201,7 +1201,9 @@ both levels, with cell models from the slow-corner Liberty files, and runs
 the named tests from random register values at the given seeds. The
 figures below are from three seeds on the synthesized netlists of the
 four-lane design and on the final netlists of runs top-eco-4 and
-accum-eco-3, one run at a time.
+accum-eco-3, one run at a time. All eleven runs, with seeds 1 to 3, passed
+again on the final netlists of runs top-eco-7 and accum-eco-5 (881 s with
+the build).
 
 .. list-table::
    :header-rows: 1

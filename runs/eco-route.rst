@@ -196,3 +196,18 @@ differs from the one that sign-off chose (-30.8 ps against its -3.7 ps on the
 same database), so that figure cannot stand in for sign-off's. Flat timing
 across the partitions and the clock report were not run again. The round was
 run on the top only, and no stage script or make target calls it yet.
+
+In the flow
+-----------
+
+The round now runs as the top's stage ``eco_route``, between the ECO of
+threshold-voltage swaps and the final stage, with the hold endpoints listed
+in sessions of one corner each as above. In run top-eco-7 it put 94 cells
+before the endpoints short of their margin and routed 188 nets again in
+22 minutes on ten threads, with no router violation, and the top's
+sign-off then passed hold at FF (runs/top-closure.rst). The router's stop on
+a pin without an access point (``DRT-1231``) is handled by destroying that
+net's wire as well and routing again. On the partition, a round that put
+two clock buffers in front of early leaves met that stop, and after the
+retry ended with 177 violations (runs/accum-clock.rst), so the partition's
+ECO keeps to threshold-voltage swaps.

@@ -52,3 +52,4 @@ top-route-5,pmon,global route (window estimate 99.0 ps; partition clk pins 6.3 p
 top-route-6,pmon,detailed route (window 95.5 ps extracted at the level; partition clk pins 6.2 ps apart),20.0,0.0,9.3,0,0,7994,55811
 top-eco-5,pmon,ECO (threshold-voltage swaps; hold slowing leaves the clock tree alone; superseded by top-eco-6),6.1,0.0,-4.2,,0,7994,55811
 top-eco-6,pmon,ECO (partition clk pins 6.6 to 0.7 ps by threshold voltage of the arm and leaf buffers; leaves; setup and hold swaps),8.0,0.0,-2.4,,0,7994,55811
+top-eco-7,pmon,routed hold ECO (94 buffers and delay cells before the endpoints short of hold at FF; 188 nets routed again; sign-off PASS; flat window 110.0 ps),7.9,0.0,3.2,,0,8001,55905

@@ -9,23 +9,21 @@ of the hardened partition `pmon_accum` (four lanes each), with 35 SRAM macros.
 
 ![pmon after routing: four partitions in a row along the south edge, top logic and memories in the north strip](runs/pmon-route.png)
 
-The design is not signed off. The partition `pmon_accum` gives `SIGNOFF PASS`
-on its routed database (runs/accum-clock.rst). The top `pmon`, routed against
-the routed partition's LEF with the four partitions as macros and its GDS
-assembled with theirs, ended its whole sign-off run `SIGNOFF FAIL` only on
-five rows of `signoff/pending` that no longer fail (size, slew, port-register
-skew, LVS shorts and the RTL comparison), now removed, with hold at FF
-open: 0.4 ps on two scan inputs that reach a partition pin with no cell
-between. A run of those checks against the list as it now stands
-(`--only size,rtl,lvs,clocks,electrical,slack`) passes all but that hold.
-Flat across both levels, hold misses by 3.1 ps on eight symbol-bus hops
-into the partitions, and the clock window with OCV is 114.2 ps against
-100 ps, because the partition's own tree spreads 30.4 ps against its 25 ps
-share. Every miss stands in `signoff/pending` with its figure
-(runs/four-lanes.rst). The figures come from the make targets of both
-levels and the checks of `scripts/signoff.sh`, run one at a time from the
-committed scripts; one `make signoff` from an empty `build/` has not been
-run.
+Release 1.0 is not signed off. The partition `pmon_accum` gives
+`SIGNOFF PASS` (run accum-eco-5) and the top `pmon` gives `SIGNOFF PASS`
+(run top-eco-7). Flat timing across both levels passes at SS and FF in
+both modes. One target is open: the flat clock window with OCV is 110.0 ps
+against 100 ps, because the top's partition trunk delivers the falling
+clock edge to the partition pins about 38 ps later than the rising one,
+and the partitions' falling-edge memory-input registers then form the late
+end of the window (runs/top-closure.rst). It stands in `signoff/pending`
+with its figure, after three attempts (191.6, 114.2 and 110.0 ps).
+
+The figures below come from the flow as of commit ddb0c72, built by the make targets of
+both levels from the committed scripts into `build/`, with the sign-off
+command and the checks of `scripts/signoff.sh` run side by side on the
+result. One `make signoff` from an empty `build/` has not been run, so
+release 1.0 has not been made, and `signoff run --release` was not run.
 
 RTL freeze: the RTL under `rtl/` is frozen as of commit d03b65b. A later
 change to it needs a reason from a report, a review or a failing test, named
@@ -39,31 +37,32 @@ says otherwise. Run names refer to `runs/runs.csv` and the records beside it.
 
 | target | required | measured | run |
 |---|---|---|---|
-| main clock, partition | 1.0 GHz, slack >= 0 | setup +11.2 ps, hold +10.6 ps (sign-off, extracted) | accum-eco-3 |
-| main clock, top | 1.0 GHz, slack >= 0 | setup +5.6 ps; hold -0.4 ps at FF on 2 scan inputs (open) | top-eco-4 |
-| flat timing, both levels | slack >= 0 | setup +5.6 ps at SS; hold -3.1 ps at FF on 8 endpoints, both modes (open); symbol-bus hops into L0: hold -1.4, -0.2, -0.4, -3.1 ps at FF and +44.1, +47.6, +45.7, +38.7 ps at SS for `u_accum0` to `u_accum3` | `scripts/flat_timing.py`, top-eco-4 |
+| main clock, partition | 1.0 GHz, slack >= 0 | setup +8.0 ps, hold +8.4 ps (sign-off) | accum-eco-5 |
+| main clock, top | 1.0 GHz, slack >= 0 | setup +7.9 ps, hold +3.2 ps (sign-off, partitions by their views) | top-eco-7 |
+| flat timing, both levels | slack >= 0 | setup +7.9 ps at SS; hold +3.2 ps (functional) and +4.6 ps (shift) at FF; symbol-bus hops into L0: hold +5.3, +5.7, +4.6, +5.5 ps at FF for `u_accum0` to `u_accum3` | `scripts/flat_timing.py`, top-eco-7 |
 | sustained throughput | 16 symbols per cycle at least | 16.000 (16 lanes) | bench, workload |
 | window close to `rate_valid` | at most 1,000 cycles | 634 | bench, workload |
 | symbol bus, pin to lane register | at most 4 cycles | 3 on all 417 bits (capture, hop, L0) | `scripts/check_targets.py symbol-bus` |
-| partition utilization | 54% | 54.0% at the floorplan, 58.3% routed (sign-off, without fill) | accum-eco-3 |
-| top outline | at most 58,000 um2, 1.3:1, channels at most 12 um | 267.46 x 205.74 um (55,028 um2), 1.300:1, channels 11.87 to 11.92 um | top-place-8, `scripts/check_floorplan.py` |
-| layers | partitions M1 to M6, top to M7, M8 and M9 power | held by `scripts/check_floorplan.py` and sign-off's routing layers | top-eco-4 |
-| SLVT share | at most 28% of cells | 17.3% partition, 13.3% top, 15.6% flat | `scripts/check_targets.py slvt` |
-| full scan | every flop but the two synchronizers | 32 chains (14 rising-edge columns, one falling-edge and one `reg_clk` chain of the top, four in each partition) shifted end to end on the final netlists | `scripts/scan_shift.py`, runs/scan-shift.rst |
-| static IR drop | 2.5% (0.5% partition, 2.0% top) | partition 0.33% (sign-off); top 1.47% (sign-off, of 0.7 V); with the partition's, 2.00% VDD and 1.67% VSS of 0.63 V | `scripts/check_targets.py ir` |
-| insertion delay | at most 600 ps | 406.1 ps latest sink, flat, extracted | `scripts/clock_report.tcl` |
-| skew with OCV | at most 100 ps | 114.2 ps flat (a miss); 59.0 ps over the partition alone; port registers 15.8 ps partition, 33.1 ps top (sign-off, at most 50 ps) | `scripts/clock_report.tcl`, sign-off |
-| partition tree | 25 ps nominal from its pin, boundary registers within 10 ps | 30.4 ps and 15.3 ps (misses) | runs/accum-clock.rst |
-| hold buffers | at most 10% of cell area, flat | 5.44% (987 of 18,137 um2), counted from the lists the hold repairs write | `scripts/check_targets.py hold` |
-| size | partition 16,000 cells, top 48,000 (estimates) | partition 15,170 at synthesis, 18,820 placed; top 46,199 at synthesis, 56,058 placed; 131,338 flat | sign-off, `scripts/check_targets.py slvt` |
-| line and branch coverage | 90% | pmon 99.91% lines, 99.78% branches; pmon_accum 100% | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | pmon 27 of 30, 17 of 20; pmon_accum 27 of 30, 18 of 20 | `signoff run --only mutants` |
-| no unknown control output after reset | four-state simulation | RTL and synthesized netlists pass, the long run to the first `rate_valid` included; on the final netlists `rate_valid` and `reg_ack` stay known but eleven of the top's `scan_out` bits are unknown in the functional mode, because their chains end on datapath registers without a reset (open) | `scripts/xcheck.py` |
+| partition utilization | 54% | 54.0% at the floorplan, 58.4% routed (without fill) | accum-eco-5 |
+| top outline | at most 58,000 um2, 1.3:1, channels at most 12 um | 267.46 x 205.74 um (55,028 um2), 1.300:1, channels 11.87 to 11.92 um | top-place-9, `scripts/check_floorplan.py` |
+| layers | partitions M1 to M6, top to M7, M8 and M9 power | held by `scripts/check_floorplan.py` and sign-off's routing layers | top-eco-7 |
+| SLVT share | at most 28% of cells | 17.5% partition, 13.6% top, 15.8% flat | `scripts/check_targets.py slvt` |
+| full scan | every flop but the two synchronizers | 32 chains (14 rising-edge columns, one falling-edge and one `reg_clk` chain of the top, four in each partition) shifted end to end on the final netlists | `scripts/scan_shift.py` |
+| static IR drop | 2.5% (0.5% partition, 2.0% top) | partition 0.37% VDD, top 1.64% VDD, 2.00% VDD and 1.68% VSS together, of 0.63 V (the memories' power is the specification's estimate) | `scripts/check_targets.py ir` |
+| insertion delay | at most 600 ps | 387.5 ps latest sink, flat | `scripts/clock_report.tcl` |
+| skew with OCV | at most 100 ps | 110.0 ps flat (open); 94.6 ps at the top with each partition taken from its own report; 55.5 ps over the partition alone; port registers 10.0 ps partition, 15.4 ps top (sign-off, at most 50 ps) | `scripts/clock_report.tcl`, sign-off |
+| partition tree | 25 ps nominal from its pin, boundary registers within 10 ps | 24.5 ps and 8.1 ps alone; 38.7 ps flat, through the top's trunk | runs/accum-clock.rst, runs/top-closure.rst |
+| hold buffers | at most 10% of cell area, flat | 5.40% (979.9 of 18,143.9 um2), counted from the lists that the hold repairs and the hold ECO write | `scripts/check_targets.py hold` |
+| size | partition 16,000 cells, top 48,000 (estimates) | partition 15,170 at synthesis, 18,826 placed; top 46,199 at synthesis, 55,905 placed; 131,209 flat | sign-off, `scripts/check_targets.py slvt` |
+| line and branch coverage | 90% | pmon 99.91% lines, 99.78% branches; pmon_accum 100% | sign-off |
+| mutants | 85% caught, 70% of control | pmon 27 of 30, 17 of 20; pmon_accum 27 of 30, 18 of 20 | sign-off |
+| reset runs on netlists | every bench run | the eleven runs, the reset runs among them, pass on the synthesized and the final netlists with three random starting states each | `scripts/netlist_bench.py` |
+| no unknown control output after reset | four-state simulation | RTL and final netlists pass, the long run to the first `rate_valid` included (2,763 s) | `scripts/xcheck.py` |
 
 `LANES` is 4: the decision stage hands over 16 lanes, and four lanes a
 partition give exactly 16 symbols a cycle with the 35 macros that the
 requirements state. The design has 15,170 cells a partition and 46,199 of
-the top's own at synthesis, 106,879 in all, and 131,338 standard cells as
+the top's own at synthesis, 106,879 in all, and 131,209 standard cells as
 placed and routed with the clock trees and hold buffers (taps and fill not
 counted), above the stated estimate of 111,000 (runs/lanes.rst).
 
@@ -75,7 +74,7 @@ It runs the design check, the bench, coverage and the mutants of both
 levels with `signoff`, the partition flow through detailed placement with
 its landing checks (`make ci-flow`), the early sign-off of both levels, the
 floorplan and scan target check, the scan shift simulation of the partition
-and the four-state reset check of the RTL. It took 672 s on a clean
+and the four-state reset check of the RTL. It took CI_SECONDS s on a clean
 checkout with four threads.
 
 ## Building
@@ -90,6 +89,8 @@ checkout with four threads.
 | `make ir-accum` | the partition's static IR drop estimate |
 | `make gds-accum`, `make views-accum` | routed partition, its GDS, SPEF and netlist in `build/pmon_accum/final/`, its LEF and timing views in `build/pmon_accum/views/` |
 | `make gds-top` | routed top and the assembled GDS, `build/pmon/final/pmon.gds` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back once (`scripts/check_handoff.py`) |
+| `make bench-netlists` | every bench run on the synthesized and the final netlists |
 | `make signoff` | both levels from this checkout to GDS, `signoff run` on each, and the project's own checks (`scripts/signoff.sh`); hours, outside CI |
 
 `build/` is a scratch folder; every result is rebuilt from the committed
@@ -99,7 +100,7 @@ files. A stage runs again when the content of its inputs changes.
 
 The project's sign-off is the installed `signoff` command, configured in
 `signoff/` (only `SIGNOFF PASS` is signed off). The project also needs Yosys
-with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, Python 3.11 and
+with `read_slang`, OpenROAD with OpenSTA, KLayout, Verilator 5, Icarus Verilog 13, Python 3.11 and
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Documents
@@ -111,22 +112,13 @@ registers and their behaviour, `doc/budgets.rst` the partition budgets,
 
 ## Open
 
-Each item below stands in `signoff/pending` with its figure.
-
-- The partition's tree spreads 30.4 ps from its pin against its 25 ps share,
-  and its boundary registers lie up to 15.3 ps from their mean against
-  10 ps. The register files' own clock buffers come out early after routing
-  and the falling-edge write-data registers late. In the flat design the
-  partitions' sinks spread 45.8 ps behind the trunk, and the window with OCV
-  is 114.2 ps against 100 ps. The balancing does not yet read the falling
-  edge of those registers, and a new size after routing needs an ECO round
-  with incremental routing, which the flow does not run (runs/accum-clock.rst).
-- The netlists' four-state long run: eleven of the top's `scan_out` bits are
-  unknown in the functional mode, because the top's column chains end on
-  statistics datapath registers without a reset. The stitching should end
-  each chain on a register with a reset.
-- Hold at FF: -0.4 ps at the top on two scan inputs that reach a partition
-  pin with no cell between, and -3.1 ps flat on eight symbol-bus hops into
-  the partitions' L0 registers. The partitions' timing views carry no
-  derate, so the top's repair saw more slack on the hops than flat timing
-  finds.
+`signoff/pending` holds one row, the flat clock window: 110.0 ps with OCV
+against 100 ps (runs/top-closure.rst). The top's partition trunk has five
+buffers on long wires whose falling edge is slower than their rising edge,
+so the falling edge reaches the partition pins about 38 ps after the rising
+one, while each partition was balanced with both edges arriving alike at its
+`clk` port. The partitions' falling-edge memory-input registers therefore
+form the late end of the window. A trunk of inverter pairs, whose edges
+alternate from stage to stage, or a partition constraint that gives the
+falling edge its own source latency, would remove the difference. Both need
+the partition and the top to be built again.
