@@ -74,7 +74,7 @@ It runs the design check, the bench, coverage and the mutants of both
 levels with `signoff`, the partition flow through detailed placement with
 its landing checks (`make ci-flow`), the early sign-off of both levels, the
 floorplan and scan target check, the scan shift simulation of the partition
-and the four-state reset check of the RTL. It took CI_SECONDS s on a clean
+and the four-state reset check of the RTL. It took 792 s on a clean
 checkout with four threads.
 
 ## Building
