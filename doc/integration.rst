@@ -558,7 +558,8 @@ Clock report
 
 The tables give the insertion delay and skew of ``clk`` for each partition
 copy and each memory clock pin, from ``scripts/clock_report.tcl`` at the
-flat level (the step ``clock-flat`` of ``make signoff``) on the final
+flat level (``make clock-report``, and the step ``clock-flat`` of
+``make signoff``) on the final
 layout of runs top-eco-7 and accum-eco-5. Both levels are linked flat, each
 with its own SPEF, and timed at SS with 5% OCV. Delays are in ps from the
 clock edge at the ``clk`` pin. The earliest figure is an early arrival, the

@@ -90,6 +90,7 @@ checkout with four threads.
 | `make gds-accum`, `make views-accum` | routed partition, its GDS, SPEF and netlist in `build/pmon_accum/final/`, its LEF and timing views in `build/pmon_accum/views/` |
 | `make gds-top` | routed top and the assembled GDS, `build/pmon/final/pmon.gds` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back once (`scripts/check_handoff.py`) |
+| `make clock-report` | insertion delay and skew of every partition copy and memory clock pin, flat on the final layout, in `build/handoff/clock/` |
 | `make bench-netlists` | every bench run on the synthesized and the final netlists |
 | `make signoff` | both levels from this checkout to GDS, `signoff run` on each, and the project's own checks (`scripts/signoff.sh`); hours, outside CI |
 
