@@ -140,3 +140,29 @@ inside, which their own run does.
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    figures: bench_symbols_per_cycle=24 bench_rate_latency_cycles=634 synth_cells=47424 die_area_um2=89360 core_area_um2=88062 cell_area_um2=8647.6 wire_length_um=5.6261e+05 power_mw=352.58 period_ns=1 setup_slack_ns=0.00
    SIGNOFF OPEN pmon (not signed off): 23 passed; open: size, rtl, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Runs accum-eco-5 and top-eco-7
+------------------------------
+
+Both levels were signed off again on the databases of runs accum-eco-5 and
+top-eco-7, each with ``--record``, and then once more with ``--release``
+from the checkout with the lock compared. The top's first run failed only
+because ``signoff/pending`` still held its hold row, which no longer
+failed; the row was removed and the run repeated.
+
+.. code-block:: text
+
+   SIGNOFF PASS pmon_accum: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS pmon: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   figures: ... setup_slack_ns=0.007894 hold_slack_ns=0.003203 ... power_mw=235.57 ...
+
+With ``--release``:
+
+.. code-block:: text
+
+   SIGNOFF PASS pmon_accum: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS pmon: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The sign-off command does not judge the project's own rows of
+``signoff/pending``, and the flat clock window stays open there, so these
+runs do not make a release.

@@ -19,11 +19,13 @@ and the partitions' falling-edge memory-input registers then form the late
 end of the window (runs/top-closure.rst). It stands in `signoff/pending`
 with its figure, after three attempts (191.6, 114.2 and 110.0 ps).
 
-The figures below come from the flow as of commit ddb0c72, built by the make targets of
-both levels from the committed scripts into `build/`, with the sign-off
-command and the checks of `scripts/signoff.sh` run side by side on the
-result. One `make signoff` from an empty `build/` has not been run, so
-release 1.0 has not been made, and `signoff run --release` was not run.
+The figures below come from the flow as of commit ddb0c72, built by the
+make targets of both levels from the committed scripts into `build/`, with
+the sign-off command and the checks of `scripts/signoff.sh` run side by side
+on the result. `signoff run --release` on those databases gives
+`SIGNOFF PASS` at both levels (28 items at `pmon_accum`, 30 at `pmon`), but
+it does not judge the project's own rows, and one `make signoff` from an
+empty `build/` has not been run, so release 1.0 has not been made.
 
 RTL freeze: the RTL under `rtl/` is frozen as of commit d03b65b. A later
 change to it needs a reason from a report, a review or a failing test, named
