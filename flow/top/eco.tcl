@@ -25,21 +25,53 @@ set clock_balance_same_size 1
 set clock_balance_insert 0
 set clock_balance_parasitics extracted
 
-# The partitions' clock pins hang on a symmetric tree, but routing left the eastern pair about
-# 6 ps before the western one. The arm and leaf buffers of that tree take, one at a time, the
-# threshold voltage that gives the four pins the least spread.
+# The partitions' trunk of five buffers brings the falling edge to their clock pins about 14 ps
+# after the rising one, because every buffer falls slower than it rises at SS, while each
+# partition is balanced with equal edges at its pin, so its falling-edge registers end the clock
+# window. Below the root the trunk becomes four inverters, whose rise and fall alternate. They
+# are narrower than the buffers and stand where the buffers stood, and their nets are routed
+# again in the next stage.
+set block [ord::get_db_block]
+set trunk_nets {}
+foreach name {clock_partition_repeater clock_partition_centre clock_partition_west clock_partition_east \
+    clock_partition_leaf_0 clock_partition_leaf_1 clock_partition_leaf_2 clock_partition_leaf_3} {
+  set inst [$block findInst $name]
+  lappend trunk_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  $inst swapMaster [[ord::get_db] findMaster INVx13_ASAP7_75t_SL]
+}
+set handle [open $report_dir/eco_trunk_nets.txt w]
+puts $handle [join [lsort -unique $trunk_nets] "\n"]
+close $handle
+set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pmon_accum" *] -filter "name == clk"] {
+  puts [format "clock: %s rise %.1f ps, fall %.1f ps after the inverters" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_fall] - $half_period}]]
+}
+
+# The partitions' clock pins hang on a symmetric tree, but routing leaves the eastern pair some
+# ps before the western one. The arm and leaf inverters of that tree take, one at a time and in
+# two rounds, the size and threshold voltage that give the four pins the least spread on either
+# edge. Their nets are routed again anyway, so the size is free.
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == pmon_accum" *] -filter "name == clk"]
 proc partition_pin_spread {} {
-  set arrivals [lmap pin $::partition_pins {get_property $pin arrival_max_rise}]
-  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  set rises [lmap pin $::partition_pins {get_property $pin arrival_max_rise}]
+  set falls [lmap pin $::partition_pins {get_property $pin arrival_max_fall}]
+  return [expr {max([tcl::mathfunc::max {*}$rises] - [tcl::mathfunc::min {*}$rises], \
+    [tcl::mathfunc::max {*}$falls] - [tcl::mathfunc::min {*}$falls])}]
 }
 puts [format "clock: partition pins spread %.1f ps" [partition_pin_spread]]
-foreach name {clock_partition_west clock_partition_east clock_partition_leaf_0 clock_partition_leaf_1 \
-    clock_partition_leaf_2 clock_partition_leaf_3} {
+set trunk_masters {}
+foreach size {INVx8 INVx11 INVx13} {
+  foreach vt {SL R L} {
+    lappend trunk_masters [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+  }
+}
+foreach name [lrepeat 2 clock_partition_west clock_partition_east clock_partition_leaf_0 clock_partition_leaf_1 \
+    clock_partition_leaf_2 clock_partition_leaf_3] {
   set inst [[ord::get_db_block] findInst $name]
   set best [$inst getMaster]
   set best_spread [partition_pin_spread]
-  foreach master [leaf_masters [$best getName]] {
+  foreach master $trunk_masters {
     set previous [$inst getMaster]
     $inst swapMaster $master
     if {[partition_pin_spread] < $best_spread - 0.2} {

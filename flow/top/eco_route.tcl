@@ -53,6 +53,11 @@ eco_buffer_slew [eco_slew_violators slow] BUFx12f_ASAP7_75t_SL
 eco_legalize
 puts [format "eco route: worst setup %.1f ps at SS before routing, new wires not yet estimated" [worst_slack -max -corner slow]]
 set changed [eco_changed_nets]
+
+# the trunk's inverters took the buffers' places in the last stage, so their nets are routed again
+set handle [open $report_dir/eco_trunk_nets.txt]
+set changed [lsort -unique [concat $changed [split [string trim [read $handle]] "\n"]]]
+close $handle
 eco_destroy_wires $changed
 set violations [eco_route $report_dir/eco_route_drc.rpt 64 \
   {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}]
