@@ -143,8 +143,9 @@ proc eco_destroy_wires {names} {
 }
 
 # Routing of the changed nets and fill. The router can stop on a pin without an access point
-# (DRT-1231) on a net that the round did not touch. That net's wire is destroyed too and the
-# router runs again.
+# (DRT-1231), often a scan input beside a new cell. That net's wire is destroyed too and the
+# router runs again. A round with a few hundred new cells has needed two such runs, so up to
+# eight are allowed.
 proc eco_route {drc_report end_iteration fillers} {
   global_route -end_incremental
   set block [ord::get_db_block]
@@ -156,7 +157,7 @@ proc eco_route {drc_report end_iteration fillers} {
     set handle [open $log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
     close $handle
-    if {![llength $pins] || $attempt >= 3} {
+    if {![llength $pins] || $attempt >= 8} {
       error "eco: detailed routing stopped ($error)"
     }
     foreach {match pin} $pins {
