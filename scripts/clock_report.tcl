@@ -456,6 +456,18 @@ proc spread_verdict {label figures limit} {
     $label [expr {$high - $low}] $low $high $limit]
 }
 
+# At the top and flat the partition's share is reported, not judged: the share is held on the
+# partition's own database, and there the window and the partition pins decide.
+proc spread_budget {label figures limit} {
+  lassign $figures count early low mean high late
+  if {!$count} {
+    verdict 0 "$label: no sinks"
+    return
+  }
+  puts [format "budget %s: nominal spread %.1f ps (%.1f to %.1f) against %g ps, %s" $label [expr {$high - $low}] \
+    $low $high $limit [expr {$high - $low <= $limit ? "inside" : "outside"}]]
+}
+
 proc mean_verdict {label figures tolerance} {
   lassign $figures count early low mean high late
   if {!$count} {
@@ -530,7 +542,7 @@ if {$level eq "pmon_accum"} {
       add_row group $copy/sinks [statistics [records_of $copy_sinks]]
       add_row group $copy/boundary_registers [statistics [records_of $copy_boundary]]
       add_row group $copy/sinks_from_pin [statistics [shifted [records_of $copy_sinks] $pin]]
-      spread_verdict "$copy sinks from its clk pin" [statistics [shifted [records_of $copy_sinks] $pin]] [setting CLOCK_SPREAD_LIMIT 25]
+      spread_budget "$copy sinks from its clk pin" [statistics [shifted [records_of $copy_sinks] $pin]] [setting CLOCK_SPREAD_LIMIT 25]
       mean_verdict "$copy boundary registers" [statistics [shifted [records_of $copy_boundary] $pin]] [setting CLOCK_BOUNDARY_LIMIT 10]
       foreach sink [lsort -index 0 [lsearch -all -inline -index 2 $copy_sinks macro]] {
         add_row macro [lindex $sink 0] [statistics [list [lrange $sink 4 6]]]
@@ -563,7 +575,7 @@ if {$level eq "pmon_accum"} {
           if {[lindex $figures end] > $sink_limit} {
             incr partition_over
           }
-          spread_verdict "$copy sinks from its clk pin" $from_pin [setting CLOCK_SPREAD_LIMIT 25]
+          spread_budget "$copy sinks from its clk pin" $from_pin [setting CLOCK_SPREAD_LIMIT 25]
         } elseif {$name eq "boundary_registers"} {
           mean_verdict "$copy boundary registers" $from_pin [setting CLOCK_BOUNDARY_LIMIT 10]
         }

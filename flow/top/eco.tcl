@@ -84,7 +84,12 @@ foreach name [lrepeat 2 clock_partition_west clock_partition_east clock_partitio
 }
 puts [format "clock: partition pins spread %.1f ps after the swaps" [partition_pin_spread]]
 
-balance_top_tree [partition_sink_arrival [partition_insertion $::env(ABSTRACT_DIR)/pmon_accum_SS.lib]]
+# The top's leaves are balanced towards the partitions' registers, but never towards a target
+# below their own mean. The trunk of inverters brings the partitions about 10 ps earlier, and
+# speeding the top's leaves to follow them lowered its earliest sinks by 3 ps while its latest,
+# already of the fastest cells, stayed, and it left 229 hop endpoints short of hold instead of 94.
+balance_top_tree [expr {max([partition_sink_arrival [partition_insertion $::env(ABSTRACT_DIR)/pmon_accum_SS.lib]], \
+  [mean_sink_arrival])}]
 
 # The global router is told of every cell swap, so it is set up first. On each of the worst
 # setup paths every cell that is not yet of the super-low threshold voltage takes that flavour,
