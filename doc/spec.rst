@@ -886,6 +886,17 @@ four partition clock pins, and the top's flops and memories have a tree of
 their own, which shares only the root with the trunk. Every figure below is
 at SS, 0.63 V, 100 C.
 
+Below its root buffer the trunk is four stages of inverters (repeater,
+centre, arm and leaf), so each edge at a partition pin has passed
+two rising and two falling stage outputs. The partitions' macro input
+registers work on the falling edge, and each partition is balanced with
+both edges arriving alike at its pin. A trunk of buffers, each of which
+falls more slowly than it rises at SS, brings the falling edge about 14 ps
+after the rising one and moves those registers to the late end of the
+window. The clock tree stage places the trunk as buffers, and the top's ECO
+stage turns them into inverters of the same places and routes their nets
+again.
+
 The requirements limit the insertion delay to 600 ps from the ``clk`` port
 to every flop and memory clock pin, and the skew to 100 ps across the main
 domain, memory clock pins included. The skew is judged as a window, from
@@ -994,7 +1005,8 @@ detailed routing, because the balance that the first pass made on the
 placement estimate did not survive routing. At the top and flat the same
 script fails when the partition pins spread over 5 ps. The flat clock
 report, with the extracted parasitics of both levels, fails on the window
-and on the 600 ps cap.
+and on the 600 ps cap. It also gives each partition copy's spread from its
+pin as seen through the trunk, against the 25 ps share, as a figure only.
 
 Sizes and margins
 -----------------

@@ -53,3 +53,6 @@ top-route-6,pmon,detailed route (window 95.5 ps extracted at the level; partitio
 top-eco-5,pmon,ECO (threshold-voltage swaps; hold slowing leaves the clock tree alone; superseded by top-eco-6),6.1,0.0,-4.2,,0,7994,55811
 top-eco-6,pmon,ECO (partition clk pins 6.6 to 0.7 ps by threshold voltage of the arm and leaf buffers; leaves; setup and hold swaps),8.0,0.0,-2.4,,0,7994,55811
 top-eco-7,pmon,routed hold ECO (94 buffers and delay cells before the endpoints short of hold at FF; 188 nets routed again; sign-off PASS; flat window 110.0 ps),7.9,0.0,3.2,,0,8001,55905
+top-eco-8,pmon,routed ECO from top-eco-7 (partition trunk of inverters; top leaves towards a lower target; 229 hold cells; 265 router violations after two DRT-1231 retries; flat window 96.8 ps; not used),8.5,0.0,3.0,,265,,
+clean-1,pmon_accum,make signoff from an empty build folder (identical to accum-eco-5),8.0,0.0,8.4,0,0,2536,18826
+clean-1,pmon,make signoff from an empty build folder (trunk of inverters in the ECO; 147 hold cells; flat window 94.8 ps),7.6,0.0,3.2,,0,8003,55958
