@@ -6,8 +6,9 @@ of ``pmon``, each copy below its hop registers in the north strip. The top
 sees it only through its abstract and timing views, so the budgets below
 are the figures that those views and the partition's clock report give for
 the routed partition of run accum-eco-5. Every copy has the same figures.
-The flat figures, with the routed top of run top-eco-7, show where the top
-meets them and where it does not.
+The flat figures, with the routed top of run clean-1, show where the top
+meets them and where it does not. The partition in run clean-1 is
+identical to that of run accum-eco-5.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +208,7 @@ SDC's driving cell on its pin. The flat clock report, on the final
 netlists and parasitics of both levels, measures every copy from the
 ``clk`` port at SS.
 
-.. list-table:: Flat clock report at SS, nominal unless marked, ps (run top-eco-7 with accum-eco-5)
+.. list-table:: Flat clock report at SS, nominal unless marked, ps (run clean-1)
    :header-rows: 1
 
    * - measure
@@ -216,37 +217,39 @@ netlists and parasitics of both levels, measures every copy from the
      - ``u_accum2``
      - ``u_accum3``
    * - ``clk`` pin from the ``clk`` port
-     - 182.6
-     - 182.3
-     - 183.4
-     - 183.1
+     - 165.6
+     - 166.4
+     - 167.9
+     - 167.5
    * - sinks from the pin
-     - 137.8 to 176.5
-     - 137.8 to 176.5
-     - 137.8 to 175.3
-     - 137.8 to 175.3
+     - 138.6 to 169.3
+     - 139.0 to 169.7
+     - 138.5 to 167.2
+     - 138.5 to 167.3
    * - boundary registers from the port, mean
-     - 331.3
-     - 331.0
-     - 332.1
-     - 331.8
+     - 315.4
+     - 316.5
+     - 317.5
+     - 317.1
    * - latest sink, late with OCV
-     - 387.5
-     - 387.2
-     - 387.0
-     - 386.7
+     - 367.3
+     - 368.4
+     - 368.0
+     - 367.6
 
-The four pins lie within 1.1 ps of each other, inside their 5 ps share.
-Each partition spreads 37.4 to 38.7 ps from its pin, where it spread
-24.5 ps alone, against its share of 25 ps. The top's trunk takes about
-38 ps longer to bring the falling edge to the partition pins than the
-rising edge, while the partition's own analysis drives its pin with two
-nearly equal edges (run record Top rebuilt on the balanced partition). The partition's
-falling-edge registers, balanced against its rising-edge registers,
-therefore land at the late end. Over the whole block the window with OCV
-is 110.0 ps against 100 ps, from 277.5 ps early at a register of the
-bridge to 387.5 ps late at a falling-edge write-data register of
-``u_accum0``. The latest arrival is within the 600 ps cap.
+The four pins lie within 2.3 ps of each other, inside their 5 ps share.
+Each partition copy spreads 28.7 to 30.7 ps from its pin, where it spreads
+24.5 ps alone. The share of 25 ps is judged on the partition's own
+database only (specification, section Clocking, Spread), and the flat
+report gives the copies' spread against it as a budget line. Below its
+root the top's trunk is made of inverters, so the falling edge reaches
+the partition pins only about 4 ps after the rising one, where a trunk of
+buffers brought it 13.7 ps later (Partition clock trunk of inverters
+record). The partition's own analysis drives its pin with two nearly equal
+edges. Over the whole block the window with OCV is 94.8 ps against
+100 ps, from 275.6 ps early at an L3 register of lane 2 in ``u_accum0``
+to 370.4 ps late at a register of the top's statistics pipeline. The
+latest arrival is within the 600 ps cap.
 
 Port timing
 -----------
@@ -405,40 +408,42 @@ by at least 36 ps less its hold time, and has about 782 ps at SS for its
 path and setup time. Flat timing judges these paths on both levels'
 parasitics.
 
-In the flat design the top's port registers lie at 311.1 to 325.1 ps
-nominal from the ``clk`` port at SS, with a mean of 318.1 ps, and the
-partitions' boundary registers at a mean of 331.0 to 332.1 ps. A hop
-register therefore clocks about 13 ps before the L0 register it feeds,
-which adds to the hold need on the hop paths. The partitions' views carry
-no derate, so the top's routed hold ECO keeps 10 ps of hold margin on the
-paths into the partitions and 3 ps on other endpoints.
+In the flat design of run clean-1 the top's port registers lie at 310.8
+to 325.8 ps nominal from the ``clk`` port at SS, with a mean of 317.3 ps,
+and the partitions' boundary registers at a mean of 315.4 to 317.5 ps.
+On average a hop register therefore clocks within 2 ps of the L0 register
+it feeds. In run top-eco-7, with a trunk of buffers, it clocked about
+13 ps earlier, which added to the hold need on the hop paths. The
+partitions' views carry no derate, so the top's routed hold ECO keeps
+10 ps of hold margin on the paths into the partitions and 3 ps on other
+endpoints.
 ``scripts/flat_timing.py`` on the final netlists and parasitics of both
 levels gives:
 
-.. list-table:: Symbol-bus hops into L0, flat, ps (run top-eco-7 with accum-eco-5)
+.. list-table:: Symbol-bus hops into L0, flat, ps (run clean-1)
    :header-rows: 1
 
    * - partition
      - setup at SS
      - hold at FF
    * - ``u_accum0``
-     - 597.8
-     - 5.3
+     - 579.9
+     - 4.2
    * - ``u_accum1``
-     - 618.0
-     - 5.7
+     - 599.5
+     - 4.5
    * - ``u_accum2``
-     - 622.8
-     - 4.6
+     - 603.4
+     - 3.2
    * - ``u_accum3``
-     - 625.7
-     - 5.5
+     - 606.0
+     - 5.2
 
 Every flat path meets setup and hold in both modes. The worst setup slack
-of the whole block is +7.9 ps at SS, and the worst hold slack +3.2 ps at FF
-in the ``func`` mode and +4.6 ps in the ``shift`` mode. The hop paths touch
-no memory, but the worst setup slack of the block includes paths into and
-out of the memories and is an estimate.
+of the whole block is +7.6 ps at SS, and the worst hold slack +3.2 ps at FF
+in both the ``func`` and the ``shift`` mode, on a symbol-bus hop into
+``u_accum2``. The hop paths touch no memory, but the worst setup slack of
+the block includes paths into and out of the memories and is an estimate.
 
 The scan ports are timed in the ``shift`` mode at 100 MHz and are left out
 here.
@@ -451,7 +456,7 @@ partition and 2.0% at the top, because the drops of the two levels add.
 The partition's drop is measured from its own M6 supply stripes, taken as
 ideal, and the top's from the block's M9 pins.
 
-.. list-table:: Static drop (sign-off of runs accum-eco-5 and top-eco-7, estimates)
+.. list-table:: Static drop (sign-off of run clean-1, estimates)
    :header-rows: 1
 
    * - rail
@@ -502,6 +507,6 @@ in step with the symbols, so the partition sees the close in the same
 cycle as the window's last symbol.
 
 ``scripts/check_targets.py symbol-bus`` traces every one of the 417
-symbol-bus bits from its pin through both levels' final databases (runs
-top-eco-7 and accum-eco-5) and finds three registers on each: the capture,
+symbol-bus bits from its pin through both levels' final databases (run
+clean-1) and finds three registers on each: the capture,
 hop and L0 registers.

@@ -15,7 +15,7 @@ were then reviewed once more, against the requirements alone, and the
 findings are R5 to R14.
 
 Testbench tests are named by their ``+test`` value. Their results are
-those of the sign-off runs on the databases of runs top-eco-7 and
+those of the sign-off runs on the databases of runs clean-1 and
 accum-eco-5, in which all eleven pass on the RTL and on the synthesized and
 final netlists, each netlist from four start states. Flow runs are named as
 in the run table and records by their titles. Every row whose result is a
@@ -75,7 +75,7 @@ as estimates rest on the memories' typical-only models.
        enable.
      - bench tests ``reset_main``, ``reset_reg`` and ``reset_both``, and the
        four-state simulation ``scripts/xcheck.py`` on the RTL and on the
-       final netlists of runs top-eco-7 and accum-eco-5
+       final netlists of run clean-1
      - Pass. The four-state run passes on the RTL, and its long run on the
        final netlists keeps ``rate_valid``, ``reg_ack`` and every
        ``scan_out`` bit known (first ``rate_valid`` at cycle 14,387), now
@@ -88,19 +88,18 @@ as estimates rest on the memories' typical-only models.
      - Insertion near 300 ps with tolerances of ±5 ps on the trunk, ±20 ps in a
        partition and ±25 ps at the top, and skew judged with OCV applied. The
        window is then 80 ps.
-     - flat clock report (``scripts/clock_report.tcl``), run top-eco-7 with
-       accum-eco-5
-     - Fail. The window with OCV is 110.0 ps against 100 ps. The latest late
-       arrival is 387.5 ps. The partition alone gives 55.5 ps (run
-       accum-eco-5), and the top-level report, which adds each partition's
-       own figures to its pin's arrival, 94.6 ps (run top-eco-7).
+     - flat clock report (``scripts/clock_report.tcl``), run clean-1
+     - Pass. The window with OCV is 94.8 ps against 100 ps, and the latest
+       late arrival 370.4 ps (run clean-1). The partition alone gives
+       55.5 ps (run accum-eco-5), and the top-level report, which adds each
+       partition's own figures to its pin's arrival, 95.5 ps (run clean-1).
    * - DR6
      - ``fakeram7_256x32`` (8.36 by 42 um, pins on M4 at its west edge) cannot
        be rotated and does not fit a 38 um north strip.
      - serious
      - Partitions about 140 um tall and a north strip at least 48 um deep.
      - floorplan check (``scripts/check_floorplan.py``) on the final database
-       of run top-eco-7
+       of run clean-1
      - Pass. The north strip is 61.83 um deep, and ``fakeram7_256x32`` stands
        in R0 with its pins to the west.
    * - DR7
@@ -111,7 +110,7 @@ as estimates rest on the memories' typical-only models.
        ``8*LANES+3`` macros.
      - bench test ``workload``, which measures the symbols taken per cycle
      - Pass. 16.000 symbols a cycle with ``LANES = 4`` (sign-off of run
-       top-eco-7), and 24 with ``LANES = 6`` (sign-off of run accum-eco-2).
+       clean-1), and 24 with ``LANES = 6`` (sign-off of run accum-eco-2).
    * - DR8
      - Rewriting the prior table takes at least 3.8 us and the rate table 15
        us, so a window close falls inside the update and a pass runs on a
@@ -127,11 +126,11 @@ as estimates rest on the memories' typical-only models.
        registers on port paths to spread around their mean.
      - moderate
      - The top's port registers get their own ±10 ps budget.
-     - sign-off's port-register skew at SS, runs top-eco-7 and accum-eco-5, and
+     - sign-off's port-register skew at SS, runs clean-1 and accum-eco-5, and
        the flat clock report
-     - Pass. 15.4 ps at the top and 10.0 ps in the partition, against 50 ps.
-       Flat, the top's port registers lie at 311.1 to 325.1 ps nominal, within
-       7.0 ps of their mean of 318.1 ps.
+     - Pass. 15.2 ps at the top and 10.0 ps in the partition, against 50 ps.
+       Flat, the top's port registers lie at 310.8 to 325.8 ps nominal, within
+       8.5 ps of their mean of 317.3 ps (run clean-1).
    * - DR10
      - Squaring in series with the 40-bit accumulate in L1 takes about 1,000 ps
        in RVT at SS against about 855 ps. The parity tree from L2 to the
@@ -184,11 +183,11 @@ as estimates rest on the memories' typical-only models.
        registers get their own tree, the four partition pins a hand-built
        balanced trunk from the port, and delay goes at whichever root is early.
        Clock nets route on M5 to M7, which the tree was built for.
-     - top clock tree run top-cts-4, sign-off timing of run top-eco-7, and the
-       flat clock report and flat timing of run top-eco-7 with accum-eco-5
-     - Pass. The four partition pins lie within 1.1 ps (182.3 to 183.4 ps), the
+     - top clock tree run top-cts-4, and sign-off timing, the flat clock
+       report and flat timing of run clean-1
+     - Pass. The four partition pins lie within 2.3 ps (165.6 to 167.9 ps), the
        top's own sinks at 300.3 to 341.7 ps nominal and the latest sink at
-       387.5 ps late, where R4 found 530 to 590 ps. Hold at FF passes with
+       370.4 ps late, where R4 found 530 to 590 ps. Hold at FF passes with
        +3.2 ps at the top and +3.2 ps flat. The clock window stands under
        DR5.
    * - DR11
@@ -202,10 +201,11 @@ as estimates rest on the memories' typical-only models.
        300 ps, and the 60 ps of spread that allows is shared as 25 ps inside a
        partition, 5 ps between the partition pins and 25 ps between the top's
        sinks and the partitions' mean.
-     - flat clock report, run top-eco-7 with accum-eco-5
-     - Fail. The window with OCV is 110.0 ps against 100 ps, at a latest
-       nominal arrival of 359.1 ps. The top's flops moved from 301.2 to 277.5
-       ps early (-7.9%) and from 341.7 to 370.4 ps late (+8.4%).
+     - flat clock report, run clean-1
+     - Pass. The window with OCV is 94.8 ps against 100 ps, at a latest
+       nominal arrival of 341.7 ps. The top's flops moved from 301.2 to 277.6
+       ps early (-7.8%) and from 341.7 to 370.4 ps late (+8.4%), and the
+       earliest partition sink from 304.3 to 275.6 ps early (-9.4%).
    * - DR12
      - The signed-off partition's sinks spread from 175.5 to 247.6 ps after its
        pin, 72 ps, so the flat window fails whatever the top's tree does, and
@@ -229,9 +229,9 @@ as estimates rest on the memories' typical-only models.
      - ``LANES`` rests on the 16 lanes of the decision stage and the 35 macros,
        which only ``LANES = 4`` gives. The cell count is stated as placed
        against the estimate.
-     - Lane count record and sign-off's size check, runs top-eco-7 and
+     - Lane count record and sign-off's size check, runs clean-1 and
        accum-eco-5
-     - Pass. 16 lanes and 35 macros. 131,209 standard cells as placed and
+     - Pass. 16 lanes and 35 macros. 131,262 standard cells as placed and
        routed, against the estimate of 111,000. The size check passes with
        44,628 logic cells at the top and 14,870 in the partition.
    * - DR14
@@ -241,7 +241,7 @@ as estimates rest on the memories' typical-only models.
      - moderate
      - The outline is sized from the routed area, about 270 by 208 um. The
        58,000 um2 limit on the die stands, with about 3% to spare.
-     - floorplan check and sign-off's ``die_area_um2``, run top-eco-7
+     - floorplan check and sign-off's ``die_area_um2``, run clean-1
      - Pass. The die is 267.46 by 205.74 um, 55,028 um2 and 1.300:1, against
        58,000 um2.
    * - R5
@@ -254,12 +254,12 @@ as estimates rest on the memories' typical-only models.
      - The budget document states each level's measured insertion delay and
        what the window leaves for it. The flat clock report fails on the
        window, which catches the case, but only once both levels are built.
-     - flat clock report, run top-eco-7 with accum-eco-5, and the partition
+     - flat clock report, run clean-1, and the partition
        budgets, section Clock latency
-     - Fail. The budgets state each level's measured insertion delay. Flat, the
-       partition pins are at 182.3 to 183.4 ps, the partitions' sinks 137.8 to
-       176.5 ps after their pins, and the window with OCV is 110.0 ps against
-       100 ps.
+     - Pass. The budgets state each level's measured insertion delay. Flat, the
+       partition pins are at 165.6 to 167.9 ps, the partitions' sinks 138.5 to
+       169.7 ps after their pins, and the window with OCV is 94.8 ps against
+       100 ps (run clean-1).
    * - R6
      - The boundary registers' 10 ps share ties them to their own mean, and the
        top's port registers are tied only to the partitions' mean, so a hop
@@ -272,8 +272,8 @@ as estimates rest on the memories' typical-only models.
        partitions, because their views carry no derate. No separate skew check
        was added.
      - flat timing (``scripts/flat_timing.py``, figures
-       ``u_accumK_symbol_hop_hold_ps``), run top-eco-7 with accum-eco-5
-     - Pass. Hold at FF on the hops into L0 is +5.3, +5.7, +4.6 and +5.5 ps for
+       ``u_accumK_symbol_hop_hold_ps``), run clean-1
+     - Pass. Hold at FF on the hops into L0 is +4.2, +4.5, +3.2 and +5.2 ps for
        ``u_accum0`` to ``u_accum3``.
    * - R7
      - The rate outputs leave 1000 - 550 - 30 = 420 ps for the late clock
@@ -283,9 +283,9 @@ as estimates rest on the memories' typical-only models.
      - None needed: the SDC counts port delays from the registers' mean clock
        arrival (the sign-off's own convention), so the insertion delay does not
        come out of the port budget.
-     - sign-off timing of run top-eco-7
+     - sign-off timing of run clean-1
      - Pass. Every output, the rates among them, meets its output delay. The
-       worst output setup slack is +77.2 ps at SS (``scan_out[19]``) and the
+       worst output setup slack is +96.1 ps at SS (``scan_out[19]``) and the
        worst output hold slack +51.0 ps at FF (``reg_rdata[3]``).
    * - R8
      - The window formula uses +7.5% late where the top's flops measured +7.9%.
@@ -293,9 +293,12 @@ as estimates rest on the memories' typical-only models.
        spread allow 324 ps, not 333 ps.
      - minor
      - The specification uses the measured factors.
-     - flat clock report, run top-eco-7 with accum-eco-5
-     - Pass. With a latest nominal arrival of 359.1 ps and a nominal spread of
-       58.8 ps the formula gives 108.8 ps, and the report measures 110.0 ps.
+     - flat clock report, run clean-1
+     - Pass. With a latest nominal arrival of 341.7 ps and a nominal spread of
+       41.4 ps the formula gives 90.0 ps, and the report measures 94.8 ps
+       (run clean-1). The formula falls 4.8 ps short. The latest sink moves
+       8.4% late, not 7.9%, and the earliest early arrival is a partition
+       sink, which moves 9.4% early from 304.3 ps, not 7.2%.
    * - R9
      - The row of four partitions with 12 um channels leaves ends of about 3 um
        beside the outer partitions, which are empty.
@@ -304,7 +307,7 @@ as estimates rest on the memories' typical-only models.
        the strip's area is wider than the row. They carry the west and east
        pins' wiring and the power straps (the core's edges are the row's). A
        die sized from the row instead would put the strip at about 62%.
-     - floorplan check on the final database of run top-eco-7
+     - floorplan check on the final database of run clean-1
      - Pass. The channels hold no cells, and the ends of the row, 3.024 and
        3.048 um wide, hold no rows.
    * - R10
@@ -335,8 +338,8 @@ as estimates rest on the memories' typical-only models.
      - The top's analysis loads each partition with its power from its typical
        view (``pmon_accum.power_mw``), and the own IR check adds the two
        levels' drops.
-     - ``scripts/check_targets.py ir`` on the sign-off reports of runs
-       top-eco-7 and accum-eco-5 (estimates)
+     - ``scripts/check_targets.py ir`` on the sign-off reports of run
+       clean-1 (estimates)
      - Pass. Both levels together drop 2.00% on ``VDD`` and 1.68% on ``VSS`` of
        0.63 V, against 2.5%. The top takes 56.72 mW for each partition.
    * - R13
@@ -358,8 +361,11 @@ as estimates rest on the memories' typical-only models.
      - minor
      - Not changed. The flat clock report measures the partitions behind the
        real trunk.
-     - flat clock report, run top-eco-7 with accum-eco-5
-     - Pass for the pins, which lie within 1.1 ps of each other against 5 ps.
-       Behind the trunk each partition spreads 37.4 to 38.7 ps from its pin,
-       against 24.5 ps alone, because the trunk brings the falling edge later
-       than the rising one (Top rebuilt on the balanced partition record).
+     - flat clock report, run clean-1
+     - Pass for the pins, which lie within 2.3 ps of each other against 5 ps
+       (run clean-1). Behind the trunk each partition copy spreads 28.7 to
+       30.7 ps from its pin, against 24.5 ps alone. The flat report gives this
+       against the 25 ps share as a budget line, since the share is judged on
+       the partition's own database. The trunk of inverters brings the
+       falling edge about 4 ps after the rising one, where buffers brought it
+       13.7 ps later (Partition clock trunk of inverters record).

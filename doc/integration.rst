@@ -10,18 +10,24 @@ edge, gives the two rates and the register port on its north edge, and has
 its test pins on the east edge. Signals route on M1 to M7, and M8 and M9
 carry only the block's power grid.
 
-The block is not signed off. Both levels give ``SIGNOFF PASS`` on their
-routed databases, the partition in run accum-eco-5 and the top, routed
-against that partition, in run top-eco-7. Flat timing across both levels
-meets setup and hold in both modes. The one miss is the clock window with
-OCV across both levels, 110.0 ps against 100 ps.
+The final layout is that of run clean-1, one ``make signoff`` from an
+empty build folder that builds the partition and the top. The partition
+in it is identical to that of run accum-eco-5, whose figures stand for it.
+The top's ECO stage turns the partitions' clock trunk below its root into
+inverters. Flat timing across both levels meets setup and hold in both
+modes, and the clock window with OCV across both levels is 94.8 ps against
+100 ps (run clean-1).
+
+In run clean-1 the sign-off command gives ``SIGNOFF PASS`` at the
+partition and at the top, and ``signoff run --release`` passes at both
+levels.
 
 Basis of the figures
 --------------------
 
 Every figure below names the run that made it, as listed in the run table.
 The layout figures (outline, pins, grid, keep-outs) are read from the final
-DEF of each level, ``build/pmon/final/pmon.def`` of run top-eco-7 and
+DEF of each level, ``build/pmon/final/pmon.def`` of run clean-1 and
 ``build/pmon_accum/final/pmon_accum.def`` of run accum-eco-5, and are
 exact. Timing, power and drop figures come from the sign-off runs on those
 databases and from the project's flat timing and clock reports, with the
@@ -41,7 +47,7 @@ behind that pin does.
 Outline and placement
 ---------------------
 
-.. list-table:: Placement in the final DEF (run top-eco-7), um
+.. list-table:: Placement in the final DEF (run clean-1), um
    :header-rows: 1
 
    * - instance
@@ -88,19 +94,19 @@ Outline and placement
 ``u_accumK`` takes lanes ``4*K`` to ``4*K+3``, so ``u_accum0`` and
 ``u_accum1`` carry polarization X. The top's own logic, the hop registers
 and the three memories sit in the north strip above the partitions, which
-is 61.83 um deep. The block has 55,905 standard cells of its own and 18,826
-in each partition as placed and routed, 131,209 in all, taps and fill not
-counted (runs top-eco-7 and accum-eco-5).
+is 61.83 um deep. The block has 55,958 standard cells of its own and 18,826
+in each partition as placed and routed, 131,262 in all, taps and fill not
+counted (runs clean-1 and accum-eco-5).
 
 Pins
 ----
 
 Every signal pin is a rectangle on the die edge. The flow places them by
-name from ``flow/top/floorplan.tcl``, and the final DEF of run top-eco-7
+name from ``flow/top/floorplan.tcl``, and the final DEF of run clean-1
 holds 603 signal pins and the two supply pins. No pin lies on the south
 edge.
 
-.. list-table:: Signal pins by edge and layer (run top-eco-7)
+.. list-table:: Signal pins by edge and layer (run clean-1)
    :header-rows: 1
 
    * - edge
@@ -264,7 +270,7 @@ top of these figures.
 
    * - rail
      - partition, run accum-eco-5
-     - top, run top-eco-7
+     - top, run clean-1
      - both levels, of 0.63 V
    * - ``VDD``
      - 2.32 mV
@@ -278,7 +284,7 @@ top of these figures.
 Each level's drop is the sign-off's analysis at TT, with the power of the
 workload test. The top loads each partition with 56.72 mW from its typical
 view. The sum is ``scripts/check_targets.py ir`` on both reports. The
-block draws 235.6 mW at TT in the workload test (sign-off of run top-eco-7,
+block draws 235.6 mW at TT in the workload test (sign-off of run clean-1,
 an estimate), of which 225.2 mW is counted in the partitions and memories.
 
 Clocks
@@ -305,17 +311,19 @@ The SDC gives both clocks 30 ps of setup and 10 ps of hold uncertainty and
 pin of the main domain on its rising edge and the memories' input
 registers on its falling edge. ``reg_clk`` drives only the register side of
 the bridge beside the north pins. The two clocks meet only through the
-bridge's two-flop synchronizers.
+bridge's two-flop synchronizers. Below its root the trunk that feeds the
+four partition pins is made of inverters, so both edges of ``clk`` reach
+those pins nearly together (specification, section Clocking).
 
 The requirements limit the insertion delay of ``clk`` to 600 ps from the
 pin to every flop and memory clock pin, and its skew to 100 ps, judged as
 the window from the earliest early arrival to the latest late arrival with
 OCV. ``scripts/clock_report.tcl`` on the final netlists and parasitics of
-both levels (run top-eco-7 with accum-eco-5) gives the figures below at SS.
+both levels (run clean-1) gives the figures below at SS.
 Insertion delay and skew per partition and per memory clock pin are listed
 in the section Clock report.
 
-.. list-table:: ``clk`` at SS, flat (run top-eco-7 with accum-eco-5)
+.. list-table:: ``clk`` at SS, flat (run clean-1)
    :header-rows: 1
 
    * - measure
@@ -324,27 +332,28 @@ in the section Clock report.
      - result
    * - latest late arrival
      - 600 ps
-     - 387.5 ps, a falling-edge write-data register of ``u_accum0``
+     - 370.4 ps, a register of the statistics pipeline
+       (``u_point_stats.u_mean_q``)
      - met
    * - window with OCV
      - 100 ps
-     - 110.0 ps, 277.5 ps early to 387.5 ps late
-     - missed
+     - 94.8 ps, 275.6 ps early to 370.4 ps late
+     - met
    * - partition ``clk`` pins
-     - 
-     - 182.3 to 183.4 ps
-     - 
+     - 5 ps, nominal spread
+     - 165.6 to 167.9 ps
+     - met
    * - top's own sinks, nominal
      - 
      - 300.3 to 341.7 ps
      - 
 
 The port budgets count from the mean clock arrival at the block's
-registers on the port paths. Sign-off of run top-eco-7 puts that mean
-at the figures below, and the port registers of ``clk`` within 15.4 ps of
-it at SS, against 50 ps.
+registers on the port paths. Sign-off of run clean-1 puts that mean at
+the figures below, and the port registers of ``clk`` within 15.2 ps of it
+at SS, against 50 ps.
 
-.. list-table:: Mean clock arrival at the port registers (run top-eco-7)
+.. list-table:: Mean clock arrival at the port registers (run clean-1)
    :header-rows: 1
 
    * - clock
@@ -352,9 +361,9 @@ it at SS, against 50 ps.
      - TT
      - FF
    * - ``clk``
-     - 318.6 ps
-     - 249.4 ps
-     - 214.3 ps
+     - 318.3 ps
+     - 249.3 ps
+     - 214.2 ps
    * - ``reg_clk``
      - 88.8 ps
      - 67.6 ps
@@ -363,7 +372,7 @@ it at SS, against 50 ps.
 The port delays themselves are given in the interface description,
 section Timing at the ports. The symbol bus, for example, is timed with its
 data arriving at most 400 ps and at least 0 ps after that mean arrival,
-which at SS is 718.6 ps and 318.6 ps after the edge at the ``clk`` pin.
+which at SS is 718.3 ps and 318.3 ps after the edge at the ``clk`` pin.
 The Liberty views give the block's own requirements at its pins, counted
 from the edge at the ``clk`` pin.
 
@@ -392,7 +401,7 @@ minimum length with its clock running.
 The bench tests ``reset_main``, ``reset_reg`` and ``reset_both`` (both
 resets at their minimum lengths from a random start state) pass on the RTL
 and on the synthesized and final netlists, in the sign-off runs of
-top-eco-7 and accum-eco-5. The removal of ``rst_n`` at the synchronizer
+clean-1 and accum-eco-5. The removal of ``rst_n`` at the synchronizer
 has 961.3 ps of recovery slack at SS in the same run.
 
 Test
@@ -404,7 +413,7 @@ reset synchronizers, whose four flops are the only ones without scan, and
 ``scan_en`` opens every clock gate through its test enable. The block has
 32 chains, each within one clock and one edge.
 
-.. list-table:: Scan chains (floorplan check on the final database of run top-eco-7)
+.. list-table:: Scan chains (floorplan check on the final database of run clean-1)
    :header-rows: 1
 
    * - chains
@@ -435,20 +444,20 @@ reset synchronizers, whose four flops are the only ones without scan, and
 Chains 0 to 15 are the top's own, and chains ``16+4*K`` to ``19+4*K``
 pass straight from the pins into the chains of ``u_accumK``. Every chain
 shifted end to end in the scan shift simulation of the final netlists of
-runs top-eco-7 and accum-eco-5.
+run clean-1.
 
 Each of the top's chains ends on a flop with a synchronous reset, so every
 ``scan_out`` bit is known after reset in the ``func`` mode. ``scan_out[15]``,
 the end of the ``reg_clk`` chain, is known once ``reg_rst_n`` has passed
 its synchronizer, and the other bits once ``rst_n`` has. The four-state
 simulation (``scripts/xcheck.py``) passes on the RTL and, in its long form
-of 15,020 ``clk`` cycles, on the final netlists of runs top-eco-7 and
-accum-eco-5, in which the first ``rate_valid`` comes at cycle 14,387.
+of 15,020 ``clk`` cycles, on the final netlists of run clean-1, in which
+the first ``rate_valid`` comes at cycle 14,387.
 
 Keep-outs and channels
 ----------------------
 
-.. list-table:: Keep-outs and channels (``flow/top/floorplan.tcl``, run top-eco-7)
+.. list-table:: Keep-outs and channels (``flow/top/floorplan.tcl``, run clean-1)
    :header-rows: 1
 
    * - item
@@ -479,7 +488,7 @@ Keep-outs and channels
 The partition's abstract obstructs M1 to M6 over its whole core, so top
 signals cross a partition only on M7. The floorplan check
 (``scripts/check_floorplan.py``) passes all 52 items on the final database
-of run top-eco-7 and all 17 on that of run accum-eco-5, among them the
+of run clean-1 and all 17 on that of run accum-eco-5, among them the
 channel widths, the pin sides, the macro orientations and the keep-out
 clearance.
 
@@ -504,7 +513,7 @@ is kept in the repository.
      - ``pmon_accum.gds``
      - The final DEF and the kit's cell layouts. The memories have no
        layout in the kit and are empty cells, which the chip must fill.
-       Sign-off of runs top-eco-7 and accum-eco-5 finds no DRC error beyond
+       Sign-off of runs clean-1 and accum-eco-5 finds no DRC error beyond
        the rules that stock blocks break too, and no LVS short or open.
    * - LEF
      - ``pmon.lef``, written from the final database
@@ -540,15 +549,11 @@ read from the top's own LEF or Liberty views.
 Open items
 ----------
 
-One miss stands in the project's list of pending misses with its figure.
-The clock window with OCV is 110.0 ps against 100 ps in the flat design
-(run top-eco-7 with accum-eco-5). The partition meets its 25 ps share
-alone (24.5 ps), but behind the top's trunk its sinks spread 37.4 to
-38.7 ps from its pin, because the trunk brings the falling edge to the
-partition pins later than the rising edge and the partitions'
-falling-edge registers land at the late end. The same layout gives
-94.6 ps at the top level, where each partition's sinks are taken as its
-pin's rising arrival plus its own clock report.
+The partition meets its 25 ps share of the clock spread on its own
+database (24.5 ps, run accum-eco-5), where the specification judges it.
+Behind the top's trunk its copies spread 28.7 to 30.7 ps from their pins
+(run clean-1). The flat clock report gives that figure against the share
+as a budget line only, and the flat window, which it judges, passes.
 
 The memories have only typical models and no layout, so the figures that
 rest on them stay estimates until the chip's own memories replace them.
@@ -559,24 +564,23 @@ Clock report
 The tables give the insertion delay and skew of ``clk`` for each partition
 copy and each memory clock pin, from ``scripts/clock_report.tcl`` at the
 flat level (``make clock-report``, and the step ``clock-flat`` of
-``make signoff``) on the final
-layout of runs top-eco-7 and accum-eco-5. Both levels are linked flat, each
-with its own SPEF, and timed at SS with 5% OCV. Delays are in ps from the
-clock edge at the ``clk`` pin. The earliest figure is an early arrival, the
-latest a late arrival and the mean is nominal. Skew is the latest late
-arrival less the earliest early arrival, taken over the row's own sinks and
-over the row against every sink of ``clk``. Its value on the row of every
-sink is the window that is judged against 100 ps.
+``make signoff``) on the final layout of run clean-1. Both levels are
+linked flat, each with its own SPEF, and timed at SS with 5% OCV. Delays
+are in ps from the clock edge at the ``clk`` pin. The earliest figure is an
+early arrival, the latest a late arrival and the mean is nominal. Skew is
+the latest late arrival less the earliest early arrival, taken over the
+row's own sinks and over the row against every sink of ``clk``. Its value
+on the row of every sink is the window that is judged against 100 ps.
 
 .. csv-table::
    :header: "sinks", "count", "earliest", "mean", "latest", "skew within", "skew against all"
 
-   ``u_accum0``, "2,151", 295.8, 337.3, 387.5, 91.7, 110.0
-   ``u_accum1``, "2,151", 295.6, 337.0, 387.2, 91.6, 109.7
-   ``u_accum2``, "2,151", 296.6, 337.8, 387.0, 90.4, 109.5
-   ``u_accum3``, "2,151", 296.4, 337.5, 386.7, 90.4, 109.2
-   "top's own sinks", "7,953", 277.5, 318.5, 370.4, 92.9, 110.0
-   "every sink", "16,557", 277.5, 328.3, 387.5, 110.0, 110.0
+   ``u_accum0``, "2,151", 275.6, 318.9, 367.3, 91.8, 94.8
+   ``u_accum1``, "2,151", 276.7, 320.0, 368.4, 91.7, 93.7
+   ``u_accum2``, "2,151", 276.9, 320.5, 368.0, 91.1, 93.5
+   ``u_accum3``, "2,151", 276.5, 320.2, 367.6, 91.1, 93.9
+   "top's own sinks", "7,953", 277.6, 318.3, 370.4, 92.8, 94.8
+   "every sink", "16,557", 275.6, 319.1, 370.4, 94.8, 94.8
 
 Each partition memory has a read and a write clock pin (``rclk``,
 ``wclk``), and each top memory one clock pin.
@@ -584,78 +588,79 @@ Each partition memory has a read and a write clock pin (``rclk``,
 .. csv-table::
    :header: "memory clock pin", "earliest", "nominal", "latest", "skew against all"
 
-   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 312.6, 337.8, 363.0, 85.4
-   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 312.7, 337.9, 363.0, 85.5
-   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 306.5, 331.3, 356.0, 81.0
-   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 306.6, 331.3, 356.1, 81.0
-   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 313.9, 338.5, 363.1, 85.5
-   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 314.8, 339.4, 364.0, 86.5
-   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 305.7, 329.6, 353.6, 81.9
-   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 306.5, 330.5, 354.6, 81.0
-   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 310.5, 335.0, 359.5, 81.9
-   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 311.3, 335.8, 360.4, 82.9
-   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 311.4, 335.8, 360.2, 82.7
-   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 310.5, 334.9, 359.3, 81.7
-   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 306.4, 331.0, 355.5, 81.1
-   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 305.6, 330.1, 354.6, 82.0
-   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 313.7, 338.7, 363.6, 86.1
-   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 314.6, 339.6, 364.5, 87.0
-   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 312.4, 337.5, 362.7, 85.1
-   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 312.5, 337.6, 362.8, 85.2
-   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 306.3, 331.0, 355.8, 81.3
-   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 306.3, 331.1, 355.8, 81.2
-   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 313.7, 338.2, 362.8, 85.3
-   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 314.6, 339.1, 363.7, 86.2
-   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 305.4, 329.4, 353.3, 82.1
-   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 306.3, 330.3, 354.3, 81.2
-   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 310.3, 334.7, 359.2, 81.7
-   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 311.1, 335.6, 360.1, 82.6
-   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 311.1, 335.5, 359.9, 82.4
-   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 310.3, 334.6, 359.0, 81.5
-   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 306.2, 330.7, 355.2, 81.3
-   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 305.3, 329.8, 354.3, 82.2
-   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 313.5, 338.4, 363.3, 85.8
-   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 314.4, 339.3, 364.2, 86.7
-   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 313.4, 338.6, 363.7, 86.2
-   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 313.5, 338.7, 363.8, 86.3
-   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 307.3, 332.1, 356.8, 80.3
-   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 307.3, 332.1, 356.9, 80.2
-   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 314.7, 339.3, 363.9, 86.3
-   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 315.6, 340.2, 364.8, 87.3
-   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 306.4, 330.4, 354.4, 81.1
-   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 307.3, 331.3, 355.4, 80.2
-   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 311.2, 335.8, 360.3, 82.7
-   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 312.1, 336.6, 361.2, 83.6
-   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 312.1, 336.6, 361.0, 83.5
-   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 311.3, 335.7, 360.1, 82.5
-   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 307.2, 331.8, 356.3, 80.4
-   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 306.3, 330.9, 355.4, 81.2
-   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 314.5, 339.4, 364.4, 86.8
-   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 315.4, 340.3, 365.3, 87.8
-   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 313.2, 338.3, 363.5, 86.0
-   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 313.3, 338.4, 363.6, 86.1
-   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 307.0, 331.8, 356.6, 80.5
-   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 307.1, 331.9, 356.7, 80.4
-   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 314.5, 339.0, 363.6, 86.1
-   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 315.3, 339.9, 364.6, 87.0
-   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 306.2, 330.2, 354.2, 81.3
-   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 307.1, 331.1, 355.1, 80.5
-   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 311.0, 335.5, 360.0, 82.5
-   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 311.8, 336.4, 360.9, 83.4
-   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 311.9, 336.3, 360.8, 83.3
-   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 311.0, 335.4, 359.8, 82.3
-   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 307.0, 331.5, 356.1, 80.6
-   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 306.1, 330.6, 355.1, 81.4
-   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 314.3, 339.2, 364.1, 86.6
-   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 315.1, 340.1, 365.1, 87.6
-   ``u_stats.u_prior_ram.u_macro/clk``, 289.3, 313.3, 337.3, 98.3
-   ``u_stats.u_rate_ram.u_macro/clk``, 290.3, 314.9, 339.4, 97.2
-   ``u_stats.u_result_ram.u_macro/clk``, 278.0, 300.3, 322.5, 109.5
+   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 292.7, 322.2, 351.6, 77.6
+   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 292.8, 322.3, 351.7, 77.6
+   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 286.6, 315.7, 344.7, 83.8
+   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 286.7, 315.7, 344.8, 83.7
+   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 294.0, 322.9, 351.7, 76.3
+   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 294.9, 323.8, 352.7, 77.1
+   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 285.8, 314.0, 342.3, 84.6
+   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 286.6, 314.9, 343.2, 83.8
+   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 290.6, 319.4, 348.1, 79.8
+   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 291.4, 320.2, 349.0, 79.0
+   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 291.5, 320.2, 348.9, 78.9
+   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 290.6, 319.3, 347.9, 79.8
+   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 286.5, 315.4, 344.2, 83.9
+   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 285.7, 314.5, 343.3, 84.7
+   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 293.9, 323.0, 352.2, 76.7
+   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 294.7, 323.9, 353.2, 77.6
+   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 294.0, 323.3, 352.6, 77.1
+   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 294.0, 323.4, 352.7, 77.2
+   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 287.8, 316.8, 345.7, 82.6
+   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 287.9, 316.8, 345.8, 82.5
+   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 295.3, 324.0, 352.7, 77.2
+   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 296.1, 324.9, 353.7, 78.1
+   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 287.0, 315.1, 343.3, 83.4
+   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 287.8, 316.0, 344.2, 82.5
+   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 291.8, 320.5, 349.1, 78.6
+   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 292.6, 321.3, 350.0, 77.8
+   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 292.7, 321.3, 349.9, 77.7
+   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 291.8, 320.4, 348.9, 78.6
+   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 287.7, 316.5, 345.2, 82.6
+   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 286.9, 315.6, 344.3, 83.5
+   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 295.1, 324.2, 353.2, 77.7
+   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 295.9, 325.1, 354.2, 78.6
+   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 294.0, 324.3, 354.6, 79.0
+   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 294.1, 324.4, 354.7, 79.1
+   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 287.9, 317.8, 347.7, 82.5
+   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 287.9, 317.8, 347.7, 82.5
+   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 295.3, 325.0, 354.7, 79.1
+   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 296.1, 325.9, 355.6, 80.1
+   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 287.0, 316.1, 345.3, 83.4
+   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 287.9, 317.0, 346.2, 82.5
+   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 291.8, 321.5, 351.1, 78.6
+   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 292.7, 322.3, 352.0, 77.7
+   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 292.7, 322.3, 351.9, 77.7
+   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 291.9, 321.4, 350.9, 78.5
+   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 287.8, 317.5, 347.2, 82.6
+   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 286.9, 316.6, 346.2, 83.5
+   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 295.1, 325.2, 355.2, 79.7
+   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 296.0, 326.1, 356.2, 80.6
+   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 293.6, 323.9, 354.2, 78.6
+   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 293.7, 324.0, 354.3, 78.7
+   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 287.5, 317.4, 347.3, 82.9
+   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 287.6, 317.4, 347.3, 82.8
+   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 294.9, 324.6, 354.3, 78.7
+   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 295.8, 325.5, 355.2, 79.7
+   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 286.7, 315.8, 344.9, 83.7
+   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 287.5, 316.7, 345.8, 82.9
+   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 291.5, 321.1, 350.7, 78.9
+   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 292.3, 322.0, 351.6, 78.1
+   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 292.4, 321.9, 351.4, 78.0
+   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 291.5, 321.0, 350.5, 78.9
+   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 287.4, 317.1, 346.8, 83.0
+   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 286.6, 316.2, 345.8, 83.8
+   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 294.7, 324.8, 354.8, 79.2
+   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 295.6, 325.7, 355.7, 80.2
+   ``u_stats.u_prior_ram.u_macro/clk``, 289.3, 313.3, 337.4, 81.1
+   ``u_stats.u_rate_ram.u_macro/clk``, 290.3, 314.9, 339.4, 80.1
+   ``u_stats.u_result_ram.u_macro/clk``, 278.1, 300.3, 322.5, 92.3
 
-The latest sink is 387.5 ps late, within 600 ps, but the window is
-110.0 ps, a miss against 100 ps. The latest sinks are the partitions'
-falling-edge write-data registers, which the top's trunk reaches late on
-the falling edge, and the earliest is a register of the bridge. Each
-partition spans 90.4 to 91.7 ps on its own, and the clock pin of
-``u_stats.u_result_ram`` alone sees 109.5 ps against the rest. The memories
-have a typical model only, so the figures at their pins are estimates.
+The latest sink is 370.4 ps late, within 600 ps, and the window is
+94.8 ps, within 100 ps. The latest sink is a register of the statistics
+pipeline (``u_stats.u_point_stats.u_mean_q.remainder_in[98]``) and the
+earliest an L3 register of lane 2 in ``u_accum0``
+(``sum_sq_l3[39]``). Each partition spans 91.1 to 91.8 ps on its own.
+Against every sink the memory clock pins see 76.3 to 92.3 ps, the most at
+``u_stats.u_result_ram``. The memories have a typical model only, so the
+figures at their pins are estimates.

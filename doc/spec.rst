@@ -1214,8 +1214,8 @@ the named tests from random register values at the given seeds. The
 figures below are from three seeds on the synthesized netlists of the
 four-lane design and on the final netlists of runs top-eco-4 and
 accum-eco-3, one run at a time. All eleven runs, with seeds 1 to 3, passed
-again on the final netlists of runs top-eco-7 and accum-eco-5 (881 s with
-the build).
+again on the final netlists of run clean-1 (750 s with the build, in
+``make signoff``).
 
 .. list-table::
    :header-rows: 1

@@ -43,3 +43,14 @@ Every damaged run ended ``handoff check: FAIL`` with a non-zero exit status.
 The SDC files handed over source the installed sign-off command's helper
 for the port delays (``at_mean_arrival``), so a reader of them needs that
 file too. The power netlists are not among the views.
+
+Run clean-1
+-----------
+
+``make handoff`` in the copy of the checkout that ran ``make signoff`` from
+an empty build folder (run clean-1) built every view from its final
+databases and passed its read-back check, in 384 s with two threads:
+
+.. code-block:: text
+
+   handoff check: PASS, 0 failed

@@ -166,3 +166,31 @@ With ``--release``:
 The sign-off command does not judge the project's own rows of
 ``signoff/pending``, and the flat clock window stays open there, so these
 runs do not make a release.
+
+Run clean-1
+-----------
+
+``make signoff`` from an empty build folder at commit 34e6745 built both
+levels (9,442 s), ran the sign-off command on each and the project's own
+checks beside it, 3 h 53 min in all, and ended with every step passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS pmon_accum: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS pmon: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   figures: ... power_mw=235.59 period_ns=1 setup_slack_ns=0.007574 hold_slack_ns=0.003209 timed_endpoints=33778 ...
+   signoff: 16 passed, 0 failed
+
+The lock is not applicable there, because the build ran in a copy of the
+checkout with no lock beside it. ``signoff run --only lock`` from the
+checkout passes at both levels. ``signoff run --release`` on the same
+databases, each with its own output folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS pmon_accum: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS pmon: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The figures in ``runs/signoff.csv`` are still those recorded for runs
+accum-eco-5 and top-eco-7. The release runs compare against them and pass,
+and a release run cannot record.
