@@ -383,8 +383,10 @@ runs/accum-clock.rst), and its partition-pin share passes at the top
 (1.4 ps against 5 ps).
 
 The hold lists hold every cell that a hold repair created. At global route
-that was 1,310 cells against the 1,197 hold buffers that RSZ-0032 logged,
-because the repair also buffers a few nets for slew; the check counts all
-1,310 as hold cells, which overstates the share a little. On the final
-databases the hold cells are 5.44% of the flat cell area (987.1 of
-18,137.2 um2).
+that was 1,310 cells against the 1,197 hold buffers that RSZ-0032 logged.
+The difference was taken for buffers that the repair adds for slew. That
+run's cells were not examined, but the same kind of gap in release 1.0,
+built again (1,206 listed, 1,119 logged), holds hold buffers only, because
+RSZ-0032 counts from zero again after each hold buffer that the resizer
+undoes, as the record on hold cell counts shows. On the final databases the
+hold cells are 5.44% of the flat cell area (987.1 of 18,137.2 um2).

@@ -56,3 +56,5 @@ top-eco-7,pmon,routed hold ECO (94 buffers and delay cells before the endpoints 
 top-eco-8,pmon,routed ECO from top-eco-7 (partition trunk of inverters; top leaves towards a lower target; 229 hold cells; 265 router violations after two DRT-1231 retries; flat window 96.8 ps; not used),8.5,0.0,3.0,,265,,
 clean-1,pmon_accum,make signoff from an empty build folder (identical to accum-eco-5),8.0,0.0,8.4,0,0,2536,18826
 clean-1,pmon,make signoff from an empty build folder (trunk of inverters in the ECO; 147 hold cells; flat window 94.8 ps),7.6,0.0,3.2,,0,8003,55958
+hold-count-1,pmon_accum,clock tree and global route run again from the rebuilt placement with the hold lists logged by the flow (1707 and 14 hold cells; same database as the baseline),5.2,0.0,12.4,0,,2536,18826
+hold-count-1,pmon,global route run again from the rebuilt clock tree database with the hold list logged by the flow (1206 hold cells where RSZ-0032 reports 1119; same database as the baseline),6.0,0.0,12.0,0,,7994,55811

@@ -38,7 +38,10 @@ IR_SUM_MAX_PCT = 2.5
 SUPPLY_MV = 630.0
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-HOLD_LOG = re.compile(r"Inserted (\d+) hold buffers")
+HOLD_LINE = re.compile(r"^hold: (\w+) inserted (\d+) hold cells, listed in \S+$", re.MULTILINE)
+RESIZER_HOLD_LINE = re.compile(r"RSZ-0032\] Inserted (\d+) hold buffers")
+# stages that insert hold cells, each of which must have logged and listed them in a final database
+HOLD_STAGES = {"pmon_accum": ["cts", "global_route"], "pmon": ["cts", "global_route", "eco_route"]}
 SYMBOL_PORT = re.compile(r"^sym_(valid|point\[\d+\]|err_i\[\d+\]|err_q\[\d+\])$")
 
 
@@ -111,30 +114,41 @@ def check_slvt(check, levels):
                f"{share:.1f}% of {cells} standard cells, the top's own and four partitions")
 
 
-def logged_hold_buffers(paths):
-    total = 0
+# Every stage log in scope is read for the flow's own "hold: STAGE inserted N hold cells" lines,
+# and the list of each stage named there, reports/STAGE_hold_cells.txt beside the logs folder.
+# RSZ-0032 is only a lower bound, because the resizer restarts its count from zero after each
+# hold buffer that it takes out again.
+def hold_stages(levels, level):
+    paths = levels.logs(level)
+    if not paths:
+        raise RuntimeError(f"no stage logs of {level}, so hold repairs cannot be counted")
+    stages = {}
+    resizer = 0
+    folders = set()
     for path in paths:
         if not os.path.isfile(path):
             raise RuntimeError(f"stage log {path} is missing, so hold repairs cannot be counted")
-        total += sum(int(count) for count in HOLD_LOG.findall(open(path, errors="replace").read()))
-    return total
+        text = open(path, errors="replace").read()
+        folders.add(os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(path))), "reports"))
+        resizer += sum(int(count) for count in RESIZER_HOLD_LINE.findall(text))
+        for stage, count in HOLD_LINE.findall(text):
+            if stage in stages:
+                raise RuntimeError(f"{stage} logs its hold cells twice ({path})")
+            stages[stage] = {"logged": int(count)}
+    if len(folders) > 1:
+        raise RuntimeError(f"the stage logs of {level} come from more than one build: {' '.join(sorted(folders))}")
+    folder = folders.pop() if folders else None
 
+    # a list in scope without its log line
+    scope = {os.path.splitext(os.path.basename(path))[0] for path in paths}
+    for stage in sorted(scope - set(stages)):
+        if folder and os.path.isfile(os.path.join(folder, f"{stage}_hold_cells.txt")):
+            stages[stage] = {"logged": None}
 
-# The flow writes the cells that each hold repair inserts to reports/STAGE_hold_cells.txt. A listed
-# cell that a later repair removed is not in the database; every one that is must be a buffer.
-def listed_hold_cells(levels, level):
-    folder = os.path.join(os.path.dirname(STAGES["place"][level][0]), "reports")
-    lists = sorted(glob.glob(os.path.join(folder, "*_hold_cells.txt")))
-    if not lists:
-        raise RuntimeError(f"no hold cell lists in {folder}, so hold buffers cannot be counted")
-    names = set()
-    read = []
-    for path in lists:
-        listed = [line.strip() for line in open(path) if line.strip()]
-        names.update(listed)
-        read.append(f"{os.path.basename(path)} {len(listed)}")
-    names.update(levels.extra_hold.get(level, []))
-    return names, read
+    for stage, entry in stages.items():
+        path = os.path.join(folder, f"{stage}_hold_cells.txt")
+        entry["names"] = [line.strip() for line in open(path) if line.strip()] if os.path.isfile(path) else None
+    return stages, resizer
 
 
 def check_hold(check, levels):
@@ -142,13 +156,45 @@ def check_hold(check, levels):
     for level in (PARTITION, "pmon"):
         design = levels.get(level)
         cells = standard_cells(design)
-        names, read = listed_hold_cells(levels, level)
+        stages, resizer = hold_stages(levels, level)
+        if levels.extra_hold.get(level):
+            stages["demo_bad"] = {"logged": None, "names": levels.extra_hold[level]}
+
+        # listed against logged, stage by stage
+        faults = []
+        given = levels.args.partition_logs if level == PARTITION else levels.args.top_logs
+        if levels.args.stage == "final" and given is None:
+            faults += [f"{stage} logged no hold cells" for stage in HOLD_STAGES[level] if stage not in stages]
+        parts = []
+        listed = 0
+        logged = 0
+        for stage, entry in stages.items():
+            count = len(entry["names"]) if entry["names"] is not None else None
+            parts.append(f"{stage} {'no list' if count is None else count}/{'not logged' if entry['logged'] is None else entry['logged']}")
+            if count is None:
+                faults.append(f"{stage} has no list")
+            elif entry["logged"] is None:
+                faults.append(f"{stage} listed {count} cells that no log line reports")
+            elif count != entry["logged"]:
+                faults.append(f"{stage} listed {count}, logged {entry['logged']}")
+            listed += count or 0
+            logged += entry["logged"] or 0
+        if resizer > logged:
+            faults.append(f"RSZ-0032 reports {resizer}, more than the flow logged")
+        check.item(f"hold cells listed as logged {level}", not faults,
+                   f"{listed} listed, {logged} logged (listed/logged: {', '.join(parts) or 'no hold repair in scope'}); "
+                   f"RSZ-0032 reports {resizer}" + (f"; {'; '.join(faults)}" if faults else ""))
+
+        # A listed cell that a later repair removed is not in the database; every one that is must
+        # be a buffer.
+        names = set()
+        for entry in stages.values():
+            names.update(entry["names"] or [])
         held = [inst for inst in cells if inst.getName() in names]
         odd = [inst.getName() for inst in held if not is_buffer(inst)]
-        logged = logged_hold_buffers(levels.logs(level))
-        check.item(f"hold buffers identified {level}", not odd and len(names) >= len(held),
-                   f"{len(held)} of {len(names)} listed hold cells in the database ({', '.join(read)}); "
-                   f"stage logs report {logged} inserted" + (f"; not buffers: {' '.join(odd[:4])}" if odd else ""))
+        check.item(f"hold cells are buffers {level}", not odd,
+                   f"{len(held)} of {len(names)} listed hold cells in the database"
+                   + (f"; not buffers: {' '.join(odd[:4])}" if odd else ", all buffers"))
         figures[level] = (area_um2(design, held), area_um2(design, cells), len(held))
 
     hold = figures["pmon"][0] + PARTITION_COPIES * figures[PARTITION][0]

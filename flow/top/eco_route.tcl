@@ -1,5 +1,6 @@
 source flow/top/level.tcl
 source flow/common/eco_route.tcl
+source flow/common/repair.tcl
 
 # Hold endpoints from sessions of one corner each, in both modes, each with the delay it lacks
 set needs [dict create]
@@ -65,14 +66,14 @@ eco_write_inserted $report_dir/eco_route_cells.txt
 puts [format "eco route: %d cells inserted, %d nets rerouted, %d violations, %d s" \
   [dict size [eco_inserted]] [llength $changed] $violations [expr {[clock seconds] - $started}]]
 
-# the delay cells count among the hold buffers
-set handle [open $report_dir/eco_route_hold_cells.txt w]
+# the delay cells count among the hold cells
+set hold_cells {}
 dict for {name master} [eco_inserted] {
   if {[string match eco_hold* $name]} {
-    puts $handle $name
+    lappend hold_cells $name
   }
 }
-close $handle
+write_hold_list eco_route $hold_cells
 
 report_stage eco_route
 set handle [open $report_dir/eco_route.rpt a]
