@@ -619,6 +619,14 @@ after ``rst_n`` is removed reach partitions that are still in reset or in
 their clearing sweep, so they are never counted. Those in the first cycle
 after ``reg_rst_n`` is removed are taken as usual.
 
+The register side leaves reset at the fourth ``reg_clk`` edge after
+``reg_rst_n`` is removed, through the two synchronizer stages and the two
+reset pipeline stages, and then sees the main side ready through its own
+two-flop synchronizer. A request waiting at the removal is therefore taken
+no earlier than the seventh edge, and its ``reg_ack`` rises at least six
+``reg_clk`` cycles later than that of the same request to an idle bridge. A
+synchronizer that resolves late can only lengthen this wait.
+
 The bench tests that show these outcomes apply each reset at exactly its
 minimum length. The register clock starts at a phase to ``clk`` drawn from
 the seed, and ``reset_both`` starts every register from a random value.

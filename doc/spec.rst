@@ -1172,8 +1172,10 @@ entry of the prior table it reads, from the seed.
        the bus in that ``clk`` cycle
      - read of ``ID``, write and read of ``WINDOW``, performed after the
        clearing sweep
-     - read of ``CTRL`` and ``ID``, write of ``WINDOW``
-     - read of ``ID``, write and read of ``ENTROPY``
+     - read of ``CTRL`` and ``ID``, write of ``WINDOW``, each acknowledged
+       no earlier than the register side's release allows (interface
+       description, section Resets)
+     - read of ``ID``, write and read of ``ENTROPY``, the same bound
    * - reset in every cycle of a write, then a rewrite and read-back of the
        same address, so that a lost or repeated write shows
      - ``PRIOR`` and ``WINDOW``, the write performed once after the reset
@@ -1249,10 +1251,101 @@ two-state, so unknown values cannot show in these runs. The four-state
 check after reset is ``scripts/xcheck.py``.
 
 With these runs the RTL coverage is 99.91% of lines and 99.78% of
-branches, and the benches catch 27 of 30 mutants and 17 of 20 in control
-logic (``signoff run signoff/pmon.toml --only coverage,mutants``). One
-survivor in control logic is the bridge's ``abandoned`` flag stuck at
-zero. The flag matters only when ``xreq`` falls and rises again within the
-three or four ``clk`` cycles of one memory access, and a reset of the
-register side at its minimum length holds ``xreq`` low far longer, so no
-port shows it.
+branches. The benches catch 28 of 30 mutants and 17 of 20 in control logic
+at the top (``signoff run signoff/pmon.toml --only coverage,mutants``),
+and 27 of 30 and 18 of 20 at the partition (``signoff/pmon_accum.toml``),
+whose mutants are drawn in the partition's modules and run in the same
+bench.
+
+Mutants
+~~~~~~~
+
+The top's draw includes the reset synchronizer of the register side with
+its first stage stuck at 1 (``rtl/pmon_reset_sync.sv`` line 13, ``sync_q[0]``
+of ``u_reg_reset``). The register side then leaves reset one ``reg_clk``
+edge early. ``reset_reg`` catches it, because the access requested as
+``reg_rst_n`` ends is acknowledged 11 edges after its request, against at
+least 12 (an idle transfer of 6 and the 6 of the release that the interface
+description gives in its section Resets).
+
+Each other survivor changes only values that no port or register takes, as
+the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - why no port or register shows it
+   * - ``pmon_accum``
+     - ``rtl/pmon_clock_gate.sv`` line 12, ``~rst_n`` stuck at 1 in the
+       gate of ``g_lane[1].u_lane``, so the lane clock never stops
+     - The gate opens for ``op_valid``, ``valid_l1`` or ``valid_l2``, so
+       every edge that loads a valid operation into L1, L2 or L3 passes
+       already. The extra edges load bubbles, which the ungated valid bits
+       keep out of the forwarding compares, the macro writes and the drain
+       tree. Only power changes.
+   * - ``pmon_accum``
+     - ``rtl/pmon_accum_sequencer.sv`` line 34, bit 0 of the reset value of
+       ``counter`` inverted, so the clearing sweep after ``rst_n`` starts
+       at point 1 and lasts 63 cycles
+     - Point 0 keeps its words, and the symbols of the 64th cycle are added
+       instead of dropped. No window closes before the write that sets
+       ``enable``, which the port performs at least 127 ``clk`` cycles after
+       the reset, and that write starts the discarded pair. Its drain clears
+       every point, point 0 included, and no pass uses its output.
+   * - ``pmon_accum``
+     - ``rtl/pmon_accum_lane.sv`` line 144, the reset of ``valid_l1`` of
+       ``g_lane[3].u_lane`` lost
+     - The sequencer presents drain operations throughout a reset, so the
+       bit is high when the reset ends instead of low. The first drain of
+       the sweep then takes its operand from L2, and the lane writes a word
+       with count 1 to point 0 one edge before that drain writes point 0
+       with zero. The sweep's output is suppressed, so the tables and the
+       outputs after the sweep are the same.
+   * - ``pmon_accum``
+     - ``rtl/pmon_regfile_64x64.sv`` line 20, ``ren`` of the word B macro
+       stuck at 1, in ``g_lane[0].u_lane`` and in ``g_lane[3].u_lane`` (two
+       mutants)
+     - The macro also reads in cycles without an operation. Its data then
+       reach L2 only with a bubble, which is never written, forwarded or
+       drained. Every operation is read at the edge that loads it into L1,
+       as before.
+   * - ``pmon``
+     - ``rtl/pmon_ram_256x32.sv`` line 17, ``ce_fall`` of the rate-table
+       macro stuck at 1
+     - The macro reads at every edge. Writes still need ``we_fall``, which
+       only a register write raises. The rate step samples the macro output
+       only in the cycle after each of its two reads, and a register access
+       only in the cycle after its launch, so the extra reads change the
+       output only when nothing samples it.
+   * - ``pmon``
+     - ``rtl/pmon_clock_gate.sv`` line 12, ``~rst_n`` stuck at 1 in the
+       gate of ``u_accum1.u_tree``, so the drain registers of ``u_accum1``
+       load in every cycle
+     - The statistics pipeline uses partition data only from the cycles in
+       which ``u_accum0`` presents a drain point. The two partitions of a
+       polarization drain in step, so the gate of ``u_accum1`` is open in
+       those cycles anyway.
+   * - ``pmon``
+     - ``rtl/pmon_stats.sv`` line 242, ``merge_valid`` stuck at 1 as the
+       condition of the update of ``symbols_x`` (``SYMBOLS_X``)
+     - The register loads only with ``merge_last``, and the merge sets
+       ``merge_last`` only together with ``merge_valid``, from the same
+       incoming valid. The condition is therefore redundant for it.
+   * - ``pmon``
+     - ``rtl/pmon_accum_sequencer.sv`` line 46, ``sweep & ~last`` stuck at 0
+       in ``u_accum1``, so its clearing sweep after ``rst_n`` runs as a
+       drain with outputs and counts the symbols that it drops
+     - The top takes ``drain_valid``, ``drain_point`` and ``drain_done``
+       from ``u_accum0`` and ``u_accum2`` only, because the second partition
+       of each polarization drains in step with the first. The sweep's sums
+       arrive in cycles without a drain point of ``u_accum0``, which the
+       pipeline ignores, and the dropped count of ``u_accum1`` is replaced
+       at the last point of its next drain, before the top samples it with
+       ``drain_done``.
+   * - ``pmon``
+     - ``rtl/pmon_reg_main.sv`` line 193, ``abandoned`` stuck at 0
+     - The flag matters only when ``xreq`` falls and rises again within the
+       three or four ``clk`` cycles of one memory access. A reset of the
+       register side at its minimum length holds ``xreq`` low far longer.

@@ -70,6 +70,10 @@ module pmon_tb;
   localparam int MAIN_RESET_CYCLES = 8;
   localparam real REGISTER_RESET_NS = 40.0;
 
+  // The register side leaves reset at the fourth reg_clk edge after reg_rst_n
+  // is removed and sees xrdy through its synchronizer two edges later.
+  localparam int REGISTER_RELEASE_EDGES = 6;
+
   logic clk;
   logic rst_n;
   logic sym_valid;
@@ -152,10 +156,16 @@ module pmon_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   int register_reset_edges;
+  int register_run_edges;
 
   always @(posedge reg_clk) begin
-    if (!reg_rst_n) register_reset_edges <= register_reset_edges + 1;
-    else register_reset_edges <= 0;
+    if (!reg_rst_n) begin
+      register_reset_edges <= register_reset_edges + 1;
+      register_run_edges <= 0;
+    end else begin
+      register_reset_edges <= 0;
+      register_run_edges <= register_run_edges + 1;
+    end
   end
 
   // reporting
@@ -205,6 +215,8 @@ module pmon_tb;
   longint access_request_cycle;
   longint access_ack_cycle;
   longint access_release_cycle;
+  int access_request_edge;
+  int access_ack_edge;
   int linger_next;
 
   task automatic begin_main_reset(input int length);
@@ -350,6 +362,7 @@ module pmon_tb;
           reg_addr <= access_address;
           reg_wdata <= access_wdata;
           access_request_cycle = cycle;
+          access_request_edge = register_run_edges;
           access_done = 1'b0;
           access_waited = 0;
           access_phase = 1;
@@ -359,6 +372,7 @@ module pmon_tb;
         if (reg_req && reg_ack === 1'b1) begin
           access_data = reg_rdata;
           access_ack_cycle = cycle;
+          access_ack_edge = register_run_edges;
           access_done = 1'b1;
           access_waited = 0;
           access_count++;
@@ -788,6 +802,7 @@ module pmon_tb;
   // fall of reg_ack; a sweep covers all of them and some more
   int transfer_ack;
   int transfer_release;
+  int transfer_edges;
 
   task automatic measure_transfer(output int span);
     logic [31:0] value;
@@ -797,6 +812,7 @@ module pmon_tb;
     check("ID read to time a transfer", value, CHECK_WORD);
     transfer_ack = int'(access_ack_cycle - access_request_cycle);
     transfer_release = int'(access_release_cycle - access_request_cycle);
+    transfer_edges = access_ack_edge - access_request_edge;
     span = transfer_release + 30 > 90 ? transfer_release + 30 : 90;
     $display("%s: a transfer takes %0d clk cycles to reg_ack and %0d to its fall; resets swept over cycles 0 to %0d",
              test_name, transfer_ack, transfer_release, span - 1);
@@ -863,6 +879,7 @@ module pmon_tb;
     access_done = 1'b0;
     access_waited = 0;
     access_request_cycle = cycle;
+    access_request_edge = register_run_edges;
     access_pending = 1'b1;
     access_phase = 1;
     reg_req <= 1'b1;
@@ -871,6 +888,13 @@ module pmon_tb;
     reg_wdata <= data;
     wait (!access_pending);
     read_data = access_data;
+
+    // the register side must not leave reset early
+    if ((kind & RESET_REGISTER) && access_ack_edge - access_request_edge < transfer_edges + REGISTER_RELEASE_EDGES)
+      fail($sformatf("reg_ack %0d reg_clk edges after reg_rst_n ended, an idle transfer takes %0d and the reset adds at least %0d",
+                     access_ack_edge - access_request_edge, transfer_edges, REGISTER_RELEASE_EDGES));
+    if (debug) $display("%s: access after a reset acknowledged %0d reg_clk edges after the request, an idle transfer takes %0d",
+                        test_name, access_ack_edge - access_request_edge, transfer_edges);
     wait_resets();
   endtask
 
@@ -1727,6 +1751,7 @@ module pmon_tb;
     main_reset_time = 0.0;
     register_reset_on = 1'b0;
     register_reset_edges = 0;
+    register_run_edges = 0;
     access_pending = 1'b0;
     access_write = 1'b0;
     access_address = 16'h0;
@@ -1740,6 +1765,9 @@ module pmon_tb;
     access_request_cycle = 0;
     access_ack_cycle = 0;
     access_release_cycle = 0;
+    access_request_edge = 0;
+    access_ack_edge = 0;
+    transfer_edges = 0;
     linger_next = -1;
     rate_armed = 1'b0;
     rate_previous = 1'b0;
