@@ -19,8 +19,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads at the partition pins
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# the clock at the pin as the top's trunk delivers it at SS: its transition,
+# and the falling edge later than the rising one
+set_input_transition -rise 27.0 [get_ports clk]
+set_input_transition -fall 25.0 [get_ports clk]
+set_clock_latency -source -fall 4.0 [get_clocks clk]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -12,13 +12,25 @@ set accum_netlist [setting CLOCK_ACCUM_NETLIST]
 set spef [setting CLOCK_SPEF]
 set accum_spef [setting CLOCK_ACCUM_SPEF]
 set estimate [setting CLOCK_ESTIMATE]
-set accum_lib [setting CLOCK_ACCUM_LIB build/pmon_accum/views/pmon_accum_SS.lib]
+set corner [setting CLOCK_CORNER SS]
+set accum_lib [setting CLOCK_ACCUM_LIB build/pmon_accum/views/pmon_accum_$corner.lib]
 set accum_table [setting CLOCK_ACCUM_TABLE build/clockflat/pmon_accum/clock_table.txt]
-set out_dir [setting CLOCK_OUT build/clockflat/$level]
+set out_dir [setting CLOCK_OUT build/clockflat/$level[expr {$corner eq "SS" ? "" : "_$corner"}]]
 set clock_name [setting CLOCK_NAME clk]
 set sink_limit [setting CLOCK_SINK_LIMIT 600]
 set window_limit [setting CLOCK_WINDOW_LIMIT 100]
 set dry_run [setting CLOCK_NO_SPEF 0]
+set demo_bad [setting CLOCK_DEMO_BAD]
+
+# The clock at every partition pin, as the partition's budget states it: the late transition of
+# each edge and the nominal delay of the falling edge after the rising one, in ps. The partition
+# is closed against the slow corner's figures, which its constraints carry.
+set pin_clock_budget {
+  SS {rise 27.0 fall 25.0 offset 4.0}
+  FF {rise 20.0 fall 19.0 offset 4.0}
+}
+set transition_tolerance [setting CLOCK_PIN_TRANSITION_TOLERANCE 8]
+set offset_tolerance [setting CLOCK_PIN_OFFSET_TOLERANCE 1.5]
 
 set failed 0
 proc verdict {passed text} {
@@ -42,6 +54,15 @@ proc require_file {path what} {
   }
 }
 
+if {$corner ni {SS FF}} {
+  give_up "CLOCK_CORNER must be SS or FF, not '$corner'"
+}
+if {$corner ne "SS" && $level eq "pmon_accum"} {
+  give_up "the partition alone is judged at SS; at FF only the top and flat views measure its pins"
+}
+if {$demo_bad ni {"" pin share}} {
+  give_up "CLOCK_DEMO_BAD must be pin or share, not '$demo_bad'"
+}
 if {$level ni {pmon_accum pmon flat}} {
   give_up "CLOCK_LEVEL must be pmon_accum, pmon (partitions as macros) or flat, not '$level'"
 }
@@ -71,15 +92,15 @@ if {[info commands set_thread_count] ne ""} {
 # the kit's Liberty has output-pin timing groups that OpenSTA warns about
 suppress_msg 1212 1111
 
-# slow corner libraries; the memories have one typical view
+# libraries of one corner; the memories have one typical view
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
 foreach macro {fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32 fakeram7_64x28} {
   read_liberty $lib_dir/$macro.lib
@@ -153,6 +174,23 @@ if {$estimate ne ""} {
   set parasitics "estimated from $estimate"
 }
 
+# A bad input for the checks below: the trunk's inverter in front of u_accum0 made weak, which
+# moves that pin's transition and edges, or one clock leaf inside u_accum0 made slow, which
+# widens that copy's spread.
+if {$demo_bad eq "pin"} {
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_accum0/clk]] -filter "direction == output"]]
+  puts "demo-bad: [get_full_name $leaf] ([get_property $leaf ref_name]) made INVx2_ASAP7_75t_R"
+  replace_cell $leaf INVx2_ASAP7_75t_R
+} elseif {$demo_bad eq "share"} {
+  if {$level ne "flat"} {
+    give_up "CLOCK_DEMO_BAD=share needs the flat view"
+  }
+  set register [lindex [get_cells -hierarchical -filter "ref_name =~ DFFL*" u_accum0/*] 0]
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $register -filter "is_clock == 1"]] -filter "direction == output"]]
+  puts "demo-bad: [get_full_name $leaf] ([get_property $leaf ref_name]) made BUFx2_ASAP7_75t_L"
+  replace_cell $leaf BUFx2_ASAP7_75t_L
+}
+
 set clock [sta::find_clock $clock_name]
 if {$clock eq "NULL" || $clock eq ""} {
   give_up "no clock $clock_name in the constraints"
@@ -160,7 +198,7 @@ if {$clock eq "NULL" || $clock eq ""} {
 if {![$clock is_propagated]} {
   give_up "$clock_name is not a propagated clock"
 }
-puts "clock report: $level, $clock_name at SS, parasitics $parasitics"
+puts "clock report: $level, $clock_name at $corner, parasitics $parasitics"
 worst_slack -max
 
 # Every net of the clock network must be in a SPEF. The tree's dummy loads drive no net and
@@ -321,11 +359,13 @@ proc first_load {net} {
   return $best
 }
 
+set pin_objects {}
 if {$level eq "pmon"} {
   foreach copy $copies {
     set insertion [pin_insertion [get_pins $copy/clk] rise]
     if {[llength $insertion]} {
       dict set partition_pins $copy $insertion
+      dict set pin_objects $copy [get_pins $copy/clk]
     }
   }
 } elseif {$level eq "flat"} {
@@ -333,6 +373,7 @@ if {$level eq "pmon"} {
     set load [first_load [get_nets -quiet $copy/clk]]
     if {[llength $load]} {
       dict set partition_pins $copy [lrange $load 1 3]
+      dict set pin_objects $copy [get_pins [lindex $load 0]]
     }
   }
 } else {
@@ -355,6 +396,48 @@ if {[llength $unclocked]} {
 }
 foreach copy $copies {
   verdict [dict exists $partition_pins $copy] "$copy: clock pin reached by $clock_name"
+}
+
+# {rise fall offset}: the late transition of each edge at a pin and the nominal delay of its
+# falling edge after its rising one
+proc pin_clock {pin} {
+  set rise [pin_insertion $pin rise]
+  set fall [pin_insertion $pin fall]
+  if {![llength $rise] || ![llength $fall]} {
+    return {}
+  }
+  return [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] [expr {[lindex $fall 1] - [lindex $rise 1]}]]
+}
+
+# The clock at each partition pin against the partition's budget. Flat, the pin is hierarchical
+# and its first load stands for it, a few microns of wire inside the partition.
+set budget [dict get $pin_clock_budget $corner]
+dict for {copy pin} $pin_objects {
+  set measured [pin_clock $pin]
+  if {![llength $measured]} {
+    verdict 0 "$copy clk pin: no rising or no falling arrival at $corner"
+    continue
+  }
+  lassign $measured rise fall offset
+  set inside [expr {abs($rise - [dict get $budget rise]) <= $transition_tolerance && \
+    abs($fall - [dict get $budget fall]) <= $transition_tolerance}]
+  verdict $inside [format "%s clk pin transition at %s: rise %.1f ps, fall %.1f ps against %.1f and %.1f +-%g ps (%s)" \
+    $copy $corner $rise $fall [dict get $budget rise] [dict get $budget fall] $transition_tolerance [get_full_name $pin]]
+  verdict [expr {abs($offset - [dict get $budget offset]) <= $offset_tolerance}] \
+    [format "%s clk pin falling edge at %s: %.1f ps after the rising one against %.1f +-%g ps" \
+    $copy $corner $offset [dict get $budget offset] $offset_tolerance]
+}
+if {$level eq "pmon_accum"} {
+  set measured [pin_clock [sta::get_port_pin_error port [get_ports clk]]]
+  if {[llength $measured]} {
+    puts [format "note: the constraints give the clk pin at %s a transition of %.1f ps rising and %.1f ps falling, and the falling edge %.1f ps after the rising one" \
+      $corner {*}$measured]
+  }
+}
+if {$corner ne "SS"} {
+  puts "note: at $corner only the clock at the partition pins is judged; the window, the cap and the shares are judged at SS"
+  puts "clock report: [expr {$failed ? "FAIL" : "PASS"}], $level at $corner"
+  exit $failed
 }
 
 # registers that the given pins feed, and registers that drive the other given pins
@@ -456,18 +539,6 @@ proc spread_verdict {label figures limit} {
     $label [expr {$high - $low}] $low $high $limit]
 }
 
-# At the top and flat the partition's share is reported, not judged: the share is held on the
-# partition's own database, and there the window and the partition pins decide.
-proc spread_budget {label figures limit} {
-  lassign $figures count early low mean high late
-  if {!$count} {
-    verdict 0 "$label: no sinks"
-    return
-  }
-  puts [format "budget %s: nominal spread %.1f ps (%.1f to %.1f) against %g ps, %s" $label [expr {$high - $low}] \
-    $low $high $limit [expr {$high - $low <= $limit ? "inside" : "outside"}]]
-}
-
 proc mean_verdict {label figures tolerance} {
   lassign $figures count early low mean high late
   if {!$count} {
@@ -542,7 +613,7 @@ if {$level eq "pmon_accum"} {
       add_row group $copy/sinks [statistics [records_of $copy_sinks]]
       add_row group $copy/boundary_registers [statistics [records_of $copy_boundary]]
       add_row group $copy/sinks_from_pin [statistics [shifted [records_of $copy_sinks] $pin]]
-      spread_budget "$copy sinks from its clk pin" [statistics [shifted [records_of $copy_sinks] $pin]] [setting CLOCK_SPREAD_LIMIT 25]
+      spread_verdict "$copy sinks from its clk pin" [statistics [shifted [records_of $copy_sinks] $pin]] [setting CLOCK_SPREAD_LIMIT 25]
       mean_verdict "$copy boundary registers" [statistics [shifted [records_of $copy_boundary] $pin]] [setting CLOCK_BOUNDARY_LIMIT 10]
       foreach sink [lsort -index 0 [lsearch -all -inline -index 2 $copy_sinks macro]] {
         add_row macro [lindex $sink 0] [statistics [list [lrange $sink 4 6]]]
@@ -575,7 +646,7 @@ if {$level eq "pmon_accum"} {
           if {[lindex $figures end] > $sink_limit} {
             incr partition_over
           }
-          spread_budget "$copy sinks from its clk pin" $from_pin [setting CLOCK_SPREAD_LIMIT 25]
+          spread_verdict "$copy sinks from its clk pin" $from_pin [setting CLOCK_SPREAD_LIMIT 25]
         } elseif {$name eq "boundary_registers"} {
           mean_verdict "$copy boundary registers" $from_pin [setting CLOCK_BOUNDARY_LIMIT 10]
         }
@@ -633,7 +704,7 @@ add_row earliest $earliest_name [list 1 $earliest_time - - - -]
 
 # the table, also printed a line at a time, and the list of sinks
 file mkdir $out_dir
-set lines [list "# $level, $clock_name at SS, parasitics $parasitics" \
+set lines [list "# $level, $clock_name at $corner, parasitics $parasitics" \
   "# insertion delay in ps from the clock edge at the level's clk port; min, mean and max are nominal" \
   [format "%-8s %-56s %6s %9s %8s %8s %8s %9s" kind name sinks early_min min mean max late_max]]
 foreach row $rows {
@@ -663,7 +734,7 @@ proc skew_line {kind name records} {
   return [format "%-9s %-56s %6d %9.1f %8.1f %9.1f %8s %8.1f" $kind $name [llength $records] $early $nominal $late $within $domain]
 }
 if {$level eq "flat"} {
-  set skew_lines [list "# $level, $clock_name at SS, parasitics $parasitics" \
+  set skew_lines [list "# $level, $clock_name at $corner, parasitics $parasitics" \
     "# insertion delay in ps from the clock edge at the clk port; skew with OCV, the latest late less the earliest early arrival, within the row's own sinks and against every sink of $clock_name" \
     [format "%-9s %-56s %6s %9s %8s %9s %8s %8s" kind name sinks early_min mean late_max within domain]]
   foreach copy $copies {

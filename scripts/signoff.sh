@@ -61,6 +61,12 @@ checks_lane() {
   step clock-flat env CLOCK_LEVEL=flat CLOCK_NETLIST=$top/pmon.v CLOCK_SPEF=$top/pmon.spef \
     CLOCK_ACCUM_NETLIST=$accum/pmon_accum.v CLOCK_ACCUM_SPEF=$accum/pmon_accum.spef sta -no_splash -exit scripts/clock_report.tcl
 
+  # the clock at the partition pins at the fast corner
+  step clock-pmon-ff env CLOCK_LEVEL=pmon CLOCK_CORNER=FF CLOCK_DB=$top/pmon.odb CLOCK_SPEF=$top/pmon.spef \
+    openroad -no_init -no_splash -exit scripts/clock_report.tcl
+  step clock-flat-ff env CLOCK_LEVEL=flat CLOCK_CORNER=FF CLOCK_NETLIST=$top/pmon.v CLOCK_SPEF=$top/pmon.spef \
+    CLOCK_ACCUM_NETLIST=$accum/pmon_accum.v CLOCK_ACCUM_SPEF=$accum/pmon_accum.spef sta -no_splash -exit scripts/clock_report.tcl
+
   step flat-timing python3 scripts/flat_timing.py --top-netlist $top/pmon.v --accum-netlist $accum/pmon_accum.v \
     --top-spef $top/pmon.spef --accum-spef $accum/pmon_accum.spef --threads 2
 
@@ -77,7 +83,7 @@ checks_lane() {
   step bench-final python3 scripts/netlist_bench.py --view final --top-netlist $top/pmon.v \
     --partition-netlist $accum/pmon_accum.v --seeds 1 2 3 --jobs 2 --build build/netlist_bench
 }
-steps+=(floorplan-pmon_accum floorplan-pmon clock-pmon_accum clock-pmon clock-flat flat-timing)
+steps+=(floorplan-pmon_accum floorplan-pmon clock-pmon_accum clock-pmon clock-flat clock-pmon-ff clock-flat-ff flat-timing)
 steps+=(scan-pmon_accum scan-pmon xcheck bench-synth bench-final)
 
 signoff_lane > "$out/lane-signoff.log" 2>&1 &

@@ -18,10 +18,14 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_S
   -sink_clustering_enable
 attach_macro_clocks $macro_clock_pins clk
 
-# bring the mean insertion delay at the slow corner to the partition's budget by delay at the root
+# Bring the mean insertion delay at the slow corner to the partition's budget by delay at the
+# root. The budget of 160 ps counted from the input of a BUFx4 driving cell, which took 27 ps
+# before the pin; the constraints now give the clock at the pin itself.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-pad_clock_root clk 160.0 BUFx4_ASAP7_75t_L
+split_edge_leaves
+estimate_parasitics -placement
+pad_clock_root clk 133.0 BUFx4_ASAP7_75t_L
 repair_clock_nets
 estimate_parasitics -placement
 detailed_placement
@@ -29,7 +33,10 @@ estimate_parasitics -placement
 balance_clock_tree
 detailed_placement
 estimate_parasitics -placement
-set clock_balance_insert 0
+
+# The parasitics of the whole design, estimated again after legalization, put a few twins of the
+# falling-edge branch well before the target, so this pass may still put a delay buffer in front
+# of a leaf that no size slows enough.
 rebalance_clock_leaves $clock_balance_target
 detailed_placement
 estimate_parasitics -placement

@@ -452,6 +452,96 @@ proc balance_clock_leaves {target tolerance {rounds 3} {depth 1}} {
   return [expr {$high - $low}]
 }
 
+# The tree builder clusters registers by place alone, so many leaves drive rising- and
+# falling-edge registers together. Every buffer of the tree falls more slowly than it rises, so
+# the falling edge reaches those leaves several ps after the rising one, and no choice of the
+# leaf's cell brings both to the target. Each such leaf gets a twin of its own cell beside it,
+# which takes over the falling-edge registers. The twins hang on a branch of their own, one buffer
+# below the top of the tree, so that they start early and balancing only has to slow them.
+proc split_edge_leaves {} {
+  set block [ord::get_db_block]
+  set twins {}
+  set count 0
+  dict for {driver pins} [clock_leaves 1] {
+    set falling {}
+    set rising 0
+    foreach pin $pins {
+      if {[regexp {^(SDFL|DFFL)} [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+        lappend falling $pin
+      } else {
+        incr rising
+      }
+    }
+    if {![llength $falling] || !$rising} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells $driver]]
+    if {[is_clock_gate $inst]} {
+      puts "clock: $driver drives registers of both edges but is a clock gate, so it stays as it is"
+      continue
+    }
+
+    # the net at the top of the leaf's buffers: the port's net or a clock gate's output
+    set top [[$inst findITerm A] getNet]
+    while {1} {
+      set output [$top getFirstOutput]
+      if {$output == "NULL"} {
+        break
+      }
+      set upstream [$output getInst]
+      if {[is_clock_gate $upstream] || [$upstream findITerm A] == "NULL"} {
+        break
+      }
+      set top [[$upstream findITerm A] getNet]
+    }
+
+    while {[$block findInst clock_fall_leaf_$count] != "NULL"} {
+      incr count
+    }
+    set name clock_fall_leaf_$count
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$twin findITerm Y] connect $net
+    foreach pin $falling {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    dict lappend twins [$top getName] $twin
+    incr count
+  }
+
+  # one branch buffer for the twins under each top net, at their centre
+  set branches 0
+  dict for {top group} $twins {
+    while {[$block findInst clock_fall_branch_$branches] != "NULL"} {
+      incr branches
+    }
+    set name clock_fall_branch_$branches
+    set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$branch findITerm A] connect [$block findNet $top]
+    [$branch findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach twin $group {
+      [$twin findITerm A] connect $net
+      lassign [$twin getLocation] twin_x twin_y
+      incr x $twin_x
+      incr y $twin_y
+    }
+    $branch setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $branch setPlacementStatus PLACED
+    incr branches
+  }
+  puts "clock: $count leaves split by edge, the falling-edge twins on $branches branches of their own"
+}
+
 # the given share of the sinks arrive no later than this, at the slow corner, late
 proc sink_arrival_quantile {share} {
   set sorted [lsort -real [dict values [clock_sink_arrivals]]]

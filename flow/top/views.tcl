@@ -10,13 +10,15 @@ read_corner_libraries $corner
 read_db $final_dir/pmon_accum.odb
 
 # write_timing_model counts a driving cell on the clock port into every arc, so the views are
-# written from a copy of the partition's constraints without set_driving_cell
+# written from a copy of the partition's constraints without set_driving_cell. The source
+# latency that describes the trunk's late falling edge is left out too, because at the top the
+# trunk itself brings it to the pin.
 set source [open $final_dir/pmon_accum.sdc]
 set text [regsub -all {\\\n} [read $source] " "]
 close $source
 set kept {}
 foreach line [split $text "\n"] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_clock_latency\s+-source)\M} $line]} {
     lappend kept $line
   }
 }
