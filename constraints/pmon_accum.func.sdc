@@ -22,10 +22,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
-# the clock at the pin as the top's trunk delivers it at SS: its transition,
-# and the falling edge later than the rising one
-set_input_transition -rise 27.0 [get_ports clk]
-set_input_transition -fall 25.0 [get_ports clk]
+# The clock at the pin as the top's trunk brings it: a BUFx8 of the super-low
+# threshold voltage gives the trunk's transition at SS (27 ps rising, 25 ps
+# falling), and the falling edge comes 4 ps after the rising one.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports clk]
 set_clock_latency -source -fall 4.0 [get_clocks clk]
 
 source /opt/signoff/sdc.tcl

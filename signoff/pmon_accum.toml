@@ -14,12 +14,55 @@ sdc = ["constraints/pmon_accum.func.sdc"]
 name = "shift"
 sdc = ["constraints/pmon_accum.shift.sdc"]
 
-# budgets against the top's hop and return registers
+# budgets against the top's hop and return registers; the inputs are driven by
+# the top's registers, and the clock pin by its trunk of inverters of 8 to 13
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.05, 0.5]
+output_ns = [0.05, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.05, 0.5]
+output_ns = [0.05, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.05, 0.5]
+output_ns = [0.05, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.05, 0.5]
+output_ns = [0.05, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "sym_*"
+input_ns = [0.05, 0.5]
+output_ns = [0.05, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.05, 0.5]
+output_ns = [0.05, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_ns = [0.05, 0.5]
 output_ns = [0.05, 0.5]
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx8_ASAP7_75t_SL"
 load_ff = 10
 
 [[macro]]

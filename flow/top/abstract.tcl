@@ -9,14 +9,15 @@ read_corner_libraries $corner
 read_db $::env(ACCUM_ODB)
 
 # write_timing_model counts a driving cell on the clock port into every arc, so the views are
-# written from a copy of the partition's constraints without set_driving_cell
+# written from a copy of the partition's constraints without set_driving_cell, and without the
+# source latency of the falling edge, which the top's trunk brings to the pin itself
 set source [open $::env(ACCUM_SDC)]
 set text [regsub -all {\\\n} [read $source] " "]
 close $source
 set kept {}
 set dropped 0
 foreach line [split $text "\n"] {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
+  if {[regexp {^\s*(set_driving_cell|set_clock_latency\s+-source)\M} $line]} {
     incr dropped
   } else {
     lappend kept $line
