@@ -538,13 +538,188 @@ is kept in the repository.
    * - SDC
      - ``pmon.func.sdc``, ``pmon.shift.sdc``
      - ``pmon_accum.func.sdc``, ``pmon_accum.shift.sdc``
-     - The constraints as the flow used them. The port delays are set
-       through the sign-off command's procedure ``at_mean_arrival``, which
-       measures the mean clock arrival at the port registers on the layout.
+     - The flow's constraints written out in plain SDC, each port delay
+       counted from a named register clock pin (section Hand-off
+       constraints).
 
 The partition's clock tree paths, port figures and drop share are given in
 the partition budgets, from run accum-eco-5. This document gives no figure
 read from the top's own LEF or Liberty views.
+
+Hand-off constraints
+--------------------
+
+The hand-off folder holds one constraints file for each level and mode
+(``pmon.func.sdc``, ``pmon.shift.sdc``, ``pmon_accum.func.sdc`` and
+``pmon_accum.shift.sdc``) in plain SDC, without variables, loops,
+procedures or ``source``. ``flow/handoff/sdc.tcl`` writes them with
+OpenSTA's ``write_sdc`` from the flow's own constraints, read on the
+level's final netlist and SPEF with SS and FF loaded together. They contain
+the same clocks, uncertainties, derates, case analysis, exceptions, driving
+cells and loads, and their first lines name the script and the source file.
+
+The flow counts every port budget from the mean clock arrival at the
+level's registers, and the sign-off command's helper turns that mean into
+the register clock pin nearest to it. In the hand-off files every input
+and output delay keeps that pin as ``-reference_pin``, written out by name.
+A timer that reads them counts each budget from the arrival that it
+computes at that pin itself, at each of its corners. A fixed number would
+be right at one corner only. At the top the mean arrival of ``clk`` is
+318.3 ps at SS and 214.2 ps at FF (sign-off of run clean-1), so a number
+taken at SS would leave the hold checks of the symbol bus about 104 ps
+optimistic at FF.
+
+The chip times a level on its own by reading, for each corner, the kit's
+Liberty, the memories' Liberty and at the top the partition's view of that
+corner (``pmon_accum_SS.lib``, ``pmon_accum_FF.lib``), then the level's
+netlist, its SPEF and the SDC of the mode. Both corners may be loaded in
+one session. The files set every clock propagated and serve the routed
+block with its clock tree. The top's reference pins belong to the top's own
+registers and resolve in the same way when the partitions are linked flat
+from ``pmon.v``.
+
+.. list-table:: Reference pins of the port delays (build of commit 7534cb7)
+   :header-rows: 1
+
+   * - level and mode
+     - register clock pin
+     - arrival at SS
+     - mean at SS
+     - arrival at FF
+     - mean at FF
+   * - ``pmon_accum`` ``func``
+     - ``g_lane[2].u_lane.u_word_b.wdata[25]$_SDFF_NP0_/CLK``
+     - 181.3 ps
+     - 181.1 ps
+     - 111.3 ps
+     - 111.6 ps
+   * - ``pmon_accum`` ``shift``
+     - ``g_lane[3].u_lane.u_word_a.wdata[14]$_SDFF_NP0_/CLK``
+     - 182.4 ps
+     - 182.2 ps
+     - 115.0 ps
+     - 115.0 ps
+   * - ``pmon`` ``func``, ``clk``
+     - ``main_rst_n$_DFF_P_/CLK``
+     - 318.2 ps
+     - 318.2 ps
+     - 214.2 ps
+     - 214.2 ps
+   * - ``pmon`` ``shift``, ``clk``
+     - ``drain_count[58]$_SDFF_PN0_/CLK``
+     - 316.8 ps
+     - 316.9 ps
+     - 212.7 ps
+     - 212.6 ps
+   * - ``pmon``, both modes, ``reg_clk``
+     - ``reg_rdata[12]$_SDFFE_PN0P_/CLK``
+     - 88.7 ps
+     - 88.8 ps
+     - 57.7 ps
+     - 57.6 ps
+
+The helper picks a different register with SS alone, with FF alone and with
+both corners loaded, because no register lies exactly at the mean at both
+corners. The files take the pin chosen with both corners, as the flow's own
+sessions load them. The sign-off command times one corner a session and
+counts from the register nearest the mean of that corner. Its port figures
+can therefore differ from those of the hand-off files by the written pin's
+distance from the mean, at most 0.31 ps on this build.
+
+``make handoff`` checks the written files with
+``scripts/check_handoff_sdc.py``. It reads only the hand-off views and the
+kit's Liberty, with SS and FF loaded together and the partitions as their
+views at the top, and times each level and mode twice in OpenSTA, with the
+flow's constraints through the helper and with the written ones. Every port,
+every port group and the level as a whole must give the same worst setup
+and hold slack at both corners, to 0.1 ps. The check fails on a difference,
+on a port of a group without a ``-min`` and a ``-max`` delay, on a delay
+without a reference pin, on a line that is not plain SDC and on a missing
+view. On the final databases of both levels from the build of commit
+7534cb7 (``/var/cache/frydek-pmon/base-build``) both sets of constraints
+give the figures below, identical in every row and at every port. The
+rows ``every endpoint`` give the level as a whole.
+
+.. csv-table:: Worst slack of the partition's port groups in ps, flow and hand-off constraints alike
+   :header: "mode", "group", "setup at SS", "hold at SS", "setup at FF", "hold at FF"
+
+   ``func``, hop inputs, 217.5, 38.7, 324.7, 27.9
+   ``func``, drain outputs, 296.9, 145.4, 384.7, 93.5
+   ``func``, scan, 289.9, 30.9, 373.0, 22.4
+   ``func``, every endpoint, 8.0, 29.4, 206.8, 8.4
+   ``shift``, hop inputs, 9215.8, 39.2, 9320.3, 30.9
+   ``shift``, drain outputs, 9305.5, 153.9, 9389.1, 99.4
+   ``shift``, scan, 9289.6, 31.5, 9377.7, 25.5
+   ``shift``, every endpoint, 4508.2, 31.1, 4706.8, 8.4
+
+.. csv-table:: Worst slack of the top's port groups in ps, flow and hand-off constraints alike
+   :header: "mode", "group", "setup at SS", "hold at SS", "setup at FF", "hold at FF"
+
+   ``func``, symbol bus, 182.9, 50.8, 334.4, 12.2
+   ``func``, rates, 163.4, 140.4, 292.1, 70.2
+   ``func``, register port, 5008.8, 46.2, 5233.4, 12.4
+   ``func``, scan, 95.1, 15.3, 267.1, 9.3
+   ``func``, every endpoint, 7.6, 15.3, 213.1, 3.2
+   ``shift``, symbol bus, 9184.1, 49.1, 9336.0, 10.7
+   ``shift``, rates, 9185.4, 183.0, 9309.1, 85.0
+   ``shift``, register port, 5008.8, 46.2, 5233.4, 12.4
+   ``shift``, scan, 9092.8, 22.9, 9265.5, 14.5
+   ``shift``, every endpoint, 695.4, 16.3, 864.5, 5.5
+
+Netlists with supplies
+----------------------
+
+``make handoff`` also writes a netlist of each level with its supplies,
+``pmon_accum.pg.v`` and ``pmon.pg.v``, beside the plain netlists. They are
+meant for chip LVS against the GDS. OpenROAD writes each one from the
+level's final database with ``write_verilog -include_pwr_gnd``
+(``flow/handoff/supply_netlist.tcl``). ``VDD`` and ``VSS`` are inout ports
+of every module and are connected to every instance: the standard cells,
+the taps and fillers, the memories and the four partition copies. Apart
+from the supplies, the instances and their connections are those of the
+plain netlist. Like ``pmon.v``, ``pmon.pg.v`` contains the partition's
+module ahead of the top's.
+
+``scripts/check_supply_netlist.py`` runs in ``make handoff`` and reads both
+levels. It fails unless every supply pin that the LEF gives an instance's
+master is on ``VDD`` or ``VSS``, the instances and signal connections are
+the same as in the plain netlist, and the ports of each level match the
+pins of its LEF (``pmon_accum.lef`` for the partition, ``pmon.lef`` for the
+top) in name and direction. A statement that it cannot parse also fails
+it.
+
+.. list-table:: Instances on both supplies, and port bits with ``VDD`` and ``VSS`` (build of commit 7534cb7)
+   :header-rows: 1
+
+   * - module
+     - standard cells
+     - taps
+     - fillers
+     - memories
+     - partitions
+     - port bits
+   * - ``pmon_accum``
+     - 18,826
+     - 1,346
+     - 90,157
+     - 8
+     - 0
+     - 282
+   * - ``pmon``
+     - 55,958
+     - 1,999
+     - 213,085
+     - 3
+     - 4
+     - 605
+
+The row of ``pmon`` counts the top's own instances, with the four
+partition copies among them.
+
+Power-aware simulation is not supported. The simulation models of the kit's
+cells and of the memories have no supply ports, and no power intent file is
+handed over, so a simulator cannot give the supplies a meaning. Gate-level
+simulation and timing use the plain netlists.
 
 Open items
 ----------

@@ -14,7 +14,7 @@ HANDOFF_ACCUM_FINAL ?= $(ACCUM)/final
 HANDOFF_ACCUM_VIEWS ?= $(ACCUM_VIEWS)
 
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP_FINAL)/,pmon.odb pmon.gds pmon.v pmon.spef pmon.sdc)
-HANDOFF_ACCUM_FILES := $(addprefix $(HANDOFF_ACCUM_FINAL)/,pmon_accum.gds pmon_accum.v pmon_accum.spef pmon_accum.sdc) \
+HANDOFF_ACCUM_FILES := $(addprefix $(HANDOFF_ACCUM_FINAL)/,pmon_accum.odb pmon_accum.gds pmon_accum.v pmon_accum.spef pmon_accum.sdc) \
   $(addprefix $(HANDOFF_ACCUM_VIEWS)/,pmon_accum.lef pmon_accum_SS.lib pmon_accum_FF.lib)
 
 ifeq ($(origin HANDOFF_TOP_FINAL)$(origin HANDOFF_ACCUM_FINAL)$(origin HANDOFF_ACCUM_VIEWS),filefilefile)
@@ -43,11 +43,9 @@ $(HANDOFF_ACCUM_STAMP): | $(HANDOFF_ACCUM_BUILT)
 	cmp $(HANDOFF_ACCUM_FINAL)/pmon_accum.sdc constraints/pmon_accum.func.sdc
 	cp $(addprefix $(HANDOFF_ACCUM_FINAL)/,pmon_accum.gds pmon_accum.v pmon_accum.spef) $(HANDOFF)/pmon_accum/
 	cp $(addprefix $(HANDOFF_ACCUM_VIEWS)/,pmon_accum.lef pmon_accum_SS.lib pmon_accum_FF.lib) $(HANDOFF)/pmon_accum/
-	cp constraints/pmon_accum.func.sdc constraints/pmon_accum.shift.sdc $(HANDOFF)/pmon_accum/
 	@touch $@
 
-# top: the assembled GDS, one netlist with the partition's module, the SPEF of both levels and
-# the constraints of both modes
+# top: the assembled GDS, one netlist with the partition's module and the SPEF of both levels
 HANDOFF_TOP_KEY := $(call key,flow/handoff.mk constraints/pmon.func.sdc constraints/pmon.shift.sdc,$(HANDOFF_TOP_SOURCE))
 HANDOFF_TOP_STAMP := $(HANDOFF)/stamps/pmon.$(HANDOFF_TOP_KEY)
 $(HANDOFF_TOP_STAMP): | $(HANDOFF_TOP_BUILT)
@@ -57,8 +55,30 @@ $(HANDOFF_TOP_STAMP): | $(HANDOFF_TOP_BUILT)
 	cmp $(HANDOFF_TOP_FINAL)/pmon.sdc constraints/pmon.func.sdc
 	cp $(addprefix $(HANDOFF_TOP_FINAL)/,pmon.gds pmon.spef) $(HANDOFF_ACCUM_FINAL)/pmon_accum.spef $(HANDOFF)/pmon/
 	cat $(HANDOFF_ACCUM_FINAL)/pmon_accum.v $(HANDOFF_TOP_FINAL)/pmon.v > $(HANDOFF)/pmon/pmon.v
-	cp constraints/pmon.func.sdc constraints/pmon.shift.sdc $(HANDOFF)/pmon/
 	@touch $@
+
+# Constraints of both modes in plain SDC, written from the flow's own on the final netlist and
+# SPEF with SS and FF loaded together. The flow's files source the sign-off helper, so they stay
+# out of the hand-off folder.
+define handoff_sdc
+HANDOFF_SDC_$(1)_KEY := $$(call key,flow/handoff/libraries.tcl flow/handoff/sdc.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc,$(2) $$(HANDOFF_TOOLS))
+HANDOFF_SDC_$(1)_STAMP := $(HANDOFF)/stamps/$(1)_sdc.$$(HANDOFF_SDC_$(1)_KEY)
+$$(HANDOFF_SDC_$(1)_STAMP): | $(3)
+	@mkdir -p $(HANDOFF)/stamps $(HANDOFF)/logs $(HANDOFF)/$(1)
+	@rm -f $(HANDOFF)/stamps/$(1)_sdc.*
+	@echo "handoff $(1) sdc"
+	for mode in func shift; do \
+	  $(HANDOFF_ENV) LEVEL=$(1) MODE=$$$$mode NETLIST=$(4)/$(1).v SPEF=$(4)/$(1).spef \
+	    ACCUM_LIB_DIR=$(HANDOFF_ACCUM_VIEWS) SDC_OUT=$(HANDOFF)/$(1)/$(1).$$$$mode.sdc \
+	    $(STA) -no_splash -exit flow/handoff/sdc.tcl > $(HANDOFF)/logs/sdc_$(1)_$$$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/sdc_$(1)_$$$$mode.log; exit 1; }; \
+	  grep '^handoff sdc:' $(HANDOFF)/logs/sdc_$(1)_$$$$mode.log; \
+	done
+	@touch $$@
+endef
+
+$(eval $(call handoff_sdc,pmon_accum,$(HANDOFF_ACCUM_SOURCE),$(HANDOFF_ACCUM_BUILT),$(HANDOFF_ACCUM_FINAL)))
+$(eval $(call handoff_sdc,pmon,$(HANDOFF_TOP_SOURCE),$(HANDOFF_TOP_BUILT),$(HANDOFF_TOP_FINAL)))
 
 # abstract of the top from its routed database
 HANDOFF_LEF_KEY := $(call key,flow/handoff/lef.tcl,$(HANDOFF_TOP_SOURCE))
@@ -90,7 +110,8 @@ $(eval $(call handoff_liberty,SS))
 $(eval $(call handoff_liberty,FF))
 
 # every view read back by a tool that rejects a bad one
-HANDOFF_VIEW_STAMPS := $(HANDOFF_ACCUM_STAMP) $(HANDOFF_TOP_STAMP) $(HANDOFF_LEF_STAMP) $(HANDOFF_LIB_SS_STAMP) $(HANDOFF_LIB_FF_STAMP)
+HANDOFF_VIEW_STAMPS := $(HANDOFF_ACCUM_STAMP) $(HANDOFF_TOP_STAMP) $(HANDOFF_LEF_STAMP) $(HANDOFF_LIB_SS_STAMP) $(HANDOFF_LIB_FF_STAMP) \
+  $(HANDOFF_SDC_pmon_accum_STAMP) $(HANDOFF_SDC_pmon_STAMP)
 HANDOFF_CHECK_KEY := $(call key,scripts/check_handoff.py flow/handoff/libraries.tcl flow/handoff/check_views.tcl flow/handoff/check_netlist.tcl,$(notdir $(HANDOFF_VIEW_STAMPS)) $(HANDOFF_TOOLS))
 HANDOFF_CHECK_STAMP := $(HANDOFF)/stamps/check.$(HANDOFF_CHECK_KEY)
 $(HANDOFF_CHECK_STAMP): | $(HANDOFF_VIEW_STAMPS)
@@ -102,10 +123,62 @@ $(HANDOFF_CHECK_STAMP): | $(HANDOFF_VIEW_STAMPS)
 	@tail -1 $(HANDOFF)/logs/check.log
 	@touch $@
 
+# port group slack of the hand-off constraints against the flow's, both on the hand-off views
+HANDOFF_SDC_CHECK_KEY := $(call key,scripts/check_handoff_sdc.py flow/handoff/libraries.tcl flow/handoff/port_slack.tcl $(wildcard constraints/*.sdc),$(notdir $(HANDOFF_VIEW_STAMPS)) $(HANDOFF_TOOLS))
+HANDOFF_SDC_CHECK_STAMP := $(HANDOFF)/stamps/check_sdc.$(HANDOFF_SDC_CHECK_KEY)
+$(HANDOFF_SDC_CHECK_STAMP): | $(HANDOFF_VIEW_STAMPS)
+	@mkdir -p $(HANDOFF)/stamps $(HANDOFF)/logs
+	@rm -f $(HANDOFF)/stamps/check_sdc.*
+	@echo "handoff sdc check"
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_handoff_sdc.py --dir $(HANDOFF) --threads $(HANDOFF_THREADS) \
+	  --work $(HANDOFF)/work/check_sdc > $(HANDOFF)/logs/check_sdc.log 2>&1 || { tail -50 $(HANDOFF)/logs/check_sdc.log; exit 1; }
+	@sed -n '/^port group slack/,$$p' $(HANDOFF)/logs/check_sdc.log
+	@touch $@
+
+# netlists with supplies for chip LVS, written from the final databases
+HANDOFF_PG_ACCUM_KEY := $(call key,flow/handoff/supply_netlist.tcl,$(HANDOFF_ACCUM_SOURCE))
+HANDOFF_PG_ACCUM_STAMP := $(HANDOFF)/stamps/pmon_accum_pg.$(HANDOFF_PG_ACCUM_KEY)
+$(HANDOFF_PG_ACCUM_STAMP): | $(HANDOFF_ACCUM_BUILT)
+	@mkdir -p $(HANDOFF)/stamps $(HANDOFF)/logs
+	@rm -f $(HANDOFF)/stamps/pmon_accum_pg.*
+	@echo "handoff pmon_accum supply netlist"
+	$(HANDOFF_ENV) LEVEL=pmon_accum DATABASE=$(HANDOFF_ACCUM_FINAL)/pmon_accum.odb NETLIST=$(HANDOFF)/pmon_accum/pmon_accum.pg.v \
+	  $(OPENROAD) -no_init -no_splash -exit flow/handoff/supply_netlist.tcl \
+	  > $(HANDOFF)/logs/supply_netlist_pmon_accum.log 2>&1 || { tail -20 $(HANDOFF)/logs/supply_netlist_pmon_accum.log; exit 1; }
+	@grep -q '^handoff: pmon_accum.pg.v written' $(HANDOFF)/logs/supply_netlist_pmon_accum.log
+	@touch $@
+
+# the top's file holds the partition's module first, like the plain netlist
+HANDOFF_PG_TOP_KEY := $(call key,flow/handoff/supply_netlist.tcl,$(HANDOFF_TOP_SOURCE) $(HANDOFF_PG_ACCUM_KEY))
+HANDOFF_PG_TOP_STAMP := $(HANDOFF)/stamps/pmon_pg.$(HANDOFF_PG_TOP_KEY)
+$(HANDOFF_PG_TOP_STAMP): | $(HANDOFF_TOP_BUILT) $(HANDOFF_PG_ACCUM_STAMP)
+	@mkdir -p $(HANDOFF)/stamps $(HANDOFF)/logs
+	@rm -f $(HANDOFF)/stamps/pmon_pg.*
+	@echo "handoff pmon supply netlist"
+	$(HANDOFF_ENV) LEVEL=pmon DATABASE=$(HANDOFF_TOP_FINAL)/pmon.odb NETLIST=$(HANDOFF)/pmon/pmon.pg.v \
+	  PARTITION_NETLIST=$(HANDOFF)/pmon_accum/pmon_accum.pg.v \
+	  $(OPENROAD) -no_init -no_splash -exit flow/handoff/supply_netlist.tcl \
+	  > $(HANDOFF)/logs/supply_netlist_pmon.log 2>&1 || { tail -20 $(HANDOFF)/logs/supply_netlist_pmon.log; exit 1; }
+	@grep -q '^handoff: pmon.pg.v written' $(HANDOFF)/logs/supply_netlist_pmon.log
+	@touch $@
+
+# a supply on every instance, and ports that match the LEF, at both levels
+HANDOFF_SUPPLY_STAMPS := $(HANDOFF_ACCUM_STAMP) $(HANDOFF_TOP_STAMP) $(HANDOFF_LEF_STAMP) $(HANDOFF_PG_ACCUM_STAMP) $(HANDOFF_PG_TOP_STAMP)
+HANDOFF_SUPPLY_KEY := $(call key,scripts/check_supply_netlist.py,$(notdir $(HANDOFF_SUPPLY_STAMPS)))
+HANDOFF_SUPPLY_STAMP := $(HANDOFF)/stamps/supply_check.$(HANDOFF_SUPPLY_KEY)
+$(HANDOFF_SUPPLY_STAMP): | $(HANDOFF_SUPPLY_STAMPS)
+	@mkdir -p $(HANDOFF)/stamps $(HANDOFF)/logs
+	@rm -f $(HANDOFF)/stamps/supply_check.*
+	@echo "handoff supply netlist check"
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_supply_netlist.py --dir $(HANDOFF) \
+	  > $(HANDOFF)/logs/supply_check.log 2>&1 || { cat $(HANDOFF)/logs/supply_check.log; exit 1; }
+	@tail -1 $(HANDOFF)/logs/supply_check.log
+	@touch $@
+
 # Insertion delay and skew of every sink, flat on the final layout at SS with OCV. It runs every
 # time and fails while the window misses its limit, so it stays apart from the views.
 .PHONY: handoff clock-report
-handoff: $(HANDOFF_CHECK_STAMP)
+handoff: $(HANDOFF_CHECK_STAMP) $(HANDOFF_SDC_CHECK_STAMP) $(HANDOFF_SUPPLY_STAMP)
 
 clock-report: | $(HANDOFF_TOP_BUILT)
 	@mkdir -p $(HANDOFF)/clock

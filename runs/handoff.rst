@@ -54,3 +54,225 @@ databases and passed its read-back check, in 384 s with two threads:
 .. code-block:: text
 
    handoff check: PASS, 0 failed
+
+Plain hand-off constraints
+--------------------------
+
+The constraints that ``make handoff`` copied sourced the sign-off
+command's helper for their port delays, so they loaded only where that
+command is installed. ``make handoff`` now writes them with
+``flow/handoff/sdc.tcl``, which reads the flow's own constraints on the
+final netlist and SPEF of each level with SS and FF loaded together and
+writes them out with OpenSTA's ``write_sdc``. ``write_sdc`` keeps each port
+delay's ``-reference_pin`` by name, as a trial on a two-flop netlist showed
+first. ``scripts/check_handoff_sdc.py`` then times both levels on the
+hand-off views, once with the flow's constraints and once with the written
+ones, and compares the slack of every port, every port group and the level
+as a whole at SS and FF.
+
+The run used the final databases of the build of commit 7534cb7 in
+``/var/cache/frydek-pmon/base-build``, from a clone of the checkout with its
+own build folder. The whole target took about 17 minutes on two threads:
+
+.. code-block:: text
+
+   make handoff HANDOFF_TOP_FINAL=$BASE/pmon/final \
+     HANDOFF_ACCUM_FINAL=$BASE/pmon_accum/final HANDOFF_ACCUM_VIEWS=$BASE/pmon_accum/views
+   handoff sdc: pmon_accum func clk reference g_lane[2].u_lane.u_word_b.wdata[25]$_SDFF_NP0_/CLK arrival and mean SS {181.3 181.1} FF {111.3 111.6}
+   handoff sdc: pmon_accum shift clk reference g_lane[3].u_lane.u_word_a.wdata[14]$_SDFF_NP0_/CLK arrival and mean SS {182.4 182.2} FF {115.0 115.0}
+   handoff sdc: pmon func clk reference main_rst_n$_DFF_P_/CLK arrival and mean SS {318.2 318.2} FF {214.2 214.2}
+   handoff sdc: pmon func reg_clk reference reg_rdata[12]$_SDFFE_PN0P_/CLK arrival and mean SS {88.7 88.8} FF {57.7 57.6}
+   handoff sdc: pmon shift clk reference drain_count[58]$_SDFF_PN0_/CLK arrival and mean SS {316.8 316.9} FF {212.7 212.6}
+   handoff check: PASS, 0 failed
+   pmon        func   symbol bus      FF      334.4       334.4           12.2       12.2           same
+   pmon        func   every endpoint  FF      213.1       213.1           3.2        3.2            same
+   PASS 36 rows of 36 compared
+   handoff sdc check: PASS, 0 failed
+
+All 36 rows agreed, and so did the slack of every one of the 280 and 603
+ports. The read-back check read the written constraints on the flat
+netlist at SS without a warning. The figures are in the integration notes,
+section Hand-off constraints. An earlier run with the top's routed
+database before its ECO stages in place of the final one, made while the
+final one was being built, agreed in every row as well.
+
+Reference pin and corners
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The helper names the register clock pin nearest the mean arrival, and which
+pin that is depends on the corners loaded. With one corner it takes the
+register nearest that corner's mean. With both it takes the one whose
+larger distance from the two means is least. On this build the three
+loadings gave three different registers in every case measured. Distances
+are from the mean of each corner in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - SS alone
+     - FF alone
+     - both, written
+     - written pin at SS
+     - written pin at FF
+   * - ``pmon_accum`` ``func``
+     - ``g_lane[2].u_lane.count_l3[14]``
+     - ``g_lane[2].u_lane.u_word_b.wdata[56]``
+     - ``g_lane[2].u_lane.u_word_b.wdata[25]``
+     - +0.21
+     - -0.31
+   * - ``pmon_accum`` ``shift``
+     - ``g_lane[0].u_lane.point_l0[0]``
+     - ``g_lane[0].u_lane.u_word_a.wdata[59]``
+     - ``g_lane[3].u_lane.u_word_a.wdata[14]``
+     - +0.21
+     - -0.05
+   * - ``pmon`` ``func``, ``clk``
+     - ``drain_sum_sq[97]``
+     - ``u_stats.u_point_stats.u_mean_q.remainder_in[184]``
+     - ``main_rst_n``
+     - +0.01
+     - -0.02
+   * - ``pmon`` ``func``, ``reg_clk``
+     - ``u_reg_front.read_capture[24]``
+     - ``reg_ack``
+     - ``reg_rdata[12]``
+     - -0.12
+     - +0.08
+
+The written files take the pin chosen with both corners, which is how the
+flow's own sessions load them, and the check loads both corners as well, so
+the two sets of constraints count from the same pin. With one corner
+loaded, the flow's constraints would count from another pin, and a written
+pin 0.31 ps from the FF mean would then differ from them by more than the
+0.1 ps that the check resolves. Sign-off times one corner a session, and
+its port figures can differ from the check's by these distances. On an
+earlier top database two such choices were 18 ps apart in hold (Routed ECO
+with new cells, section Round), so ``make handoff`` prints each written
+pin's arrival beside the mean at both corners.
+
+OpenSTA counts the memories' clock pins among the sinks, because the
+helper finds blocks only through the OpenROAD database, and OpenROAD leaves
+them out. In the partition that is 2,143 sinks against 2,135 for ``func``
+and 797 against 789 for ``shift``. The mean moved by 0.01 ps, and the pin
+chosen with both corners was the same in both tools. With one corner the
+tools chose different registers for ``func``.
+
+Seen to fail
+~~~~~~~~~~~~
+
+The check was run on damaged copies of the partition's hand-off folder,
+each with one line of ``pmon_accum.func.sdc`` changed, with
+``--level pmon_accum``. The first lost the reference pin of the ``-max``
+delay of ``sym_point[0]``, the second had the ``-max`` delay of
+``drain_sum_sq[5]`` raised from 500 to 520 ps:
+
+.. code-block:: text
+
+   sed -i '205s/ -reference_pin \[get_pins {[^}]*}\]//' pmon_accum.func.sdc
+   FAIL pmon_accum.func.sdc: every port delay counts from a reference pin, not at sym_point[0]
+   FAIL pmon_accum func: setup and hold slack of 280 ports as the flow's, not at 1: sym_point[0] ('input', '361.0', '31.6') against ('input', '538.7', '-113.3')
+   FAIL pmon_accum func hop inputs SS: setup 217.5 and hold 38.7 in the flow, 217.5 and -113.3 handed over
+   FAIL pmon_accum func hop inputs FF: setup 324.7 and hold 27.9 in the flow, 324.7 and -70.9 handed over
+   handoff sdc check: FAIL, 6 failed
+
+   sed -i '549s/^set_output_delay 500.0000 /set_output_delay 520.0000 /' pmon_accum.func.sdc
+   FAIL pmon_accum func: setup and hold slack of 280 ports as the flow's, not at 1: drain_sum_sq[5] ('output', '331.8', '98.7') against ('output', '311.8', '98.7')
+   FAIL pmon_accum func drain outputs FF: setup 384.7 and hold 93.5 in the flow, 383.1 and 93.5 handed over
+   handoff sdc check: FAIL, 2 failed
+
+Both ended with exit status 1. Without its reference pin the symbol input
+counts from the clock port, and its hold slack falls by 152 ps at SS and
+99 ps at FF. A third copy lost the reference pin of the ``-min`` line of
+``sym_point[0]`` instead and kept it on the ``-max`` line. OpenSTA keeps one
+reference pin for each port and clock edge, taken from the later line, so
+the slack did not change, and the scan of the file alone failed it (one
+failure, exit status 1).
+
+Not run
+~~~~~~~
+
+The damaged copies were made of the partition's files only. The pin
+choices with one corner were not measured at the top in the ``shift``
+mode. No timer other than OpenSTA read the written files.
+
+Netlists with supplies
+----------------------
+
+The netlists with supplies were written by ``flow/handoff/supply_netlist.tcl``
+from the final databases of the build of commit 7534cb7 and read by
+``scripts/check_supply_netlist.py``. On these databases OpenROAD's
+``write_verilog -include_pwr_gnd`` behaves as follows.
+
+- The block's supply pins come out as ``inout`` ports ``VDD`` and ``VSS`` of
+  the module.
+- Taps and fillers are written as instances, in the plain netlist without
+  connections and here with both supplies. They stay in, so that the
+  netlist holds the instances of the layout.
+- Each partition copy at the top gets ``.VDD(VDD)`` and ``.VSS(VSS)``,
+  because the partition's LEF gives those pins ``USE POWER`` and
+  ``USE GROUND`` and the top's global connection rules join them.
+- The writer has no option for a title, so the script writes the netlist
+  aside and copies it behind two comment lines.
+
+Neither database had a supply terminal off its net, so the session needed no
+fix-up, and its ``global_connect`` branch did not run.
+
+.. list-table:: ``scripts/check_supply_netlist.py`` on the final databases
+   :header-rows: 1
+
+   * - module
+     - instances on both supplies
+     - standard cells
+     - taps
+     - fillers
+     - memories
+     - partitions
+     - port bits against the LEF
+   * - ``pmon_accum``
+     - 110,337 of 110,337
+     - 18,826
+     - 1,346
+     - 90,157
+     - 8
+     - 0
+     - 282 of 282
+   * - ``pmon``
+     - 271,049 of 271,049
+     - 55,958
+     - 1,999
+     - 213,085
+     - 3
+     - 4
+     - 605 of 605
+
+.. code-block:: text
+
+   PASS pmon.pg.v: 271049 of 271049 instances of pmon on VDD and VSS, 55958 standard cells, 1999 taps, 213085 fillers, 3 memories, 4 partitions
+   PASS pmon.pg.v: module pmon holds the 271049 instances of pmon.v with their signal connections
+   PASS pmon: 605 port bits of pmon.pg.v against 605 pins of pmon.lef in name and direction, supplies VDD VSS
+   supply netlist check: PASS, 0 failed
+
+The check was seen to fail once on a copy of the hand-off folder in which
+one line was taken out of ``pmon_accum.pg.v``, the ``VSS`` connection of a
+scan flop:
+
+.. code-block:: text
+
+   sed -i '271260{/^    \.VSS(VSS),$/d}' pmon_accum/pmon_accum.pg.v
+   python3 scripts/check_supply_netlist.py --dir <copy>
+   FAIL pmon_accum.pg.v: 110336 of 110337 instances of pmon_accum on VDD and VSS, 18825 standard cells, 1346 taps, 90157 fillers, 8 memories, 0 partitions; first without: drain_count[0]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L, VSS to nothing)
+   supply netlist check: FAIL, 1 failed
+
+It ended with exit status 1. During development the check also failed on a
+statement made unreadable, on a pin given another direction in the LEF and
+on a missing file, on copies of an earlier database of the partition.
+
+``make handoff`` ran in a copy of the checkout with only these changes, with
+the final folders of that build named on the command line. It wrote the
+top's netlist with supplies and passed both checks in 5 min 24 s on two
+threads. The partition's views and its netlist with supplies had been
+written by an earlier make call of the partition's own steps, when only its
+final database was ready, and were taken as they stood.
+
+No LVS was run with these netlists, and no simulator read them.

@@ -2,18 +2,41 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 # kit cells and memories of one corner; the memories have one typical view, which stands in at
 # every corner
-proc read_kit_libraries {corner} {
+proc read_kit_libraries {corner {scene ""}} {
   global platform
   set dir $platform/lib/NLDM
+  set option {}
+  if {$scene ne ""} {
+    set option [list -corner $scene]
+  }
   foreach vt {LVT RVT SLVT} {
-    read_liberty $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$option $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty {*}$option $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$option $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$option $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$option $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
   }
   foreach macro {fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32 fakeram7_64x28} {
-    read_liberty $dir/$macro.lib
+    read_liberty {*}$option $dir/$macro.lib
+  }
+}
+
+# One level with SS and FF in one session, as the flow times it, each corner with the same SPEF.
+# At the top the partition is its timing view of each corner, as the top's flow and sign-off
+# read it. The memories' single view is read once for each corner (STA-1140).
+proc read_level_corners {level netlist spef accum_lib_dir} {
+  suppress_msg 1140
+  define_corners SS FF
+  foreach corner {SS FF} {
+    read_kit_libraries $corner $corner
+    if {$level eq "pmon"} {
+      read_liberty -corner $corner $accum_lib_dir/pmon_accum_$corner.lib
+    }
+  }
+  read_verilog $netlist
+  link_design $level
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
   }
 }
 
