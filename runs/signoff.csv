@@ -1,1 +1,15 @@
 name,figure,value
+pmon_accum,bench_rate_latency_cycles,634
+pmon_accum,bench_symbols_per_cycle,16
+pmon_accum,cell_area_um2,2533.97
+pmon_accum,core_area_um2,7619.51
+pmon_accum,die_area_um2,8044.66
+pmon_accum,excepted_endpoints,0
+pmon_accum,exceptions,2
+pmon_accum,hold_slack_ns,0.010064
+pmon_accum,period_ns,1
+pmon_accum,power_mw,54.2936
+pmon_accum,setup_slack_ns,0.008372
+pmon_accum,synth_cells,15170
+pmon_accum,timed_endpoints,10062
+pmon_accum,wire_length_um,102258
