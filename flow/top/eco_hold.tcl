@@ -1,12 +1,13 @@
 source flow/top/corner.tcl
 
-# Hold at the fast corner as sign-off times it, with that corner alone loaded. With both corners
-# in one session the symbol inputs' reference register takes the slow corner's latency, and the
+# Hold at one corner as sign-off times it, with that corner alone loaded. With both corners in
+# one session the symbol inputs' reference register takes the slow corner's latency, and the
 # capture registers look about 18 ps better than they are.
 set build_dir $::env(BUILD_DIR)
 set mode $::env(ECO_MODE)
-read_corner_libraries FF
-read_liberty $::env(ABSTRACT_DIR)/pmon_accum_FF.lib
+set corner $::env(ECO_CORNER)
+read_corner_libraries $corner
+read_liberty $::env(ABSTRACT_DIR)/pmon_accum_$corner.lib
 read_db $build_dir/5_3_eco.odb
 set_parasitic_layers
 read_spef $build_dir/5_2_route.spef
@@ -34,4 +35,4 @@ foreach end $ends {
   }
 }
 close $handle
-puts [format "eco hold: %s mode, %d endpoints short of their margin, worst hold %.1f ps" $mode $count [worst_slack -min]]
+puts [format "eco hold: %s mode at %s, %d endpoints short of their margin, worst hold %.1f ps" $mode $corner $count [worst_slack -min]]

@@ -2,11 +2,14 @@ source flow/top/level.tcl
 source flow/common/eco_route.tcl
 source flow/common/repair.tcl
 
-# Hold endpoints from sessions of one corner each, in both modes, each with the delay it lacks
+# Hold endpoints from sessions of one corner each, in both modes, each with the delay it lacks.
+# The slow corner is timed too: there a scan input reached a late top register 3 ps short of
+# hold (run clean-2), where the fast corner had it met.
 set needs [dict create]
-foreach mode {func shift} {
+foreach {mode corner} {func FF shift FF func SS shift SS} {
   set env(ECO_MODE) $mode
-  set env(ECO_HOLD_LIST) $report_dir/eco_route_hold_$mode.txt
+  set env(ECO_CORNER) $corner
+  set env(ECO_HOLD_LIST) $report_dir/eco_route_hold_${mode}_$corner.txt
   exec openroad -no_init -no_splash -exit flow/top/eco_hold.tcl >@ stdout 2>@ stderr
   set handle [open $env(ECO_HOLD_LIST)]
   foreach line [split [read $handle] "\n"] {
