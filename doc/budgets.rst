@@ -5,10 +5,9 @@ Partition budgets
 of ``pmon``, each copy below its hop registers in the north strip. The top
 sees it only through its abstract and timing views, so the budgets below
 are the figures that those views and the partition's clock report give for
-the routed partition of run accum-eco-5. Every copy has the same figures.
-The flat figures, with the routed top of run clean-1, show where the top
-meets them and where it does not. The partition in run clean-1 is
-identical to that of run accum-eco-5.
+the routed partition of run clean-2 (release 1.1). Every copy has the same
+figures. The flat figures, with the routed top of the same run, show where
+the top meets them.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +36,7 @@ Outline and pins
    :header-rows: 1
 
    * - item
-     - routed abstract (run accum-eco-5)
+     - routed abstract (runs accum-eco-5 and clean-2, the same)
    * - outline
      - 56.43 by 142.56 um, 8,044.7 um squared, class ``BLOCK``, origin at
        the lower left corner
@@ -86,19 +85,79 @@ Outline and pins
 No pin lies on another edge, so every signal between the two levels runs
 up into the strip.
 
+Clock at the pin
+----------------
+
+The top's trunk of inverters drives each partition's ``clk`` pin. The
+partition is closed against the clock that the trunk brings there, and the
+top holds every pin to it within the tolerances below. The partition's
+constraints give that clock by a ``BUFx8_ASAP7_75t_SL`` driving cell on
+``clk``, whose edges at the pin match the trunk's at SS, and by a source
+latency that makes the falling edge 4.0 ps late.
+
+.. list-table:: Clock at the ``clk`` pin
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - tolerance
+   * - transition, rising (late)
+     - 27.0 ps
+     - 20.0 ps
+     - +-10 ps
+   * - transition, falling (late)
+     - 25.0 ps
+     - 19.0 ps
+     - +-10 ps
+   * - falling edge after the rising one (nominal)
+     - 4.0 ps
+     - 4.0 ps
+     - +-2.5 ps
+
+The values come from the trunk of a rebuild of run clean-1: at its clock
+tree stage with the trunk made of inverters, on the placement estimate,
+27.0 and 24.4 ps at SS with the falling edge 3.3 ps late, and on its final
+layout 28.7 to 32.9 and 26.4 to 29.2 ps at SS, 20.2 to 22.1 and 19.0 to
+20.9 ps at FF, with the falling edge 2.1 to 4.1 ps late at SS and 2.7 to
+4.6 ps at FF. The driving cell gives 27.5 and 25.3 ps at SS. The
+constraints carry the slow corner's figures, because one SDC serves every
+corner.
+
+The tolerances follow from what the pin's clock moves inside the
+partition. The falling-edge registers (604 of 2,151 sinks) move one for
+one with the falling edge's delay, and the mean arrival of all registers
+moves 0.28 ps for each ps of it. A change of the transition moves the
+spread by about 0.1 ps and the mean arrival by 0.12 ps at SS and 0.078 ps
+at FF for each ps (measured on the partition of release 1.0, runs record
+"Partition clock at its pin"). At the edge of both tolerances the spread
+grows by at most 3.5 ps, to 16.9 ps against the share of 25 ps, and the
+mean arrival moves by at most 1.9 ps at SS and 1.5 ps at FF. A move of
+the mean arrival moves every boundary register with it, so it adds to the
+hold need of the hop paths into L0, whose hold at FF is the tightest of
+the port figures below. The routed hold ECO of the top repairs those paths
+on the final views, and flat hold at FF stays a gate of every release.
+
+In the flat design the pin is hierarchical, and the flat clock report
+takes each copy's first load in its place (``delaybuf_0_clk/A``, 12.5 ps
+after the edge at the driving cell's input, about 1 ps of wire from the
+pin). The wire slows the edges, so there the transition is held to that of
+the same first load in the partition's own report (36.3 ps rising and
+34.8 ps falling at SS) with the same tolerance.
+
 Clock latency
 -------------
 
 The partition's tree starts at its ``clk`` pin in the middle of the north
-edge. The clock report measures every flop and register-file clock pin,
-each on its active edge, and gives the nominal arrival midway between the
-early and the late arrival with OCV. It counts from the clock edge at the
-input of the driving cell that the constraints put on ``clk``
-(``BUFx4_ASAP7_75t_R``), so 26.8 ps of each figure lie between that edge
-and the first load inside the partition. In the flat design the top's
-trunk drives the pin instead.
+edge. The tree builder's leaves that drive registers of both edges get a
+twin for their falling-edge registers, and the twins hang on a branch of
+their own, so that both edges can be balanced (runs record "Partition
+clock at its pin"). The clock report measures every flop and register-file
+clock pin, each on its active edge, and gives the nominal arrival midway
+between the early and the late arrival with OCV. It counts from the clock
+edge at the input of the constraints' driving cell.
 
-.. list-table:: Insertion delay at SS, ps (run accum-eco-5, clock report)
+.. list-table:: Insertion delay at SS, ps (run clean-2, clock report)
    :header-rows: 1
 
    * - sinks
@@ -110,44 +169,44 @@ trunk drives the pin instead.
      - late max
    * - flops
      - 2,135
-     - 154.1
-     - 168.2
-     - 181.1
-     - 192.7
-     - 209.6
+     - 145.3
+     - 158.1
+     - 165.3
+     - 170.9
+     - 184.8
    * - register-file clock pins (``wclk``, ``rclk``)
      - 16
-     - 164.0
-     - 177.7
-     - 182.8
-     - 187.6
-     - 202.1
+     - 149.0
+     - 161.5
+     - 165.9
+     - 171.5
+     - 184.7
    * - boundary registers (L0 and the ``drain_*`` registers)
      - 265
-     - 156.6
-     - 171.1
-     - 179.2
-     - 185.4
-     - 201.5
+     - 145.6
+     - 158.9
+     - 164.8
+     - 170.0
+     - 184.3
    * - all sinks
      - 2,151
-     - 154.1
-     - 168.2
-     - 181.1
-     - 192.7
-     - 209.6
+     - 145.3
+     - 158.1
+     - 165.3
+     - 171.5
+     - 184.8
 
-The earliest sink is an L3 register of lane 2 (``sum_sq_l3[39]``), and the
-latest is a falling-edge write-data register of lane 0's word A
-(``wdata[26]``). Over the partition alone the window with OCV is 55.5 ps,
-from 154.1 ps early to 209.6 ps late. Sign-off of the same database puts
-the mean clock arrival at 181.1 ps at SS and 111.6 ps at FF.
+The earliest sink is an L3 register of lane 3 (``count_l3[16]``), and the
+latest a falling-edge write-data register of lane 0's word A
+(``wdata[57]``). Over the partition alone the window with OCV is 39.5 ps,
+from 145.3 ps early to 184.8 ps late.
 
 The timing views carry the tree as clock tree paths from an ideal edge at
-the pin, without the derate. The top's tree builder balances against
-them.
+the pin, without the derate and without the driving cell and the falling
+edge's source latency, which the top's trunk brings to the pin itself. The
+top's tree builder balances against them.
 
-.. list-table:: Clock tree paths of the views, ps (run accum-eco-5, the partition's views)
+.. list-table:: Clock tree paths of the views, ps (run clean-2, the partition's views)
    :header-rows: 1
 
    * - corner
@@ -156,59 +215,50 @@ them.
      - max, rise
      - max, fall
    * - SS
-     - 136.2
-     - 140.1
-     - 165.7
-     - 175.1
+     - 133.6
+     - 142.1
+     - 166.1
+     - 177.8
    * - FF
-     - 88.9
-     - 90.8
-     - 117.2
-     - 123.2
+     - 84.0
+     - 87.7
+     - 113.5
+     - 118.5
 
 Share of the clock window
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification (section Clocking, Spread) gives the partition 25 ps of
-nominal spread over every flop and register-file clock pin, and holds its
-boundary registers within 10 ps of their mean. The partition meets both.
+nominal spread over every flop and register-file clock pin, counted from
+its pin, and holds its boundary registers within 10 ps of their mean.
 
 .. list-table::
    :header-rows: 1
 
    * - measure
      - allowed
-     - measured (run accum-eco-5)
-     - result
-   * - nominal spread of all sinks
+     - release 1.0 (accum-eco-5)
+     - release 1.1 (clean-2)
+   * - nominal spread of all sinks, from the pin
      - 25 ps
-     - 24.5 ps, 168.2 to 192.7 ps
-     - met, 0.5 ps to spare
-   * - boundary registers from their mean of 179.2 ps
+     - 24.5 ps with the BUFx4 driving cell; 30.8 ps against the pin clock above
+     - 13.4 ps, 158.1 to 171.5 ps
+   * - boundary registers from their mean
      - 10 ps
      - 8.1 ps
-     - met
+     - 5.9 ps, mean 164.8 ps
    * - port registers from their mean, sign-off at SS
      - 50 ps
      - 10.0 ps
-     - met
-
-With the partition pins within 5 ps of each other, the partitions' sinks
-span at most 29.5 ps. At a latest nominal arrival of 300 ps the window
-formula of the specification (section Clocking, Window with OCV) allows
-58.9 ps of nominal spread in all, which leaves the top's own sinks their
-25 ps with 4.4 ps to spare. The partition's margin is only 0.5 ps, so a
-later change of the partition can miss its share again.
+     - 7.8 ps
 
 In the flat design
 ~~~~~~~~~~~~~~~~~~
 
-Behind the top's trunk the partition's sinks spread further than with the
-SDC's driving cell on its pin. The flat clock report, on the final
-netlists and parasitics of both levels, measures every copy from the
-``clk`` port at SS.
+The flat clock report, on the final netlists and parasitics of both levels
+of run clean-2, measures every copy from the ``clk`` port at SS.
 
-.. list-table:: Flat clock report at SS, nominal unless marked, ps (run clean-1)
+.. list-table:: Flat clock report at SS, nominal unless marked, ps (run clean-2)
    :header-rows: 1
 
    * - measure
@@ -216,43 +266,44 @@ netlists and parasitics of both levels, measures every copy from the
      - ``u_accum1``
      - ``u_accum2``
      - ``u_accum3``
-   * - ``clk`` pin from the ``clk`` port
-     - 165.6
-     - 166.4
-     - 167.9
-     - 167.5
+   * - ``clk`` pin (first load) from the ``clk`` port
+     - 196.9
+     - 197.3
+     - 196.9
+     - 196.9
    * - sinks from the pin
-     - 138.6 to 169.3
-     - 139.0 to 169.7
-     - 138.5 to 167.2
-     - 138.5 to 167.3
+     - 146.3 to 160.1
+     - 146.3 to 160.1
+     - 146.5 to 160.1
+     - 146.3 to 160.0
    * - boundary registers from the port, mean
-     - 315.4
-     - 316.5
-     - 317.5
-     - 317.1
+     - 349.7
+     - 350.3
+     - 349.9
+     - 349.9
    * - latest sink, late with OCV
-     - 367.3
-     - 368.4
-     - 368.0
-     - 367.6
+     - 391.1
+     - 391.5
+     - 391.2
+     - 391.1
 
-The four pins lie within 2.3 ps of each other, inside their 5 ps share.
-Each partition copy spreads 28.7 to 30.7 ps from its pin, where it spreads
-24.5 ps alone. The share of 25 ps is judged on the partition's own
-database only (specification, section Clocking, Spread), and the flat
-report gives the copies' spread against it as a budget line. Below its
-root the top's trunk is made of inverters, so the falling edge reaches
-the partition pins only about 4 ps after the rising one, where a trunk of
-buffers brought it 13.7 ps later (Partition clock trunk of inverters
-record). The partition's own analysis drives its pin with two nearly equal
-edges. Over the whole block the window with OCV is 94.8 ps against
-100 ps, from 275.6 ps early at an L3 register of lane 2 in ``u_accum0``
-to 370.4 ps late at a register of the top's statistics pipeline. The
-latest arrival is within the 600 ps cap.
+Each copy spreads 13.6 to 13.8 ps from its pin behind the trunk, against
+13.4 ps alone and 28.7 to 30.7 ps in release 1.0 (run clean-1), and the
+pins lie within 0.5 ps of each other. The window with OCV over the whole
+block is 114.4 ps against 100 ps, from 277.1 ps early at a top register to
+391.5 ps late in ``u_accum1``, and is not met (94.8 ps in release 1.0). The
+pins arrive about 30 ps later than in run clean-1, because the trunk's
+repeater and centre inverters are slower on the routed top of run clean-2,
+and the top's own registers, 301.8 to 347.4 ps nominal, were not moved
+after them (runs record "Partition clock at its pin"). The latest arrival
+is within the 600 ps cap.
 
 Port timing
 -----------
+
+The figures of this section were measured on the partition of release 1.0
+(run accum-eco-5) and not again on that of release 1.1. Sign-off of run
+clean-2 judges the same budgets on the new partition.
 
 The partition is closed against its own constraints. Every hop input
 (``sym_*``, ``ctl_*``, ``rst_n``) and every ``drain_*`` output has a
@@ -408,42 +459,54 @@ by at least 36 ps less its hold time, and has about 782 ps at SS for its
 path and setup time. Flat timing judges these paths on both levels'
 parasitics.
 
-In the flat design of run clean-1 the top's port registers lie at 310.8
-to 325.8 ps nominal from the ``clk`` port at SS, with a mean of 317.3 ps,
-and the partitions' boundary registers at a mean of 315.4 to 317.5 ps.
-On average a hop register therefore clocks within 2 ps of the L0 register
-it feeds. In run top-eco-7, with a trunk of buffers, it clocked about
-13 ps earlier, which added to the hold need on the hop paths. The
-partitions' views carry no derate, so the top's routed hold ECO keeps
-10 ps of hold margin on the paths into the partitions and 3 ps on other
-endpoints.
-``scripts/flat_timing.py`` on the final netlists and parasitics of both
-levels gives:
+In the flat design of run clean-1 the top's port registers had a mean of
+317.3 ps nominal from the ``clk`` port at SS, and the partitions' boundary
+registers a mean of 315.4 to 317.5 ps, so a hop register clocked within
+2 ps of the L0 register it feeds. In run clean-2 the top's port registers
+lie at 316.1 to 343.0 ps with a mean of 327.1 ps, and the boundary
+registers at a mean of 349.7 to 350.3 ps, because the partition pins came
+about 30 ps later. A hop register now clocks about 23 ps before its L0
+register, which adds to the hold need on the hop paths. The partitions'
+views carry no derate, so the top's routed hold ECO keeps 10 ps of hold
+margin on the paths into the partitions and 3 ps on other endpoints, at
+SS and at FF. ``scripts/flat_timing.py`` on the final netlists and
+parasitics of both levels gives:
 
-.. list-table:: Symbol-bus hops into L0, flat, ps (run clean-1)
+.. list-table:: Symbol-bus hops into L0, flat, ps
    :header-rows: 1
 
    * - partition
-     - setup at SS
-     - hold at FF
+     - setup at SS, clean-1
+     - hold at FF, clean-1
+     - setup at SS, clean-2
+     - hold at FF, clean-2
    * - ``u_accum0``
      - 579.9
      - 4.2
+     - 606.5
+     - -0.7
    * - ``u_accum1``
      - 599.5
      - 4.5
+     - 631.2
+     - 2.8
    * - ``u_accum2``
      - 603.4
      - 3.2
+     - 625.6
+     - 5.0
    * - ``u_accum3``
      - 606.0
      - 5.2
+     - 624.0
+     - 5.3
 
-Every flat path meets setup and hold in both modes. The worst setup slack
-of the whole block is +7.6 ps at SS, and the worst hold slack +3.2 ps at FF
-in both the ``func`` and the ``shift`` mode, on a symbol-bus hop into
-``u_accum2``. The hop paths touch no memory, but the worst setup slack of
-the block includes paths into and out of the memories and is an estimate.
+In run clean-2 the worst setup slack of the whole block is +6.6 ps at SS,
+and the worst hold slack -0.7 ps at FF in both the ``func`` and the
+``shift`` mode, on the symbol-bus hop into ``u_accum0`` above, so flat
+timing is not met (it was +7.6 and +3.2 ps in run clean-1). The hop paths
+touch no memory, but the worst setup slack of the block includes paths
+into and out of the memories and is an estimate.
 
 The scan ports are timed in the ``shift`` mode at 100 MHz and are left out
 here.

@@ -12,11 +12,12 @@ full pass, the lane count, the outline and the clock window were reviewed
 again in the same way, against the requirements and the figures of that
 pass (DR11 to DR14). The floorplan and clocking sections written for them
 were then reviewed once more, against the requirements alone, and the
-findings are R5 to R14.
+findings are R5 to R14. The plan for release 1.1 was reviewed against
+release 1.0's specification, budgets, clock records, constraints and clock
+scripts, at SS and FF and in both modes (DR15 to DR19).
 
 Testbench tests are named by their ``+test`` value. Their results are
-those of the sign-off runs on the databases of runs clean-1 and
-accum-eco-5, in which all eleven pass on the RTL and on the synthesized and
+those of the sign-off runs on the databases of run clean-2, in which all eleven pass on the RTL and on the synthesized and
 final netlists, each netlist from four start states. Flow runs are named as
 in the run table and records by their titles. Every row whose result is a
 fail stands with its figure in the list of pending misses. Figures marked
@@ -362,10 +363,84 @@ as estimates rest on the memories' typical-only models.
      - Not changed. The flat clock report measures the partitions behind the
        real trunk.
      - flat clock report, run clean-1
-     - Pass for the pins, which lie within 2.3 ps of each other against 5 ps
-       (run clean-1). Behind the trunk each partition copy spreads 28.7 to
-       30.7 ps from its pin, against 24.5 ps alone. The flat report gives this
-       against the 25 ps share as a budget line, since the share is judged on
-       the partition's own database. The trunk of inverters brings the
-       falling edge about 4 ps after the rising one, where buffers brought it
-       13.7 ps later (Partition clock trunk of inverters record).
+     - Pass for the pins, which lay within 2.3 ps of each other against 5 ps
+       in run clean-1, where each copy spread 28.7 to 30.7 ps from its pin
+       behind the trunk against 24.5 ps alone. Since release 1.1 the
+       partition is closed against the trunk's clock at its pin (DR15).
+   * - DR15
+     - Counted from its pin, the partition alone spreads 141.4 to 165.9 ps
+       and behind the trunk 138.6 to 169.3 ps. The BUFx4 driving cell of
+       its constraints brings slow edges and no delay of the falling edge,
+       while the trunk brings sharp edges and the falling edge about 4 ps
+       late, which the partition's own analysis does not see. Each copy then
+       spreads 28.7 to 30.7 ps against its 25 ps share.
+     - serious
+     - The partition budgets give the clock at the pin (transition and the
+       falling edge's delay at SS and FF, with tolerances). The partition's
+       constraints describe it, and its tree gives the falling-edge
+       registers of mixed leaves twins on a branch of their own. The top and
+       flat clock reports judge every pin and each copy's share.
+     - partition, top and flat clock reports of run clean-2; runs record
+       "Partition clock at its pin"
+     - Pass for the share and the pins. Alone the partition spreads 13.4 ps
+       from its pin against the pin clock, and behind the trunk each copy
+       13.6 to 13.8 ps; every pin is inside its transition and falling-edge
+       tolerances at SS and FF (run clean-2). The window stands under DR16.
+   * - DR16
+     - Pulling in the top's statistics branch, the window's late end, gains
+       at most 2 ps, because the latest partition sink is 2 ps behind it,
+       and each partition copy alone spans 91 to 92 ps with OCV.
+     - serious
+     - No separate window aim. The window stays judged at 100 ps and gains
+       what DR15 gives back.
+     - flat clock report, runs clean-1 and clean-2
+     - Fail. The window is 114.4 ps against 100 ps (94.8 ps in run
+       clean-1). The partitions gave back their spread, but the pins came
+       about 30 ps later on the routed top, and the top's earliest
+       registers did not follow; open in the list of pending misses.
+   * - DR17
+     - The constraints count each port budget from the mean arrival at its
+       reference register, 318.3 ps at SS and 214.2 ps at FF for the symbol
+       bus. Handed over as numbers taken at SS they would be about 104 ps
+       optimistic for hold at FF, and the handed-over files load only where
+       the sign-off command is installed.
+     - serious
+     - ``make handoff`` writes the constraints of each level and mode in
+       standard SDC, with ``-reference_pin`` and the register pins written
+       out. A check times them on the hand-off views alone and compares every
+       port group's setup and hold slack with the flow's constraints in both
+       modes at SS and FF.
+     - ``scripts/check_handoff_sdc.py`` in ``make handoff``, run clean-2;
+       seen to fail once (Hand-off views record)
+     - Pass. On the views of run clean-2 the hand-off constraints give the
+       flow's worst setup and hold slack in all 36 rows (both levels and
+       modes, every port group and every endpoint, SS and FF), and the check
+       failed on a removed reference pin and on a changed delay.
+   * - DR18
+     - A change of the pin clock that moves all of a partition's sinks
+       together keeps its spread but can move L0 later by more than the
+       +3.2 ps of hop hold at FF.
+     - moderate
+     - The pin tolerances are derived from the mean arrival's sensitivity
+       at SS and FF as well as from the spread, and stated in the budgets.
+       Flat hold at FF in both modes stays a gate of the release.
+     - partition budgets; ``scripts/flat_timing.py``, run clean-2
+     - Fail by 0.7 ps. Flat hold at FF is -0.7 ps in both modes on a
+       symbol-bus hop into ``u_accum0`` (hops -0.7, +2.8, +5.0 and +5.3 ps,
+       against +4.2, +4.5, +3.2 and +5.2 ps in run clean-1), because the
+       late pins put the partitions' boundary registers 23 ps after the
+       top's port registers; open in the list of pending misses.
+   * - DR19
+     - The kit's cell models and the memories' models have no supply ports,
+       and no power intent file is handed over, so a netlist with supplies
+       cannot be simulated power-aware, while a timer would still read it.
+     - moderate
+     - A netlist with supplies of each level is handed over for chip LVS,
+       checked for a supply connection on every cell, memory and partition
+       instance and for ports that match the LEF. Power-aware simulation is
+       not claimed.
+     - ``scripts/check_supply_netlist.py`` in ``make handoff``, run clean-2;
+       seen to fail once (Hand-off views record)
+     - Pass. Every one of 110,375 instances of the partition and 270,071 of
+       the top is on ``VDD`` and ``VSS``, and the ports match the LEF pins
+       (run clean-2); the check failed on a removed supply connection.

@@ -10,26 +10,33 @@ edge, gives the two rates and the register port on its north edge, and has
 its test pins on the east edge. Signals route on M1 to M7, and M8 and M9
 carry only the block's power grid.
 
-The final layout is that of run clean-1, one ``make signoff`` from an
-empty build folder that builds the partition and the top. The partition
-in it is identical to that of run accum-eco-5, whose figures stand for it.
-The top's ECO stage turns the partitions' clock trunk below its root into
-inverters. Flat timing across both levels meets setup and hold in both
-modes, and the clock window with OCV across both levels is 94.8 ps against
-100 ps (run clean-1).
+The final layout is that of run clean-2. ``make signoff`` built the
+partition and the top from an empty build folder. After a change of the
+top's routed hold ECO, the top was built again from that stage on in the
+same folder, and ``make signoff`` ran again on the result. The partition is
+closed against the clock that the top's trunk brings to its pin, and the
+top's ECO stage turns that trunk below its root into inverters. In run
+clean-2 flat timing across both levels meets setup in both modes, but hold
+at FF misses by 0.7 ps on one path in both modes, the symbol hop from
+``hop_point[18]`` into the L0 register ``g_lane[3].u_lane.point_l0[0]`` of
+``u_accum0``. The clock window with OCV across both levels is 114.4 ps,
+over its limit of 100 ps (section Clocks).
 
-In run clean-1 the sign-off command gives ``SIGNOFF PASS`` at the
-partition and at the top, and ``signoff run --release`` passes at both
-levels.
+In run clean-2 the sign-off command gives ``SIGNOFF PASS`` at the
+partition. At the top its electrical check fails on the slew limit of
+320 ps at one pin at SS and at up to 11 pins at FF, the worst at the input
+of the hold cell ``eco_hold_14871`` (467.5 ps at SS). The release run of
+the sign-off command (``signoff run --release``) passes at the partition on
+this build and was not completed at the top.
 
 Basis of the figures
 --------------------
 
 Every figure below names the run that made it, as listed in the run table.
 The layout figures (outline, pins, grid, keep-outs) are read from the final
-DEF of each level, ``build/pmon/final/pmon.def`` of run clean-1 and
-``build/pmon_accum/final/pmon_accum.def`` of run accum-eco-5, and are
-exact. Timing, power and drop figures come from the sign-off runs on those
+DEF of each level, ``build/pmon/final/pmon.def`` and
+``build/pmon_accum/final/pmon_accum.def`` of run clean-2, and are exact.
+Timing, power and drop figures come from the sign-off runs on those
 databases and from the project's flat timing and clock reports, with the
 parasitics that the flow extracts with the kit's one set of rules for every
 corner.
@@ -47,7 +54,7 @@ behind that pin does.
 Outline and placement
 ---------------------
 
-.. list-table:: Placement in the final DEF (run clean-1), um
+.. list-table:: Placement in the final DEF (run clean-2), um
    :header-rows: 1
 
    * - instance
@@ -94,19 +101,19 @@ Outline and placement
 ``u_accumK`` takes lanes ``4*K`` to ``4*K+3``, so ``u_accum0`` and
 ``u_accum1`` carry polarization X. The top's own logic, the hop registers
 and the three memories sit in the north strip above the partitions, which
-is 61.83 um deep. The block has 55,958 standard cells of its own and 18,826
-in each partition as placed and routed, 131,262 in all, taps and fill not
-counted (runs clean-1 and accum-eco-5).
+is 61.83 um deep. The block has 56,704 standard cells of its own and 18,824
+in each partition as placed and routed, 132,000 in all, taps and fill not
+counted (run clean-2).
 
 Pins
 ----
 
 Every signal pin is a rectangle on the die edge. The flow places them by
-name from ``flow/top/floorplan.tcl``, and the final DEF of run clean-1
+name from ``flow/top/floorplan.tcl``, and the final DEF of run clean-2
 holds 603 signal pins and the two supply pins. No pin lies on the south
 edge.
 
-.. list-table:: Signal pins by edge and layer (run clean-1)
+.. list-table:: Signal pins by edge and layer (run clean-2)
    :header-rows: 1
 
    * - edge
@@ -269,8 +276,8 @@ top of these figures.
    :header-rows: 1
 
    * - rail
-     - partition, run accum-eco-5
-     - top, run clean-1
+     - partition, run clean-2
+     - top, run clean-2
      - both levels, of 0.63 V
    * - ``VDD``
      - 2.32 mV
@@ -278,14 +285,15 @@ top of these figures.
      - 2.00%
    * - ``VSS``
      - 2.01 mV
-     - 8.55 mV
+     - 8.57 mV
      - 1.68%
 
 Each level's drop is the sign-off's analysis at TT, with the power of the
-workload test. The top loads each partition with 56.72 mW from its typical
-view. The sum is ``scripts/check_targets.py ir`` on both reports. The
-block draws 235.6 mW at TT in the workload test (sign-off of run clean-1,
-an estimate), of which 225.2 mW is counted in the partitions and memories.
+workload test. The top loads each partition with the 54.29 mW that the
+partition's own sign-off gives. The sum is ``scripts/check_targets.py ir``
+on both reports. The block draws 236.1 mW at TT in the workload test
+(sign-off of run clean-2, an estimate), of which 225.6 mW is counted in the
+partitions and memories.
 
 Clocks
 ------
@@ -319,11 +327,11 @@ The requirements limit the insertion delay of ``clk`` to 600 ps from the
 pin to every flop and memory clock pin, and its skew to 100 ps, judged as
 the window from the earliest early arrival to the latest late arrival with
 OCV. ``scripts/clock_report.tcl`` on the final netlists and parasitics of
-both levels (run clean-1) gives the figures below at SS.
+both levels (run clean-2) gives the figures below at SS.
 Insertion delay and skew per partition and per memory clock pin are listed
 in the section Clock report.
 
-.. list-table:: ``clk`` at SS, flat (run clean-1)
+.. list-table:: ``clk`` at SS, flat (run clean-2)
    :header-rows: 1
 
    * - measure
@@ -332,21 +340,40 @@ in the section Clock report.
      - result
    * - latest late arrival
      - 600 ps
-     - 370.4 ps, a register of the statistics pipeline
-       (``u_point_stats.u_mean_q``)
+     - 391.5 ps, a falling-edge register of ``u_accum1``
+       (``g_lane[0].u_lane.u_word_a.wdata[57]``)
      - met
    * - window with OCV
      - 100 ps
-     - 94.8 ps, 275.6 ps early to 370.4 ps late
-     - met
+     - 114.4 ps, 277.1 ps early to 391.5 ps late
+     - not met
    * - partition ``clk`` pins
      - 5 ps, nominal spread
-     - 165.6 to 167.9 ps
+     - 196.9 to 197.3 ps
+     - met
+   * - each partition copy from its ``clk`` pin
+     - 25 ps, nominal spread
+     - 13.6 to 13.8 ps
      - met
    * - top's own sinks, nominal
      - 
-     - 300.3 to 341.7 ps
+     - 301.8 to 347.4 ps
      - 
+
+The window misses its limit. The partition pins lie about 30 ps later than
+in release 1.0 (165.6 to 167.9 ps, run clean-1), so the partitions' sinks,
+with a mean of 350.4 to 350.9 ps, stand 25 ps behind the top's own at
+325.0 ps, and a falling-edge register of the partitions ends the window.
+
+The clock at each partition pin, its transition and the delay of its
+falling edge, is held to the partition budgets (section Clock at the pin)
+at SS and FF by the top's clock report, which sees the pin, and by the flat
+one, in which the first load inside each copy stands for the pin. The flat
+report judges the transition at SS only, against the same first load in the
+partition's own report. Every pin meets the budget in run clean-2. At the
+pin the rising transition is 30.0 to 31.8 ps at SS and 21.6 to 22.0 ps at
+FF, and the falling edge comes 4.2 to 4.5 ps after the rising one at SS and
+4.0 to 4.7 ps at FF.
 
 The port budgets count from the mean clock arrival at the block's
 registers on the port paths. Sign-off of run clean-1 puts that mean at
@@ -372,7 +399,8 @@ at SS, against 50 ps.
 The port delays themselves are given in the interface description,
 section Timing at the ports. The symbol bus, for example, is timed with its
 data arriving at most 400 ps and at least 0 ps after that mean arrival,
-which at SS is 718.3 ps and 318.3 ps after the edge at the ``clk`` pin.
+which at SS is 718.3 ps and 318.3 ps after the edge at the ``clk`` pin in
+run clean-1.
 The Liberty views give the block's own requirements at its pins, counted
 from the edge at the ``clk`` pin.
 
@@ -400,9 +428,9 @@ minimum length with its clock running.
 
 The bench tests ``reset_main``, ``reset_reg`` and ``reset_both`` (both
 resets at their minimum lengths from a random start state) pass on the RTL
-and on the synthesized and final netlists, in the sign-off runs of
-clean-1 and accum-eco-5. The removal of ``rst_n`` at the synchronizer
-has 961.3 ps of recovery slack at SS in the same run.
+and on the synthesized and final netlists, in the sign-off runs of clean-2
+at both levels. The removal of ``rst_n`` at the synchronizer has 959.6 ps
+of recovery slack at SS in the same run.
 
 Test
 ----
@@ -413,7 +441,7 @@ reset synchronizers, whose four flops are the only ones without scan, and
 ``scan_en`` opens every clock gate through its test enable. The block has
 32 chains, each within one clock and one edge.
 
-.. list-table:: Scan chains (floorplan check on the final database of run clean-1)
+.. list-table:: Scan chains (floorplan check on the final database of run clean-2)
    :header-rows: 1
 
    * - chains
@@ -444,20 +472,20 @@ reset synchronizers, whose four flops are the only ones without scan, and
 Chains 0 to 15 are the top's own, and chains ``16+4*K`` to ``19+4*K``
 pass straight from the pins into the chains of ``u_accumK``. Every chain
 shifted end to end in the scan shift simulation of the final netlists of
-run clean-1.
+run clean-2.
 
 Each of the top's chains ends on a flop with a synchronous reset, so every
 ``scan_out`` bit is known after reset in the ``func`` mode. ``scan_out[15]``,
 the end of the ``reg_clk`` chain, is known once ``reg_rst_n`` has passed
 its synchronizer, and the other bits once ``rst_n`` has. The four-state
-simulation (``scripts/xcheck.py``) passes on the RTL and, in its long form
-of 15,020 ``clk`` cycles, on the final netlists of run clean-1, in which
-the first ``rate_valid`` comes at cycle 14,387.
+simulation (``scripts/xcheck.py``) passes on the RTL in run clean-2. In
+its long form of 15,020 ``clk`` cycles it passes on the final netlists of
+run clean-1, in which the first ``rate_valid`` comes at cycle 14,387.
 
 Keep-outs and channels
 ----------------------
 
-.. list-table:: Keep-outs and channels (``flow/top/floorplan.tcl``, run clean-1)
+.. list-table:: Keep-outs and channels (``flow/top/floorplan.tcl``, run clean-2)
    :header-rows: 1
 
    * - item
@@ -488,7 +516,7 @@ Keep-outs and channels
 The partition's abstract obstructs M1 to M6 over its whole core, so top
 signals cross a partition only on M7. The floorplan check
 (``scripts/check_floorplan.py``) passes all 52 items on the final database
-of run clean-1 and all 17 on that of run accum-eco-5, among them the
+of the top and all 17 on that of the partition (run clean-2), among them the
 channel widths, the pin sides, the macro orientations and the keep-out
 clearance.
 
@@ -513,8 +541,10 @@ is kept in the repository.
      - ``pmon_accum.gds``
      - The final DEF and the kit's cell layouts. The memories have no
        layout in the kit and are empty cells, which the chip must fill.
-       Sign-off of runs clean-1 and accum-eco-5 finds no DRC error beyond
-       the rules that stock blocks break too, and no LVS short or open.
+       Sign-off of run clean-2 finds no LVS short or open at either level
+       and no DRC error in the partition beyond the rules that stock
+       blocks break too. For the top that DRC figure is still the one of
+       run clean-1.
    * - LEF
      - ``pmon.lef``, written from the final database
      - ``pmon_accum.lef``, the abstract that the top was built with
@@ -543,7 +573,7 @@ is kept in the repository.
        constraints).
 
 The partition's clock tree paths, port figures and drop share are given in
-the partition budgets, from run accum-eco-5. This document gives no figure
+the partition budgets, from run clean-2. This document gives no figure
 read from the top's own LEF or Liberty views.
 
 Hand-off constraints
@@ -565,9 +595,9 @@ and output delay keeps that pin as ``-reference_pin``, written out by name.
 A timer that reads them counts each budget from the arrival that it
 computes at that pin itself, at each of its corners. A fixed number would
 be right at one corner only. At the top the mean arrival of ``clk`` is
-318.3 ps at SS and 214.2 ps at FF (sign-off of run clean-1), so a number
-taken at SS would leave the hold checks of the symbol bus about 104 ps
-optimistic at FF.
+325.0 ps at SS and 213.2 ps at FF (``make handoff`` of run clean-2), so a
+number taken at SS would leave the hold checks of the symbol bus about
+112 ps optimistic at FF.
 
 The chip times a level on its own by reading, for each corner, the kit's
 Liberty, the memories' Liberty and at the top the partition's view of that
@@ -578,7 +608,7 @@ block with its clock tree. The top's reference pins belong to the top's own
 registers and resolve in the same way when the partitions are linked flat
 from ``pmon.v``.
 
-.. list-table:: Reference pins of the port delays (build of commit 7534cb7)
+.. list-table:: Reference pins of the port delays (run clean-2)
    :header-rows: 1
 
    * - level and mode
@@ -588,35 +618,35 @@ from ``pmon.v``.
      - arrival at FF
      - mean at FF
    * - ``pmon_accum`` ``func``
-     - ``g_lane[2].u_lane.u_word_b.wdata[25]$_SDFF_NP0_/CLK``
-     - 181.3 ps
-     - 181.1 ps
-     - 111.3 ps
-     - 111.6 ps
+     - ``g_lane[0].u_lane.sum_q_l3[9]$_SDFF_PN0_/CLK``
+     - 165.6 ps
+     - 165.3 ps
+     - 105.8 ps
+     - 106.1 ps
    * - ``pmon_accum`` ``shift``
-     - ``g_lane[3].u_lane.u_word_a.wdata[14]$_SDFF_NP0_/CLK``
-     - 182.4 ps
-     - 182.2 ps
-     - 115.0 ps
-     - 115.0 ps
+     - ``g_lane[1].u_lane.err_q_l0[0]$_SDFF_PN0_/CLK``
+     - 167.1 ps
+     - 165.9 ps
+     - 109.0 ps
+     - 107.8 ps
    * - ``pmon`` ``func``, ``clk``
-     - ``main_rst_n$_DFF_P_/CLK``
-     - 318.2 ps
-     - 318.2 ps
-     - 214.2 ps
-     - 214.2 ps
+     - ``u_stats.u_point_stats.u_mean_q.remainder_in[181]$_DFF_P_/CLK``
+     - 324.8 ps
+     - 325.0 ps
+     - 213.4 ps
+     - 213.2 ps
    * - ``pmon`` ``shift``, ``clk``
-     - ``drain_count[58]$_SDFF_PN0_/CLK``
-     - 316.8 ps
-     - 316.9 ps
-     - 212.7 ps
-     - 212.6 ps
+     - ``drain_sum_sq[127]$_SDFF_PN0_/CLK``
+     - 325.8 ps
+     - 325.9 ps
+     - 215.9 ps
+     - 215.9 ps
    * - ``pmon``, both modes, ``reg_clk``
-     - ``reg_rdata[12]$_SDFFE_PN0P_/CLK``
-     - 88.7 ps
-     - 88.8 ps
-     - 57.7 ps
-     - 57.6 ps
+     - ``u_reg_front.read_capture[24]$_SDFFE_PN0P_/CLK``
+     - 90.1 ps
+     - 90.1 ps
+     - 58.4 ps
+     - 58.3 ps
 
 The helper picks a different register with SS alone, with FF alone and with
 both corners loaded, because no register lies exactly at the mean at both
@@ -624,7 +654,7 @@ corners. The files take the pin chosen with both corners, as the flow's own
 sessions load them. The sign-off command times one corner a session and
 counts from the register nearest the mean of that corner. Its port figures
 can therefore differ from those of the hand-off files by the written pin's
-distance from the mean, at most 0.31 ps on this build.
+distance from the mean, at most 1.2 ps in run clean-2.
 
 ``make handoff`` checks the written files with
 ``scripts/check_handoff_sdc.py``. It reads only the hand-off views and the
@@ -635,36 +665,40 @@ every port group and the level as a whole must give the same worst setup
 and hold slack at both corners, to 0.1 ps. The check fails on a difference,
 on a port of a group without a ``-min`` and a ``-max`` delay, on a delay
 without a reference pin, on a line that is not plain SDC and on a missing
-view. On the final databases of both levels from the build of commit
-7534cb7 (``/var/cache/frydek-pmon/base-build``) both sets of constraints
-give the figures below, identical in every row and at every port. The
-rows ``every endpoint`` give the level as a whole.
+view. In ``make handoff`` on the final databases of run clean-2 both sets
+of constraints give the figures below, identical in every row and at every
+one of the 280 and 603 ports. The rows ``every endpoint`` give the level as
+a whole, with the partitions as their views at the top.
 
-.. csv-table:: Worst slack of the partition's port groups in ps, flow and hand-off constraints alike
+.. csv-table:: Worst slack of the partition's port groups in ps, flow and hand-off constraints alike (run clean-2)
    :header: "mode", "group", "setup at SS", "hold at SS", "setup at FF", "hold at FF"
 
-   ``func``, hop inputs, 217.5, 38.7, 324.7, 27.9
-   ``func``, drain outputs, 296.9, 145.4, 384.7, 93.5
-   ``func``, scan, 289.9, 30.9, 373.0, 22.4
-   ``func``, every endpoint, 8.0, 29.4, 206.8, 8.4
-   ``shift``, hop inputs, 9215.8, 39.2, 9320.3, 30.9
-   ``shift``, drain outputs, 9305.5, 153.9, 9389.1, 99.4
-   ``shift``, scan, 9289.6, 31.5, 9377.7, 25.5
-   ``shift``, every endpoint, 4508.2, 31.1, 4706.8, 8.4
+   ``func``, hop inputs, 229.3, 41.0, 332.3, 30.9
+   ``func``, drain outputs, 298.8, 146.4, 384.3, 96.8
+   ``func``, scan, 303.6, 20.3, 382.0, 19.6
+   ``func``, every endpoint, 8.4, 20.3, 221.9, 10.1
+   ``shift``, hop inputs, 9230.1, 44.9, 9329.8, 34.7
+   ``shift``, drain outputs, 9303.4, 147.4, 9388.4, 96.1
+   ``shift``, scan, 9313.4, 24.1, 9384.6, 23.4
+   ``shift``, every endpoint, 4512.6, 24.1, 4721.9, 10.1
 
-.. csv-table:: Worst slack of the top's port groups in ps, flow and hand-off constraints alike
+.. csv-table:: Worst slack of the top's port groups in ps, flow and hand-off constraints alike (run clean-2)
    :header: "mode", "group", "setup at SS", "hold at SS", "setup at FF", "hold at FF"
 
-   ``func``, symbol bus, 182.9, 50.8, 334.4, 12.2
-   ``func``, rates, 163.4, 140.4, 292.1, 70.2
-   ``func``, register port, 5008.8, 46.2, 5233.4, 12.4
-   ``func``, scan, 95.1, 15.3, 267.1, 9.3
-   ``func``, every endpoint, 7.6, 15.3, 213.1, 3.2
-   ``shift``, symbol bus, 9184.1, 49.1, 9336.0, 10.7
-   ``shift``, rates, 9185.4, 183.0, 9309.1, 85.0
-   ``shift``, register port, 5008.8, 46.2, 5233.4, 12.4
-   ``shift``, scan, 9092.8, 22.9, 9265.5, 14.5
-   ``shift``, every endpoint, 695.4, 16.3, 864.5, 5.5
+   ``func``, symbol bus, 191.9, 45.5, 355.3, 7.2
+   ``func``, rates, 147.7, 143.0, 287.7, 70.6
+   ``func``, register port, 5004.0, 45.5, 5229.8, 12.4
+   ``func``, scan, 49.8, 7.0, 233.9, 5.1
+   ``func``, every endpoint, 6.6, 7.0, 215.5, 3.1
+   ``shift``, symbol bus, 9193.1, 48.6, 9353.7, 10.6
+   ``shift``, rates, 9187.5, 181.2, 9310.3, 83.9
+   ``shift``, register port, 5004.0, 45.5, 5229.8, 12.4
+   ``shift``, scan, 9054.6, 24.1, 9234.2, 8.5
+   ``shift``, every endpoint, 735.3, 15.2, 877.7, 4.9
+
+Note that the top with the partitions as their views meets hold at FF by
+3.1 ps. Flat, with the parasitics of both levels, one hop path into
+``u_accum0`` misses it by 0.7 ps.
 
 Netlists with supplies
 ----------------------
@@ -688,7 +722,7 @@ pins of its LEF (``pmon_accum.lef`` for the partition, ``pmon.lef`` for the
 top) in name and direction. A statement that it cannot parse also fails
 it.
 
-.. list-table:: Instances on both supplies, and port bits with ``VDD`` and ``VSS`` (build of commit 7534cb7)
+.. list-table:: Instances on both supplies, and port bits with ``VDD`` and ``VSS`` (run clean-2)
    :header-rows: 1
 
    * - module
@@ -699,16 +733,16 @@ it.
      - partitions
      - port bits
    * - ``pmon_accum``
-     - 18,826
+     - 18,824
      - 1,346
-     - 90,157
+     - 90,197
      - 8
      - 0
      - 282
    * - ``pmon``
-     - 55,958
+     - 56,704
      - 1,999
-     - 213,085
+     - 211,361
      - 3
      - 4
      - 605
@@ -724,11 +758,19 @@ simulation and timing use the plain netlists.
 Open items
 ----------
 
-The partition meets its 25 ps share of the clock spread on its own
-database (24.5 ps, run accum-eco-5), where the specification judges it.
-Behind the top's trunk its copies spread 28.7 to 30.7 ps from their pins
-(run clean-1). The flat clock report gives that figure against the share
-as a budget line only, and the flat window, which it judges, passes.
+The flat clock window of run clean-2 is 114.4 ps, over its limit of
+100 ps (section Clocks). The top's own clock report, with the partitions as
+their views, gives 106.3 ps. Both reports fail on it, and the partitions'
+sinks end the window.
+
+Flat hold at FF misses by 0.7 ps in both modes on one path, from the hop
+register ``hop_point[18]`` into ``u_accum0/g_lane[3].u_lane.point_l0[0]``
+(``scripts/flat_timing.py``, run clean-2). The next hop paths into L0 have
+1.9 ps and more.
+
+Sign-off of the top fails on slew in run clean-2. The input of the hold
+cell ``eco_hold_14871`` sees 467.5 ps at SS against 320 ps, and at FF ten
+further pins lie over the limit, the worst of them at 336 ps.
 
 The memories have only typical models and no layout, so the figures that
 rest on them stay estimates until the chip's own memories replace them.
@@ -739,7 +781,7 @@ Clock report
 The tables give the insertion delay and skew of ``clk`` for each partition
 copy and each memory clock pin, from ``scripts/clock_report.tcl`` at the
 flat level (``make clock-report``, and the step ``clock-flat`` of
-``make signoff``) on the final layout of run clean-1. Both levels are
+``make signoff``) on the final layout of run clean-2. Both levels are
 linked flat, each with its own SPEF, and timed at SS with 5% OCV. Delays
 are in ps from the clock edge at the ``clk`` pin. The earliest figure is an
 early arrival, the latest a late arrival and the mean is nominal. Skew is
@@ -750,12 +792,12 @@ on the row of every sink is the window that is judged against 100 ps.
 .. csv-table::
    :header: "sinks", "count", "earliest", "mean", "latest", "skew within", "skew against all"
 
-   ``u_accum0``, "2,151", 275.6, 318.9, 367.3, 91.8, 94.8
-   ``u_accum1``, "2,151", 276.7, 320.0, 368.4, 91.7, 93.7
-   ``u_accum2``, "2,151", 276.9, 320.5, 368.0, 91.1, 93.5
-   ``u_accum3``, "2,151", 276.5, 320.2, 367.6, 91.1, 93.9
-   "top's own sinks", "7,953", 277.6, 318.3, 370.4, 92.8, 94.8
-   "every sink", "16,557", 275.6, 319.1, 370.4, 94.8, 94.8
+   ``u_accum0``, "2,151", 310.5, 350.4, 391.1, 80.6, 114.0
+   ``u_accum1``, "2,151", 311.0, 350.9, 391.5, 80.5, 114.4
+   ``u_accum2``, "2,151", 310.7, 350.6, 391.2, 80.5, 114.1
+   ``u_accum3``, "2,151", 310.5, 350.5, 391.1, 80.7, 114.1
+   "top's own sinks", "7,953", 277.1, 325.0, 374.2, 97.2, 114.4
+   "every sink", "16,557", 277.1, 338.3, 391.5, 114.4, 114.4
 
 Each partition memory has a read and a write clock pin (``rclk``,
 ``wclk``), and each top memory one clock pin.
@@ -763,79 +805,80 @@ Each partition memory has a read and a write clock pin (``rclk``,
 .. csv-table::
    :header: "memory clock pin", "earliest", "nominal", "latest", "skew against all"
 
-   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 292.7, 322.2, 351.6, 77.6
-   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 292.8, 322.3, 351.7, 77.6
-   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 286.6, 315.7, 344.7, 83.8
-   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 286.7, 315.7, 344.8, 83.7
-   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 294.0, 322.9, 351.7, 76.3
-   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 294.9, 323.8, 352.7, 77.1
-   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 285.8, 314.0, 342.3, 84.6
-   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 286.6, 314.9, 343.2, 83.8
-   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 290.6, 319.4, 348.1, 79.8
-   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 291.4, 320.2, 349.0, 79.0
-   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 291.5, 320.2, 348.9, 78.9
-   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 290.6, 319.3, 347.9, 79.8
-   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 286.5, 315.4, 344.2, 83.9
-   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 285.7, 314.5, 343.3, 84.7
-   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 293.9, 323.0, 352.2, 76.7
-   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 294.7, 323.9, 353.2, 77.6
-   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 294.0, 323.3, 352.6, 77.1
-   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 294.0, 323.4, 352.7, 77.2
-   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 287.8, 316.8, 345.7, 82.6
-   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 287.9, 316.8, 345.8, 82.5
-   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 295.3, 324.0, 352.7, 77.2
-   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 296.1, 324.9, 353.7, 78.1
-   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 287.0, 315.1, 343.3, 83.4
-   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 287.8, 316.0, 344.2, 82.5
-   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 291.8, 320.5, 349.1, 78.6
-   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 292.6, 321.3, 350.0, 77.8
-   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 292.7, 321.3, 349.9, 77.7
-   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 291.8, 320.4, 348.9, 78.6
-   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 287.7, 316.5, 345.2, 82.6
-   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 286.9, 315.6, 344.3, 83.5
-   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 295.1, 324.2, 353.2, 77.7
-   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 295.9, 325.1, 354.2, 78.6
-   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 294.0, 324.3, 354.6, 79.0
-   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 294.1, 324.4, 354.7, 79.1
-   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 287.9, 317.8, 347.7, 82.5
-   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 287.9, 317.8, 347.7, 82.5
-   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 295.3, 325.0, 354.7, 79.1
-   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 296.1, 325.9, 355.6, 80.1
-   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 287.0, 316.1, 345.3, 83.4
-   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 287.9, 317.0, 346.2, 82.5
-   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 291.8, 321.5, 351.1, 78.6
-   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 292.7, 322.3, 352.0, 77.7
-   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 292.7, 322.3, 351.9, 77.7
-   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 291.9, 321.4, 350.9, 78.5
-   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 287.8, 317.5, 347.2, 82.6
-   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 286.9, 316.6, 346.2, 83.5
-   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 295.1, 325.2, 355.2, 79.7
-   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 296.0, 326.1, 356.2, 80.6
-   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 293.6, 323.9, 354.2, 78.6
-   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 293.7, 324.0, 354.3, 78.7
-   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 287.5, 317.4, 347.3, 82.9
-   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 287.6, 317.4, 347.3, 82.8
-   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 294.9, 324.6, 354.3, 78.7
-   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 295.8, 325.5, 355.2, 79.7
-   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 286.7, 315.8, 344.9, 83.7
-   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 287.5, 316.7, 345.8, 82.9
-   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 291.5, 321.1, 350.7, 78.9
-   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 292.3, 322.0, 351.6, 78.1
-   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 292.4, 321.9, 351.4, 78.0
-   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 291.5, 321.0, 350.5, 78.9
-   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 287.4, 317.1, 346.8, 83.0
-   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 286.6, 316.2, 345.8, 83.8
-   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 294.7, 324.8, 354.8, 79.2
-   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 295.6, 325.7, 355.7, 80.2
-   ``u_stats.u_prior_ram.u_macro/clk``, 289.3, 313.3, 337.4, 81.1
-   ``u_stats.u_rate_ram.u_macro/clk``, 290.3, 314.9, 339.4, 80.1
-   ``u_stats.u_result_ram.u_macro/clk``, 278.1, 300.3, 322.5, 92.3
+   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 320.9, 352.8, 384.8, 107.7
+   ``u_accum0/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 320.9, 352.9, 384.9, 107.8
+   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 323.4, 356.0, 388.6, 111.5
+   ``u_accum0/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 323.9, 356.6, 389.2, 112.1
+   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 320.9, 352.3, 383.7, 106.6
+   ``u_accum0/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 320.8, 352.2, 383.6, 106.5
+   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 317.5, 349.2, 380.8, 103.7
+   ``u_accum0/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 318.4, 350.1, 381.8, 104.7
+   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 315.5, 346.9, 378.3, 101.2
+   ``u_accum0/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 316.4, 347.8, 379.2, 102.2
+   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 315.4, 347.4, 379.5, 102.4
+   ``u_accum0/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 314.6, 346.5, 378.5, 101.4
+   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 320.6, 352.5, 384.5, 107.4
+   ``u_accum0/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 321.4, 353.4, 385.4, 108.3
+   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 316.7, 349.2, 381.6, 104.5
+   ``u_accum0/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 317.6, 350.1, 382.5, 105.4
+   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 321.3, 353.3, 385.2, 108.1
+   ``u_accum1/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 321.4, 353.4, 385.3, 108.2
+   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 323.8, 356.4, 389.0, 111.9
+   ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 324.4, 357.0, 389.7, 112.6
+   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 321.3, 352.7, 384.1, 107.0
+   ``u_accum1/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 321.3, 352.7, 384.0, 107.0
+   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 318.0, 349.6, 381.2, 104.2
+   ``u_accum1/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 318.9, 350.5, 382.2, 105.1
+   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 316.0, 347.4, 378.7, 101.6
+   ``u_accum1/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 316.9, 348.3, 379.7, 102.6
+   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 315.9, 347.9, 379.9, 102.8
+   ``u_accum1/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 315.1, 347.0, 378.9, 101.8
+   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 321.0, 353.0, 384.9, 107.8
+   ``u_accum1/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 321.9, 353.8, 385.8, 108.7
+   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 317.2, 349.6, 382.0, 104.9
+   ``u_accum1/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 318.1, 350.5, 383.0, 105.9
+   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 321.0, 353.1, 385.1, 108.0
+   ``u_accum2/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 321.1, 353.2, 385.2, 108.1
+   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 323.5, 356.2, 388.9, 111.8
+   ``u_accum2/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 324.1, 356.8, 389.6, 112.5
+   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 321.0, 352.5, 384.0, 107.0
+   ``u_accum2/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 320.9, 352.4, 384.0, 106.9
+   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 317.7, 349.4, 381.2, 104.1
+   ``u_accum2/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 318.5, 350.3, 382.1, 105.0
+   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 315.7, 347.2, 378.6, 101.5
+   ``u_accum2/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 316.5, 348.1, 379.6, 102.5
+   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 315.6, 347.7, 379.8, 102.7
+   ``u_accum2/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 314.7, 346.8, 378.8, 101.8
+   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 320.7, 352.8, 384.8, 107.7
+   ``u_accum2/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 321.5, 353.6, 385.7, 108.7
+   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 316.9, 349.4, 381.9, 104.8
+   ``u_accum2/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 317.7, 350.3, 382.9, 105.8
+   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/rclk``, 320.8, 352.9, 385.0, 107.9
+   ``u_accum3/g_lane[0].u_lane.u_word_a.u_macro/wclk``, 320.8, 353.0, 385.1, 108.0
+   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/rclk``, 323.3, 356.0, 388.8, 111.7
+   ``u_accum3/g_lane[0].u_lane.u_word_b.u_macro/wclk``, 323.9, 356.7, 389.5, 112.4
+   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/rclk``, 320.8, 352.4, 383.9, 106.8
+   ``u_accum3/g_lane[1].u_lane.u_word_a.u_macro/wclk``, 320.7, 352.3, 383.8, 106.8
+   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/rclk``, 317.4, 349.2, 381.0, 104.0
+   ``u_accum3/g_lane[1].u_lane.u_word_b.u_macro/wclk``, 318.3, 350.2, 382.0, 104.9
+   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/rclk``, 315.4, 347.0, 378.5, 101.4
+   ``u_accum3/g_lane[2].u_lane.u_word_a.u_macro/wclk``, 316.3, 347.9, 379.5, 102.4
+   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/rclk``, 315.4, 347.5, 379.7, 102.6
+   ``u_accum3/g_lane[2].u_lane.u_word_b.u_macro/wclk``, 314.5, 346.6, 378.7, 101.6
+   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/rclk``, 320.5, 352.6, 384.7, 107.6
+   ``u_accum3/g_lane[3].u_lane.u_word_a.u_macro/wclk``, 321.3, 353.5, 385.6, 108.5
+   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/rclk``, 316.7, 349.2, 381.8, 104.7
+   ``u_accum3/g_lane[3].u_lane.u_word_b.u_macro/wclk``, 317.5, 350.1, 382.8, 105.7
+   ``u_stats.u_prior_ram.u_macro/clk``, 296.0, 321.2, 346.4, 95.5
+   ``u_stats.u_rate_ram.u_macro/clk``, 303.9, 329.8, 355.8, 87.6
+   ``u_stats.u_result_ram.u_macro/clk``, 295.0, 319.5, 344.0, 96.5
 
-The latest sink is 370.4 ps late, within 600 ps, and the window is
-94.8 ps, within 100 ps. The latest sink is a register of the statistics
-pipeline (``u_stats.u_point_stats.u_mean_q.remainder_in[98]``) and the
-earliest an L3 register of lane 2 in ``u_accum0``
-(``sum_sq_l3[39]``). Each partition spans 91.1 to 91.8 ps on its own.
-Against every sink the memory clock pins see 76.3 to 92.3 ps, the most at
-``u_stats.u_result_ram``. The memories have a typical model only, so the
-figures at their pins are estimates.
+The latest sink is 391.5 ps late, within 600 ps, but the window is
+114.4 ps, over its limit of 100 ps. The latest sink is a falling-edge
+write-data register of lane 0's word A in ``u_accum1`` (``wdata[57]``) and
+the earliest a register of the statistics pipeline
+(``u_stats.point_word[37]``). Each partition spans 80.5 to 80.7 ps on its
+own. Against every sink the partitions' memory clock pins see 101.2 to
+112.6 ps, the most at ``u_accum1/g_lane[0].u_lane.u_word_b.u_macro/wclk``,
+and the top's memory clock pins 87.6 to 96.5 ps. The memories have a
+typical model only, so the figures at their pins are estimates.

@@ -888,14 +888,24 @@ at SS, 0.63 V, 100 C.
 
 Below its root buffer the trunk is four stages of inverters (repeater,
 centre, arm and leaf), so each edge at a partition pin has passed
-two rising and two falling stage outputs. The partitions' macro input
-registers work on the falling edge, and each partition is balanced with
-both edges arriving alike at its pin. A trunk of buffers, each of which
+two rising and two falling stage outputs. A trunk of buffers, each of which
 falls more slowly than it rises at SS, brings the falling edge about 14 ps
-after the rising one and moves those registers to the late end of the
-window. The clock tree stage places the trunk as buffers, and the top's ECO
-stage turns them into inverters of the same places and routes their nets
-again.
+after the rising one, and the inverters bring it 2 to 4 ps after. The
+clock tree stage places the trunk as buffers, and the top's ECO stage turns
+them into inverters of the same places and routes their nets again.
+
+The partitions' macro input registers work on the falling edge, 604 of a
+partition's 2,151 sinks. The partition is balanced against the clock that
+the trunk brings to its pin: a transition of 27 ps rising and 25 ps falling
+and the falling edge 4 ps after the rising one at SS, which its
+constraints give by a driving cell and a source latency. The partition
+budgets give the pin clock at SS and FF and its tolerances. Because every
+buffer of the partition's own tree falls more slowly than it rises too, a
+leaf that drives registers of both edges cannot bring both to one time. The
+partition's clock tree stage gives each such leaf a twin of the same cell
+for its falling-edge registers, and the twins hang on a branch of their
+own from the top of the tree, so that balancing slows each of them to the
+target.
 
 The requirements limit the insertion delay to 600 ps from the ``clk`` port
 to every flop and memory clock pin, and the skew to 100 ps across the main
@@ -1003,10 +1013,12 @@ hold it to either share. The top's tree is then balanced against the
 partition's measured insertion delay, on the global-route estimate before
 detailed routing, because the balance that the first pass made on the
 placement estimate did not survive routing. At the top and flat the same
-script fails when the partition pins spread over 5 ps. The flat clock
-report, with the extracted parasitics of both levels, fails on the window
-and on the 600 ps cap. It also gives each partition copy's spread from its
-pin as seen through the trunk, against the 25 ps share, as a figure only.
+script fails when the partition pins spread over 5 ps, when a pin's
+transition or its falling edge lies outside the partition budgets, and when
+a partition copy spreads over its 25 ps from its pin or its boundary
+registers over 10 ps. At FF it judges the pins' clock alone. The flat clock
+report, with the extracted parasitics of both levels, also fails on the
+window and on the 600 ps cap.
 
 Sizes and margins
 -----------------

@@ -276,3 +276,72 @@ written by an earlier make call of the partition's own steps, when only its
 final database was ready, and were taken as they stood.
 
 No LVS was run with these netlists, and no simulator read them.
+
+Run clean-2
+-----------
+
+``make handoff`` on the build of run clean-2 (the top rebuilt from its ECO
+route stage at commit 8d6dc86) wrote every view and passed its three
+checks in 1,100 s on two threads, beside the checks of ``make signoff``:
+
+.. code-block:: text
+
+   handoff sdc: pmon_accum func clk reference g_lane[0].u_lane.sum_q_l3[9]$_SDFF_PN0_/CLK arrival and mean SS {165.6 165.3} FF {105.8 106.1}
+   handoff sdc: pmon func clk reference u_stats.u_point_stats.u_mean_q.remainder_in[181]$_DFF_P_/CLK arrival and mean SS {324.8 325.0} FF {213.4 213.2}
+   handoff check: PASS, 0 failed
+   PASS 36 rows of 36 compared
+   handoff sdc check: PASS, 0 failed
+   PASS pmon.pg.v: 270071 of 270071 instances of pmon on VDD and VSS, 56704 standard cells, 1999 taps, 211361 fillers, 3 memories, 4 partitions
+   PASS pmon_accum.pg.v: 110375 of 110375 instances of pmon_accum on VDD and VSS, 18824 standard cells, 1346 taps, 90197 fillers, 8 memories, 0 partitions
+   supply netlist check: PASS, 0 failed
+
+The port groups, flow's constraints against the hand-off constraints on the
+hand-off views, worst slack in ps (every row gave the same figure to
+0.1 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode, group
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``pmon_accum`` func, hop inputs
+     - 229.3
+     - 41.0
+     - 332.3
+     - 30.9
+   * - ``pmon_accum`` func, drain outputs
+     - 298.8
+     - 146.4
+     - 384.3
+     - 96.8
+   * - ``pmon_accum`` func, scan
+     - 303.6
+     - 20.3
+     - 382.0
+     - 19.6
+   * - ``pmon`` func, symbol bus
+     - 191.9
+     - 45.5
+     - 355.3
+     - 7.2
+   * - ``pmon`` func, rates
+     - 147.7
+     - 143.0
+     - 287.7
+     - 70.6
+   * - ``pmon`` func, register port
+     - 5,004.0
+     - 45.5
+     - 5,229.8
+     - 12.4
+   * - ``pmon`` func, scan
+     - 49.8
+     - 7.0
+     - 233.9
+     - 5.1
+
+The ``shift`` rows are in ``build/handoff/logs/check_sdc.log`` of the run.
+Both checks were seen to fail on the rebuild of release 1.0 (sections above).

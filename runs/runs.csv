@@ -58,3 +58,9 @@ clean-1,pmon_accum,make signoff from an empty build folder (identical to accum-e
 clean-1,pmon,make signoff from an empty build folder (trunk of inverters in the ECO; 147 hold cells; flat window 94.8 ps),7.6,0.0,3.2,,0,8003,55958
 hold-count-1,pmon_accum,clock tree and global route run again from the rebuilt placement with the hold lists logged by the flow (1707 and 14 hold cells; same database as the baseline),5.2,0.0,12.4,0,,2536,18826
 hold-count-1,pmon,global route run again from the rebuilt clock tree database with the hold list logged by the flow (1206 hold cells where RSZ-0032 reports 1119; same database as the baseline),6.0,0.0,12.0,0,,7994,55811
+accum-pin-1,pmon_accum,clock tree stage with the pin clock in the constraints (20 ps transition; falling edge 4 ps late) and the root delay target counted from the pin; sinks 157.8 to 181.7 ps late (spread 23.9 ps) with 22 leaves driving both edges; not used,9.9,0.0,14.9,,,2526,18632
+accum-pin-2,pmon_accum,clock tree stage in a session of its own with falling-edge twins of the mixed leaves on their own input nets; balancing target raised to 191.1 ps and spread 27.3 ps; not used,,,,,,,
+accum-pin-3,pmon_accum,clock tree stage in a session of its own with the twins one buffer higher up; leaves at 203 to 221 ps before balancing (30 ps later); not used,,,,,,,
+accum-pin-4,pmon_accum,routed and finished with the twins on a branch of their own (8 threads; 20 ps transition in the constraints); spread from the pin 22.3 ps; into the flow,9.8,0.0,10.7,0,0,,
+clean-2,pmon_accum,make signoff from an empty build folder (partition closed against the trunk's clock at its pin; falling-edge twins on a branch of their own; spread from the pin 13.4 ps),8.4,0.0,10.1,0,0,2534,18824
+clean-2,pmon,make signoff from an empty build folder and the top rebuilt from its ECO route stage with hold at SS (320 hold cells); flat window 114.4 ps and flat hold -0.7 ps at FF not met,6.6,0.0,3.1,,0,8055,56704
