@@ -142,10 +142,36 @@ foreach inst [$block getInsts] {
     [microns $left] [microns $right]]
 }
 
+# The symbol bus's input and hold buffers need the strip's west end. Every bus bit gets a chain of
+# hold buffers at the clock tree stage, and with logic of the statistics pipeline placed among them
+# the corner filled its tiles to 85% and the router could not clear it. A blockage over that end
+# keeps the logic and the capture registers east of it during global placement, and goes before
+# the port buffers are placed.
+set pin_bottom [$core yMax]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^sym_(point|err_i|err_q)\[} [$bterm getName]]} {
+    foreach bpin [$bterm getBPins] {
+      set pin_bottom [expr {min($pin_bottom, [[$bpin getBBox] yMin])}]
+    }
+  }
+}
+set band_top [$core yMin]
+foreach flop $hop_flops {
+  set band_top [expr {max($band_top, [[$flop getBBox] yMax])}]
+}
+set reserve_bottom [expr {max($pin_bottom, $band_top)}]
+set reserve_width 12.0
+set reserve [odb::dbBlockage_create $block [$core xMin] $reserve_bottom \
+  [expr {[$core xMin] + round($reserve_width * $dbu)}] [$core yMax]]
+puts [format "place: west end kept free from %.3f to %.3f um during global placement" \
+  [microns $reserve_bottom] [microns [$core yMax]]]
+
 # Timing-driven placement at a density that leaves room for repair buffers and the clock tree. The
 # routability mode is left off: its estimate saw 13% of the tiles overflow and never converged,
 # while the global route of the same placement used 14% of the tracks without overflow.
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+odb::dbBlockage_destroy $reserve
 
 # one tie cell beside each load, now that the loads have their places
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
