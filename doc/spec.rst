@@ -838,6 +838,18 @@ the hop registers. Every partition pin lies on the partition's north edge,
 below its hop registers, so no signal runs down the channels. The west and
 east pins stay on the strip's 64.1 um of edge for the same reason.
 
+Every bit of the bus carries a chain of hold buffers, because its capture
+register is clocked about 300 ps after the ``clk`` port while the bus's
+minimum input delay is zero. These buffers stand between the input
+buffers at the edge and the capture registers. The west 12 um of the
+strip, from the hop registers' band up, is therefore kept free during
+global placement, so that the capture registers and the statistics
+pipeline are placed east of it, and the hold buffers within 20 um of the
+west edge take one site of padding on each side when they are legalized.
+Without the free area, logic of the statistics pipeline and the padded
+hold buffers filled that corner to 85% and detailed routing did not
+clear it.
+
 A pin takes at least every second track of its layer, a pitch of 0.096 um
 on M4 and M5 and 0.128 um on M6. M4 and M6 run east to west and carry the
 pins of the west and east edges, and M5 those of the north edge.

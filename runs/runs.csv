@@ -72,3 +72,6 @@ clean-4,pmon,global route at 66e437a: GRT-0116 with 27 overflows in the north-we
 clean-4,pmon,detailed route at f136308 with a 22% global route reserve (global route without overflow; stage setup +5.4 ps; hold +12.0 ps); 279 router violations after 17 passes; stopped,5.4,0.0,12.0,0,279,8160,57940
 clean-4,pmon,global route at 69bef40 with the 25% reserve and congestion allowed (27 overflows); hold repair stalled in the congested router; not finished,4.0,,,27,,,
 corner-pad-1,pmon,global route on a copy of run clean-4's placed top with the north-west corner's hold buffers padded (the stages of 7aacccc); no overflow at the 25% reserve; detailed route not finished,5.0,0.0,11.3,0,,8160.6,57935
+corner-pad-1,pmon,detailed route of the same copy: 1049 router violations after eight passes, every one in the north-west corner; stopped,,,,0,1049,,
+clean-5,pmon,make signoff from an empty build folder at commit fe146b5 (corner padding); partition and top as runs clean-4 and corner-pad-1; stopped in the top's detailed route,,,,,,,
+west-reserve-1,pmon,global route on a copy of run clean-5's floorplan with the strip's west end kept free during global placement (the stages of dfa4b64); no overflow,5.1,0.0,12.0,0,,8207.1,58445

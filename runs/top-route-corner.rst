@@ -1,5 +1,5 @@
-Global route of the mended top (run clean-4)
-============================================
+Routing of the mended top (runs clean-4 to clean-6)
+===================================================
 
 Run clean-4 is ``make signoff`` from an empty build folder at commit
 66e437a, the first build of the RTL with the register bridge and ``hold``
@@ -131,11 +131,82 @@ print it under "hold".
 The global route keeps the 25% reserve without overflow. The clock tree
 stage's setup on the input capture registers is 22.7 ps worse, because the
 spread buffers lengthen those paths, and the global route stage's repair
-recovers it. This is judged at global route only. Its detailed routing was
-started and had not ended when this record was written, so the mended
-design still has no routed top and is not signed off.
+recovers it.
 
-The flow's global route stage is back at release 1.1's (commit e134ab4),
-with the padding above, and stops with GRT-0116 on any overflow. The tries
-stay in the history at commits f136308 (22% reserve) and 69bef40
-(congested global route).
+The detailed route of run corner-pad-1 (five threads) did not clear the
+corner. After each pass:
+
+.. code-block:: text
+
+   22115, 6474, 5455, 2397, 1986, 1708, 1488, 1313, 1049
+
+After the third pass 2,378 of the 2,397 markers, and after the eighth all
+1,049, lay within 22 um of the west edge above y = 150 um. It was stopped
+there. Run clean-5, ``make signoff`` from an empty build folder at commit
+fe146b5, had built the same partition and the same top to its detailed
+route, and was stopped too.
+
+West end of the strip kept free
+-------------------------------
+
+The corner's cells after the global route of run corner-pad-1 show what
+was left there besides the hold buffers. In the three 5 by 10 um tiles
+from x = 5 to 20 um at y = 170 to 200 um, about 1,000 of the cells other
+than hold and input buffers were logic of the statistics pipeline (the
+fan-in of ``u_stats.u_point_stats.numerator_rows`` and
+``square_i_carry_q``), beside 156 symbol capture registers, and the tiles
+were filled to 75 to 85%.
+Global placement had put that logic into the corner before any hold
+buffer existed.
+
+The top's placement now keeps the strip's west 12 um, from the hop
+registers' band to the core's top edge, free during global placement, by
+a placement blockage that is removed before the port buffers are placed
+(commit dfa4b64). Run west-reserve-1 took a copy of run clean-5's
+floorplan through placement, clock tree and global route, and run clean-6
+(``make signoff`` from an empty build folder at dfa4b64) gave the same
+figures to the digit at each of those stages:
+
+.. code-block:: text
+
+   place: west end kept free from 156.870 to 204.930 um during global placement
+   hold: cts inserted 5910 hold cells, listed in build/pmon/reports/cts_hold_cells.txt
+   hold: 1541 buffers in the north-west corner padded
+   hold: global_route inserted 2784 hold cells, listed in build/pmon/reports/global_route_hold_cells.txt
+   Total          3475799        704990           20.28%             0 /  0 /  0
+   route: 0 violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-4 / corner-pad-1 (padding only)
+     - clean-6 (reserve and padding)
+   * - fullest 5 by 10 um tile within 20 um of the west edge above y = 160 um, after global route
+     - 85% (corner-pad-1)
+     - 43% inside the reserve, 76% just east of its edge
+   * - clock tree stage setup, hold
+     - -20.6 / -43.3 ps, +9.7 ps
+     - +10.1 ps, +9.7 ps
+   * - hold cells, clock tree and global route
+     - 6,790 and 1,374 (corner-pad-1)
+     - 5,910 and 2,784
+   * - global route
+     - 27 overflows / none, 21.65% used
+     - none, 20.28% used
+   * - global route stage setup, hold
+     - +5.0 ps, +11.3 ps (corner-pad-1)
+     - +5.1 ps, +12.0 ps
+   * - detailed route, markers after each pass
+     - 22,115 ... 1,049 after eight passes, stopped
+     - 17,543, 1,909, 1,292, 44, 3, 2, 2, 0 (37 min on ten threads)
+
+The stage report after detailed routing reads hold -8.7 ps on the
+placement estimate of the wires; the top's ECO stage repairs hold on the
+extracted parasitics. The sign-off of run clean-6 is in the sign-off
+record.
+
+The flow's global route stage is the one of release 1.1 (commit e134ab4),
+with the padding, and stops with GRT-0116 on any overflow. The tries stay
+in the history at commits f136308 (22% reserve) and 69bef40 (congested
+global route).
