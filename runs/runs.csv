@@ -75,3 +75,4 @@ corner-pad-1,pmon,global route on a copy of run clean-4's placed top with the no
 corner-pad-1,pmon,detailed route of the same copy: 1049 router violations after eight passes, every one in the north-west corner; stopped,,,,0,1049,,
 clean-5,pmon,make signoff from an empty build folder at commit fe146b5 (corner padding); partition and top as runs clean-4 and corner-pad-1; stopped in the top's detailed route,,,,,,,
 west-reserve-1,pmon,global route on a copy of run clean-5's floorplan with the strip's west end kept free during global placement (the stages of dfa4b64); no overflow,5.1,0.0,12.0,0,,8207.1,58445
+clean-6,pmon,make signoff from an empty build folder at commit dfa4b64: global route without overflow; detailed route 0 violations after seven passes; ECO route 330 violations; finish setup -1.9 ps; clock insertion 731.5 ps flat and window 194.9 ps; flat timing fails; not signed off,-1.9,-1.9,5.7,0,330,,267157

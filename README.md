@@ -7,7 +7,7 @@ per-point noise, nine ring SNRs and an achievable rate for each
 polarization. It is built in ASAP7 as the top level `pmon` around four copies
 of the hardened partition `pmon_accum` (four lanes each), with 35 SRAM macros.
 
-![pmon after routing (run clean-3): four partitions in a row along the south edge, top logic and memories in the north strip](runs/pmon-route.png)
+![pmon after routing (run clean-6, mended RTL, not signed off): four partitions in a row along the south edge, top logic and memories in the north strip](runs/pmon-route.png)
 
 Release 1.0 is the design of commit 34e6745, and it is signed off: one
 `make signoff` from an empty `build/` at that commit (run clean-1) gave
@@ -39,20 +39,22 @@ before the top's ECO was current by its content key
 (runs/trunk-route.rst, runs/signoff.rst).
 
 The RTL of this checkout differs from release 1.1 by two mends (commit
-cb85793, see RTL freeze below), and that design has no routed top yet. Its
-build, run clean-4, gave the partition of release 1.1 again with `SIGNOFF
-PASS`, and the bench, coverage and mutants of the mended RTL pass, but the
-top's global route overflowed in the north-west corner, where the symbol
-bus's input and hold buffers stand. Neither a smaller routing reserve nor
-a congested global route led to a routed top. With the hold buffers of
-that corner padded at legalization (commit 7aacccc), a copy of the run's
-placed top routed globally without overflow, which is as far as that
-change has been taken (runs/top-route-corner.rst). The mended design is
-therefore not laid out and not signed off, and the figures below are those
-of release 1.1 (run clean-3), before the mends.
+cb85793, see RTL freeze below). Its top is now routed: with the strip's
+west end kept free during global placement (commit dfa4b64), run clean-6,
+`make signoff` from an empty `build/` at that commit, routed the top
+globally without overflow and in detail to 0 violations
+(runs/top-route-corner.rst). The run is not signed off. The top's ECO route
+left 330 violations (M1 and M2 spacing between the supply rails and the
+root nets of the ring clock gates' branches), and the clock reports show an
+insertion delay up to 731.5 ps flat against 600 ps and a window of
+194.9 ps against 100 ps, where release 1.1 had 357.3 ps and 82.4 ps; flat
+timing fails at SS and FF in `func`. The cause of the longer insertion
+delay has not been found. The figures below are those of release 1.1 (run
+clean-3), before the mends.
 
 | release | commit | run | state |
 |---|---|---|---|
+| (1.1 with the bridge and `hold` mends) | dfa4b64 | clean-6 | routed, not signed off: 330 violations after the top's ECO route, flat insertion delay 731.5 ps, window 194.9 ps, flat timing fails; partition as release 1.1 |
 | (1.1 with the bridge and `hold` mends) | cb85793 (RTL); 66e437a, f136308, 69bef40 (flow) | clean-4 | not laid out: the top's global route overflowed in the north-west corner (padding of its hold buffers since 7aacccc, tried to global route only); partition `SIGNOFF PASS`; bench, coverage and mutants of the mended RTL pass |
 | 1.0 | 34e6745 | clean-1 | signed off |
 | 1.1 | 6d553ab (layout); a1f656d up to the top's detailed route | clean-3 | `SIGNOFF PASS` at both levels, also with `--release`; flat timing met, window 82.4 ps; not signed off: flat pin-clock offset at FF under its bound at two partition copies, and not built in one run from an empty folder |
@@ -156,13 +158,10 @@ registers and their behaviour, `doc/budgets.rst` the partition budgets,
 
 ## Open
 
-The mended design has no routed top (see above and
-runs/top-route-corner.rst). The padding of the north-west corner's hold
-buffers gave a global route without overflow on a copy of run clean-4, but
-no detailed route and no `make signoff` from an empty `build/` has been
-run with it. Until then the top's sign-off, flat timing, the clock
-reports, scan, the long four-state run and the bench on the final netlists
-have not been run on the mended design.
+The mended design is routed (run clean-6) but not signed off: the top's
+ECO route leaves 330 violations, and its clock insertion delay and window,
+flat timing and the pin clock offset fail (see above). The failing steps
+of that run stand in `signoff/pending`.
 
 Flat at FF, the falling edge at the first load inside `u_accum0` and
 `u_accum1` (`delaybuf_0_clk/A`, about 1 ps of wire inside the pin) trails
