@@ -203,8 +203,28 @@ figures to the digit at each of those stages:
 
 The stage report after detailed routing reads hold -8.7 ps on the
 placement estimate of the wires; the top's ECO stage repairs hold on the
-extracted parasitics. The sign-off of run clean-6 is in the sign-off
-record.
+extracted parasitics.
+
+The rest of run clean-6 did not close. The top's ECO route ended with 330
+violations after 4,371 s (293 of them M1 and M2 spacing between the
+supply rails and the ``clknet_0`` nets of ``u_stats.u_ring_weight``'s ring
+clocks, which the ECO did not change), and the project's checks of that
+run failed on the clock and on flat timing:
+
+.. code-block:: text
+
+   eco route: 27 cells inserted, 63 nets rerouted, 330 violations, 4371 s
+   FAIL skew window with OCV: 169.3 ps against 100 ps (late 705.9 ps at close_y$_SDFF_PN0_/CLK, early 536.6 ps at mem_wdata[27]$_SDFFE_PN0P_/CLK)
+   FAIL insertion delay: 16557 sinks over 600 ps, latest 731.5 ps late at u_accum2/g_lane[0].u_lane.u_word_a.wdata[57]$_SDFF_NP0_/CLK
+   FAIL u_accum3 clk pin falling edge at FF: 7.5 ps after the rising one against 4.0 +-2.5 ps
+   flat timing: FAIL, negative slack in func SS, func FF
+   signoff: 12 passed, 7 failed
+
+The insertion delay is about 370 ps longer than release 1.1's (357.3 ps),
+and its cause was not found in this run. The top's ECO stage also printed
+a worst setup slack of -3,231.2 ps after its swaps, while a new timer
+session on the same database and parasitics read +5.2 ps; that report was
+not explained either. The mended design is not signed off.
 
 The flow's global route stage is the one of release 1.1 (commit e134ab4),
 with the padding, and stops with GRT-0116 on any overflow. The tries stay
