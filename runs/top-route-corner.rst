@@ -206,9 +206,9 @@ placement estimate of the wires; the top's ECO stage repairs hold on the
 extracted parasitics.
 
 The rest of run clean-6 did not close. The top's ECO route ended with 330
-violations after 4,371 s (293 of them M1 and M2 spacing between the
-supply rails and the ``clknet_0`` nets of ``u_stats.u_ring_weight``'s ring
-clocks, which the ECO did not change), and the project's checks of that
+violations after 4,371 s (293 of them metal spacing, 306 on M1 and M2,
+the most frequent pairs being the supply rails against the ``clknet_0``
+nets of ``u_stats.u_ring_weight``'s ring clocks), and the project's checks of that
 run failed on the clock and on flat timing:
 
 .. code-block:: text
