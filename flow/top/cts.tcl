@@ -85,33 +85,87 @@ puts [format "clock: top sinks %.1f ps, partition sinks %.1f ps (%.1f inside)" [
 
 set x [expr {[$port_box xMax] + 4 * $dbu}]
 set y [$port_box yMin]
+
+# The input pin of the first cell on the way from the clk port to the partitions' root: the root
+# itself, or the first balance buffer or repeater in front of it.
+proc partition_head {} {
+  global block
+  set port_net [[$block findBTerm clk] getNet]
+  set iterm [[$block findInst clock_partition_root] findITerm A]
+  while {[$iterm getNet] != $port_net} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "clock: no buffer chain from the clk port to clock_partition_root"
+    }
+    set iterm [$driver findITerm A]
+  }
+  return $iterm
+}
+
+# A buffer at the port in front of the early side: the partitions' chain, or every other load of
+# the port. The partitions' side is found from its root, so that a buffer put in front of it
+# earlier is not taken for a top load. The loop stops when the two sides meet within 8 ps or when
+# the early side becomes the late one; a last buffer that leaves the two further apart than they
+# were before it is taken out again, so the buffers never climb on both sides in turn.
 proc balance_roots {} {
   global block dbu x y
   set added [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_balance_*]]
   set start $added
-  while {$added < $start + 20} {
-    set top [top_arrival]
-    set partitions [partition_arrival]
-    if {abs($top - $partitions) < 8.0} {
-      break
-    }
-    if {$top < $partitions} {
+  set top [top_arrival]
+  set partitions [partition_arrival]
+  set early_side [expr {$top < $partitions ? "top" : "partitions"}]
+  while {$added < $start + 20 && abs($top - $partitions) >= 8.0} {
+    set head [partition_head]
+    if {$early_side == "top"} {
       set loads {}
       foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-        if {[[$iterm getInst] getName] != "clock_partition_root"} {
+        if {[$iterm getId] != [$head getId]} {
           lappend loads $iterm
         }
       }
     } else {
-      set loads [list [[$block findInst clock_partition_root] findITerm A]]
+      set loads [list $head]
     }
-    set output [clock_buffer clock_balance_$added [expr {$x / double($dbu) + 2.0 * ($added % 10)}] [expr {$y / double($dbu) + 1.0 * ($added / 10)}] [[lindex $loads 0] getNet]]
+    set input [[lindex $loads 0] getNet]
+    set output [clock_buffer clock_balance_$added [expr {$x / double($dbu) + 2.0 * ($added % 10)}] [expr {$y / double($dbu) + 1.0 * ($added / 10)}] $input]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $output
     }
-    incr added
     estimate_parasitics -placement
+    set before [expr {$top - $partitions}]
+    set top [top_arrival]
+    set partitions [partition_arrival]
+    set after [expr {$top - $partitions}]
+    puts [format "clock: balance buffer clock_balance_%d before the %s, top sinks %.1f ps, partition sinks %.1f ps" \
+      $added $early_side $top $partitions]
+    if {$before * $after < 0} {
+      if {abs($after) > abs($before)} {
+        set buffer [$block findInst clock_balance_$added]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] != $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        set top [top_arrival]
+        set partitions [partition_arrival]
+        puts [format "clock: clock_balance_%d taken out again, it overshot; top sinks %.1f ps, partition sinks %.1f ps" \
+          $added $top $partitions]
+      } else {
+        incr added
+      }
+      break
+    }
+    incr added
   }
   return $added
 }
