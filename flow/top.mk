@@ -94,7 +94,7 @@ $(eval $(call top_final_stage,cts,place,$(TOP_SDC_FILE)))
 $(eval $(call top_final_stage,global_route,cts,flow/top/trunk.tcl))
 $(eval $(call top_final_stage,detail_route,global_route,))
 $(eval $(call top_final_stage,eco,detail_route,flow/common/extract.tcl))
-$(eval $(call top_final_stage,eco_route,eco,flow/common/eco_route.tcl flow/top/trunk.tcl flow/top/eco_hold.tcl flow/top/corner.tcl constraints/pmon.func.sdc constraints/pmon.shift.sdc))
+$(eval $(call top_final_stage,eco_route,eco,flow/common/eco_route.tcl flow/top/eco_route_detail.tcl flow/top/trunk.tcl flow/top/eco_hold.tcl flow/top/corner.tcl constraints/pmon.func.sdc constraints/pmon.shift.sdc))
 $(eval $(call top_final_stage,finish,eco_route,))
 
 # assembled GDS: the partition's own GDS under each copy; the memories have no layout in the kit

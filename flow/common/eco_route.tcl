@@ -153,27 +153,34 @@ proc eco_destroy_wires {names} {
   puts "eco: [llength $names] nets changed, wires of $destroyed destroyed"
 }
 
-# Routing of the changed nets and fill. The router can stop on a pin without an access point
-# (DRT-1231), often a scan input beside a new cell. That net's wire is destroyed too and the
-# router runs again. A round with a few hundred new cells has needed two such runs, so up to
-# eight are allowed. A script given as plan runs after the global route, in the global scope, to
-# change guides before the detailed router reads them.
-proc eco_route {drc_report end_iteration fillers {plan ""}} {
+# Routing of the changed nets. The router can stop on a pin without an access point (DRT-1231),
+# often a scan input beside a new cell; that net's wire is destroyed too and the router runs
+# again, up to eight times. Each run is an openroad of its own (route_script) on the database as
+# this session leaves it, because a run that stops keeps the wiring it had made: in run clean-6
+# each of three stopped runs left its partial routes behind, the next run started from 61, 196
+# and 330 violations, and the last ended on those 330 after 64 passes. This session never routes,
+# so each new run starts from the edits alone. A script given as plan runs after the global route,
+# in the global scope, to change guides before the detailed router reads them. The database
+# before routing is written to pre_db; the route script routes it, fills and saves the stage.
+proc eco_route {pre_db route_script log_root {plan ""}} {
   global_route -end_incremental
   if {$plan != ""} {
     uplevel #0 $plan
   }
   set block [ord::get_db_block]
   for {set attempt 0} {1} {incr attempt} {
-    set log [file rootname $drc_report]_$attempt.log
-    if {![catch {tee -file $log [list detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1]} error]} {
+    global_connect
+    write_db $pre_db
+    set log ${log_root}_$attempt.log
+    set ::env(ECO_ROUTE_DB) $pre_db
+    if {![catch {exec openroad -no_init -no_splash -exit $route_script >& $log} error]} {
       break
     }
     set handle [open $log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
     close $handle
     if {![llength $pins] || $attempt >= 8} {
-      error "eco: detailed routing stopped ($error)"
+      error "eco: detailed routing stopped, see $log ($error)"
     }
     foreach {match pin} $pins {
       set slash [string last / $pin]
@@ -188,13 +195,14 @@ proc eco_route {drc_report end_iteration fillers {plan ""}} {
       puts "eco: [$net getName] loses its wire, since $pin had no access point"
     }
   }
+  puts "eco: routed in attempt $attempt, log $log"
+}
+
+# violations that the detailed router's report lists
+proc eco_violations {drc_report} {
   set handle [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
-  puts "eco: $violations violations after detailed routing"
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
   return $violations
 }
 

@@ -73,12 +73,7 @@ set plan {
   plan_trunk_guides
   puts "eco route: [plan_long_guides $changed 50] long nets planned on M5 and M6"
 }
-set violations [eco_route $report_dir/eco_route_drc.rpt 64 \
-  {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL} \
-  $plan]
 eco_write_inserted $report_dir/eco_route_cells.txt
-puts [format "eco route: %d cells inserted, %d nets rerouted, %d violations, %d s" \
-  [dict size [eco_inserted]] [llength $changed] $violations [expr {[clock seconds] - $started}]]
 
 # the delay cells count among the hold cells
 set hold_cells {}
@@ -89,8 +84,8 @@ dict for {name master} [eco_inserted] {
 }
 write_hold_list eco_route $hold_cells
 
-report_stage eco_route
-set handle [open $report_dir/eco_route.rpt a]
-puts $handle "router_violations $violations"
-close $handle
-save_stage 5_4_eco_route
+# routing, fill, the stage's report and its database come from flow/top/eco_route_detail.tcl
+eco_route $build_dir/5_4_eco_route_pre.odb flow/top/eco_route_detail.tcl $report_dir/eco_route_drc $plan
+set violations [eco_violations $report_dir/eco_route_drc.rpt]
+puts [format "eco route: %d cells inserted, %d nets rerouted, %d violations, %d s" \
+  [llength [dict keys [eco_inserted]]] [llength $changed] $violations [expr {[clock seconds] - $started}]]
