@@ -52,8 +52,19 @@ dict for {pin need} $needs {
 eco_insert_delay $short BUFx2_ASAP7_75t_R
 eco_insert_delay $long HB1xp67_ASAP7_75t_R
 
+# A clock sink far from its leaf buffer moves to the nearest leaf of the same tree. In runs clean-6
+# and clean-7 the leaf clknet_leaf_13_clk_regs, whose buffer stands at x = 33 um among the symbol
+# capture registers, also clocked u_reg_main.read_select[8] and [29] at x = 130 um, and sign-off
+# read 83 ps of clock slew there at TT, against 60 ps. The leaves are balanced to one arrival, so
+# the moved sink keeps about the arrival it had, without the long wire.
+eco_move_far_clock_sinks 40.0
+
 # Load pins over the slew limit get a repeater halfway along their wire. Both corners are read:
 # in run clean-2 ten loads of one net near the trunk's root were over at FF alone (0.336 ns).
+# The limit is taken 20 ps below the kit's 320 ps at SS: in run clean-7 a 135 um net read under
+# the limit on the detailed route's parasitics and 328.6 ps after the ECO route, in the flow and
+# in sign-off alike.
+set_max_transition 300 [current_design]
 eco_buffer_slew [concat [eco_slew_violators slow] [eco_slew_violators fast]] BUFx12f_ASAP7_75t_SL
 
 eco_legalize
