@@ -280,6 +280,42 @@ engine's state, but synthesis may merge it into the same gates, so only a
 new netlist can show whether it removes the unknown. Until then the netlist
 run to the first ``rate_valid`` fails.
 
+Unknown window count in the mended netlists
+-------------------------------------------
+
+The netlists of the RTL with the register bridge and ``hold`` mends (commit
+cb85793) fail the four-state run where those of release 1.1 passed. The
+first read of ``WINDOW_COUNT``, the last access of the register traffic,
+returns bit 0 unknown with ``reg_ack`` high. It fails the same way on the
+synthesized netlists of run clean-6 in a short run and on the final
+netlists of runs clean-6 and clean-7 in the long one:
+
+.. code-block:: text
+
+   $ python3 scripts/xcheck.py --netlist --cycles 1200 --top-netlist <clean-6>/pmon/synth/pmon.v ...
+     XCHECK FAIL reg_rdata 0000000X with reg_ack (clk cycle 1130)
+     XCHECK FAIL reg_rdata 0000000X with reg_ack (clk cycle 1140)
+   FAIL netlist control outputs known after reset: ...; 177 s
+
+Bit 0 of ``window_count`` is the register that synthesis named
+``u_reg_main.read_word[800]``. Probes of that run, sampled every 100
+``clk`` cycles, show it unknown from cycle 100 to the read, while the main
+reset register, ``rate_hold``, ``rate_pol``, the three bits of the rate
+interpolator's step counter, ``hold_x``, ``hold_y``, ``open_x``, ``open_y``
+and ``ctrl_hold`` are all known. Its next state is
+``OA21(QN, A2, NAND(QN, B))`` of its own output ``QN``: while the main reset
+is applied, ``A2`` is 0 and ``B`` is 1, so the next state is
+``QN AND NOT QN``. That is 0 from either start in two-state logic and
+unknown from an unknown start in four-state logic, so the bit stays unknown
+through the reset. With every cell register starting from ``$random``
+(``--random-power-up``) the same synthesized netlists pass the short run
+(136 s, one random start). The counter's RTL is that of release 1.1; the
+mend changed the logic that synthesis merged around it. The unknown is
+pessimism of the gate-level simulation, shown by reading the gates and by
+one random start, not a register that the reset misses. Only a new netlist
+can remove it, so the long run on the final netlists fails and stands in
+``signoff/pending``.
+
 Forced failures
 ---------------
 

@@ -72,7 +72,11 @@ clean-4,pmon,global route at 66e437a: GRT-0116 with 27 overflows in the north-we
 clean-4,pmon,detailed route at f136308 with a 22% global route reserve (global route without overflow; stage setup +5.4 ps; hold +12.0 ps); 279 router violations after 17 passes; stopped,5.4,0.0,12.0,0,279,8160,57940
 clean-4,pmon,global route at 69bef40 with the 25% reserve and congestion allowed (27 overflows); hold repair stalled in the congested router; not finished,4.0,,,27,,,
 corner-pad-1,pmon,global route on a copy of run clean-4's placed top with the north-west corner's hold buffers padded (the stages of 7aacccc); no overflow at the 25% reserve; detailed route not finished,5.0,0.0,11.3,0,,8160.6,57935
-corner-pad-1,pmon,detailed route of the same copy: 1049 router violations after eight passes, every one in the north-west corner; stopped,,,,0,1049,,
+corner-pad-1,pmon,detailed route of the same copy: 1049 router violations after eight passes; every one in the north-west corner; stopped,,,,0,1049,,
 clean-5,pmon,make signoff from an empty build folder at commit fe146b5 (corner padding); partition and top as runs clean-4 and corner-pad-1; stopped in the top's detailed route,,,,,,,
 west-reserve-1,pmon,global route on a copy of run clean-5's floorplan with the strip's west end kept free during global placement (the stages of dfa4b64); no overflow,5.1,0.0,12.0,0,,8207.1,58445
 clean-6,pmon,make signoff from an empty build folder at commit dfa4b64: global route without overflow; detailed route 0 violations after seven passes; ECO route 330 violations; finish setup -1.9 ps; clock insertion 731.5 ps flat and window 194.9 ps; flat timing fails; not signed off,-1.9,-1.9,5.7,0,330,,267157
+clean-7,pmon,make signoff in a copy of run clean-6's build folder at commit 81edf16 (root balance of the clock tree): top rebuilt from its clock tree stage; partition pins at 182.1 ps after the tree; global route without overflow,5.0,0.0,12.0,0,,8105.3,57139
+clean-7,pmon,detailed route of the same run: 0 violations after seven passes,22.2,0.0,5.8,,0,,
+eco-retry-1,pmon,ECO route of commit dadcaa6 on a copy of run clean-6's ECO database (five threads): second attempt started from 0 violations; 138 after two passes when a second pin without access point stopped it; ended,,,,,138,,
+clean-7,pmon,make signoff restarted in the same folder at commit dadcaa6 from the top's ECO route: 5 cells inserted; routed in the second attempt to 0 violations; flat timing and clock checks pass; sign-off of the top fails on one slew load at SS and two clock pins at TT,8.7,0.0,3.1,,0,8105.2,269113

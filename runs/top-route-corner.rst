@@ -1,4 +1,4 @@
-Routing of the mended top (runs clean-4 to clean-6)
+Routing of the mended top (runs clean-4 to clean-7)
 ===================================================
 
 Run clean-4 is ``make signoff`` from an empty build folder at commit
@@ -220,8 +220,8 @@ run failed on the clock and on flat timing:
    flat timing: FAIL, negative slack in func SS, func FF
    signoff: 12 passed, 7 failed
 
-The insertion delay is about 370 ps longer than release 1.1's (357.3 ps),
-and its cause was not found in this run. The top's ECO stage also printed
+The insertion delay is about 370 ps longer than release 1.1's (357.3 ps);
+its cause was found afterwards (section "Root balance of the clock tree"). The top's ECO stage also printed
 a worst setup slack of -3,231.2 ps after its swaps, while a new timer
 session on the same database and parasitics read +5.2 ps; that report was
 not explained either. The mended design is not signed off.
@@ -230,3 +230,125 @@ The flow's global route stage is the one of release 1.1 (commit e134ab4),
 with the padding, and stops with GRT-0116 on any overflow. The tries stay
 in the history at commits f136308 (22% reserve) and 69bef40 (congested
 global route).
+
+Root balance of the clock tree
+------------------------------
+
+The top's clock tree stage puts buffers at the ``clk`` port, in front of
+the top's registers or in front of the partitions' trunk, until the mean
+late arrival of the two sides meets within 8 ps. Once a buffer stood in
+front of the trunk's root, every later buffer meant for the top's side
+went in front of all other loads of the port, and that buffer was one of
+them: both sides grew by the same delay, and the loop ran to its 20
+buffers a call. The clock tree stage of run clean-6 shows it:
+
+.. code-block:: text
+
+   clock: top sinks 328.5 ps, partition sinks 376.7 ps (149.8 inside)
+   clock: 22 balance buffers, top sinks 646.2 ps, partition sinks 654.7 ps
+   clock: u_accum0/clk late arrival 505.6 ps
+
+(run clean-4: 40 buffers and 971.8 ps). The chain of about 22 buffers
+between the port and both trees gave the flat insertion delay of 731.5 ps,
+and its rise and fall delays, added up, brought the falling edge to the
+partitions' pins 42 ps after the rising one at SS. Since commit 81edf16 the
+partitions' side is found by walking back from its root, the early side is
+chosen once, and the loop stops when the sides meet within 8 ps or cross,
+taking out again a last buffer that left them further apart.
+
+Run clean-7 is ``make signoff THREADS=10`` in a copy of run clean-6's build
+folder, started at that commit. The partition and the top up to its
+placement were current by their content keys; the top was rebuilt from its
+clock tree stage:
+
+.. code-block:: text
+
+   clock: top sinks 328.5 ps, partition sinks 376.7 ps (149.8 inside)
+   clock: balance buffer clock_balance_0 before the top, top sinks 306.1 ps, partition sinks 330.6 ps
+   clock: balance buffer clock_balance_1 before the top, top sinks 324.4 ps, partition sinks 331.6 ps
+   clock: balance buffer clock_balance_2 before the top, top sinks 341.2 ps, partition sinks 332.5 ps
+   clock: clock_balance_2 taken out again, it overshot; top sinks 323.2 ps, partition sinks 331.6 ps
+   clock: tree held, 7953 sinks from 316.0 to 348.3 ps late at the slow corner, spread 32.3 ps
+   clock: u_accum0/clk late arrival 182.1 ps
+
+(The stage's count of "balance buffers" also counts the leaf balancing's
+buffers; two stand at the root.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-6
+     - clean-7
+   * - partition clock pin, late arrival after the tree
+     - 505.6 ps
+     - 182.1 ps
+   * - top sinks after leaf balancing, SS, late
+     - 620.1 to 699.9 ps, spread 79.8 ps
+     - 316.0 to 348.3 ps, spread 32.3 ps
+   * - hold cells, clock tree and global route stages
+     - 5,910 and 2,784
+     - 5,053 and 2,385
+   * - global route
+     - no overflow, 20.28% used; setup +5.1 ps, hold +12.0 ps
+     - no overflow, 20.08% used; setup +5.0 ps, hold +12.0 ps
+   * - detailed route, markers after each pass
+     - 17,543 ... 0 after eight passes
+     - 15,610, 1,843, 1,208, 28, 4, 4, 0
+   * - ECO stage (swaps), setup and hold
+     - setup printed as -3,231.2 ps (+5.2 ps in a new session)
+     - setup +8.7 ps, hold +1.8 ps; no hold pass needed
+
+ECO route attempts
+------------------
+
+The ECO route of run clean-6 stopped three times on a pin without an
+access point (DRT-1231). The logs of the attempts show that each stopped
+attempt left its partial wiring in the session's database: attempt 1
+started from 61 violations, attempt 2 from 196 and attempt 3 from 330, and
+attempt 3 ended on those 330 after 64 passes. Since commit dadcaa6 each
+attempt is an openroad of its own on the edited, unrouted database, and
+after a stop the stage destroys the named nets' wires in its own session,
+which never routes, and writes the database again. Run eco-retry-1 took
+run clean-6's ECO database through the changed stage on five threads: the
+second attempt started from 0 violations (where clean-6's had started from
+61) and was down to 138 after two passes when it stopped on a second pin
+(``u_stats.frozen_noise[136]$_DFF_P_/D``, as in clean-6's second attempt);
+it was ended there, since run clean-7 needed the memory.
+
+Run clean-7's make was stopped when it reached the ECO route, the checkout
+was brought to dadcaa6 and ``make signoff`` started again in the same
+folder, where every stage before the ECO route was current:
+
+.. code-block:: text
+
+   eco route: 2 hold endpoints
+   eco: net7408 loses its wire, since drain_sum_q\[29\]$_SDFF_PN0_/SE had no access point
+   eco: routed in attempt 1, log build/pmon/reports/eco_route_drc_1.log
+   eco route: 5 cells inserted, 19 nets rerouted, 0 violations, 1755 s
+
+The project's clock and flat-timing checks of that layout passed (flat
+window with OCV 92.9 ps, latest sink 363.8 ps, the partitions' pins'
+falling edge 3.7 to 4.9 ps after the rising one at SS and FF; flat setup
++8.7 ps, hold +3.1 ps), but sign-off of the top failed on two counts:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst _46203_/A1 0.3286 ns (at most 0.32)
+   fail slew/func/TT: 83.159 ps (at most 60), u_reg_main.read_select[8]$_SDFF_PN0_/CLK; 2 of 8077 pins over
+
+The second is the same pin as in run clean-6. The leaf
+``clknet_leaf_13_clk_regs``, whose buffer stands at x = 33 um among the
+symbol capture registers, also clocks ``u_reg_main.read_select[8]`` and
+``[29]`` at x = 130 um, about 100 um away; they stand so already in the
+clock tree stage's database, and how they came to that leaf was not
+traced. The first is a load at the end of a 135 um net from a ``BUFx5``,
+which read under the limit on the detailed route's parasitics, from which
+the ECO route picks its slew loads, and 328.6 ps on the final extraction,
+in the flow's timer as in sign-off's. Since commit 32ad1d4 the ECO route
+moves a register clock pin more than 40 um from its leaf buffer to the
+nearest leaf buffer of the same tree (here ``clkbuf_leaf_20_clk_regs``,
+3.2 and 5.0 um away), and gives a repeater to every load over 300 ps in
+place of 320 ps. ``make signoff`` ran again in the same folder from the
+ECO route (runs/signoff.rst, run clean-7).
+
