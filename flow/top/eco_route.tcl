@@ -64,8 +64,17 @@ eco_move_far_clock_sinks 40.0
 # The limit is taken 20 ps below the kit's 320 ps at SS: in run clean-7 a 135 um net read under
 # the limit on the detailed route's parasitics and 328.6 ps after the ECO route, in the flow and
 # in sign-off alike.
+# The partitions' inputs are left out: their timing views set no slew limit, and in run clean-7
+# repeaters before five scan inputs took away the slow edges that their hold at the pin had
+# (u_accum1/scan_in[1] then missed hold by 8.9 ps).
 set_max_transition 300 [current_design]
-eco_buffer_slew [concat [eco_slew_violators slow] [eco_slew_violators fast]] BUFx12f_ASAP7_75t_SL
+set slew_loads {}
+foreach pin [concat [eco_slew_violators slow] [eco_slew_violators fast]] {
+  if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] != "pmon_accum"} {
+    lappend slew_loads $pin
+  }
+}
+eco_buffer_slew $slew_loads BUFx12f_ASAP7_75t_SL
 
 eco_legalize
 puts [format "eco route: worst setup %.1f ps at SS before routing, new wires not yet estimated" [worst_slack -max -corner slow]]
