@@ -350,5 +350,20 @@ moves a register clock pin more than 40 um from its leaf buffer to the
 nearest leaf buffer of the same tree (here ``clkbuf_leaf_20_clk_regs``,
 3.2 and 5.0 um away), and gives a repeater to every load over 300 ps in
 place of 320 ps. ``make signoff`` ran again in the same folder from the
-ECO route (runs/signoff.rst, run clean-7).
+ECO route:
+
+.. code-block:: text
+
+   eco: u_reg_main.read_select\[8\]$_SDFF_PN0_/CLK moves from clkbuf_leaf_13_clk_regs (100.5 um) to clkbuf_leaf_20_clk_regs (3.2 um)
+   eco: u_reg_main.read_select\[29\]$_SDFF_PN0_/CLK moves from clkbuf_leaf_13_clk_regs (99.8 um) to clkbuf_leaf_20_clk_regs (5.0 um)
+   eco route: 25 cells inserted, 61 nets rerouted, 0 violations, 1503 s
+
+Five of the 23 repeaters stood before scan inputs of the partitions
+(``u_accum0/scan_in[0]`` and ``[2]``, ``u_accum1/scan_in[0]``, ``[1]`` and
+``[3]``, up to 708.9 ps of slew there, where the partitions' views set no
+limit), and the finish stage read hold -8.9 ps at ``u_accum1/scan_in[1]``
+(+3.1 ps at the first ECO route): the slow edge had given that path its
+hold. The run was stopped after the finish stage, commit 7511d44 leaves
+loads on a partition out of the slew margin, and ``make signoff`` ran again
+in the same folder from the ECO route (runs/signoff.rst, run clean-7).
 
