@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``pmon`` is delivered as one hard block in ASAP7. Its die is 267.462 by
+``pmon`` is delivered as one hard block in ASAP7. In release 1.1 its die is 267.462 by
 205.740 um (55,028 um2, 1.300:1). It contains four copies of the hardened
 partition ``pmon_accum`` in a row along the south edge and 35 memories, the
 32 ``fakeregfile_64x64`` of the partitions and three ``fakeram7`` memories
@@ -10,7 +10,17 @@ edge, gives the two rates and the register port on its north edge, and has
 its test pins on the east edge. Signals route on M1 to M7, and M8 and M9
 carry only the block's power grid.
 
-The final layout is that of run clean-3. ``make signoff`` built the
+The RTL of this checkout carries two mends to release 1.1 (the register
+bridge acknowledges a read on ``xrdy`` as sampled one ``reg_clk`` edge after
+the capture, and both passes of a pair follow one sample of ``hold``). Its
+layout is that of run clean-7, which is not signed off (README, section
+Open): its die is 267.84 by 206.01 um (55,178 um2, 1.300:1), flat timing is
+met at SS and FF in both modes (setup +8.6 ps at SS, hold +3.3 ps in
+``func`` and +5.5 ps in ``shift`` at FF), and the clock window with OCV
+across both levels is 95.9 ps, with the latest sink at 366.7 ps. The rest
+of these notes gives release 1.1, whose figures were not measured again.
+
+The final layout of release 1.1 is that of run clean-3. ``make signoff`` built the
 partition and the top from an empty build folder up to the top's routed
 hold ECO; after a change of the top's two ECO stages it ran again in the
 same folder, where every earlier stage was current, and rebuilt the top

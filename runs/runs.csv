@@ -81,3 +81,4 @@ clean-7,pmon,detailed route of the same run: 0 violations after seven passes,22.
 eco-retry-1,pmon,ECO route of commit dadcaa6 on a copy of run clean-6's ECO database (five threads): second attempt started from 0 violations; 138 after two passes when a second pin without access point stopped it; ended,,,,,138,,
 clean-7,pmon,make signoff restarted in the same folder at commit dadcaa6 from the top's ECO route: 5 cells inserted; routed in the second attempt to 0 violations; flat timing and clock checks pass; sign-off of the top fails on one slew load at SS and two clock pins at TT,8.7,0.0,3.1,,0,8105.2,269113
 clean-7,pmon,make signoff restarted in the same folder at commit 32ad1d4 from the top's ECO route: 2 clock sinks moved to a nearer leaf; 25 cells inserted; 0 violations; finish stage hold -8.9 ps at u_accum1/scan_in[1] behind a slew repeater; stopped after the finish stage,9.5,0.0,-8.9,,0,,268954
+clean-7,pmon,make signoff restarted in the same folder at commit 7511d44 from the top's ECO route: 20 cells inserted; 0 violations; flat timing and clock checks pass (window 95.9 ps); sign-off of the top fails only its record (wire length 2.1% under run clean-3's); four-state run on the final netlists fails; not signed off,9.5,0.0,3.3,,0,8109.1,268993

@@ -1,19 +1,19 @@
 name,figure,value
 pmon,bench_rate_latency_cycles,634
 pmon,bench_symbols_per_cycle,16
-pmon,cell_area_um2,8035.49
-pmon,core_area_um2,53207.7
-pmon,die_area_um2,55027.6
+pmon,cell_area_um2,8109.15
+pmon,core_area_um2,53278.2
+pmon,die_area_um2,55177.7
 pmon,excepted_endpoints,360
 pmon,exceptions,16
-pmon,hold_slack_ns,0.002936
+pmon,hold_slack_ns,0.00331
 pmon,max_delays_ns,1
 pmon,period_ns,1
-pmon,power_mw,236.377
-pmon,setup_slack_ns,0.000622
-pmon,synth_cells,46199
+pmon,power_mw,235.399
+pmon,setup_slack_ns,0.009474
+pmon,synth_cells,46440
 pmon,timed_endpoints,33778
-pmon,wire_length_um,409310
+pmon,wire_length_um,400610
 pmon_accum,bench_rate_latency_cycles,634
 pmon_accum,bench_symbols_per_cycle,16
 pmon_accum,cell_area_um2,2533.97

@@ -7,7 +7,7 @@ per-point noise, nine ring SNRs and an achievable rate for each
 polarization. It is built in ASAP7 as the top level `pmon` around four copies
 of the hardened partition `pmon_accum` (four lanes each), with 35 SRAM macros.
 
-![pmon after routing (run clean-6, mended RTL, not signed off): four partitions in a row along the south edge, top logic and memories in the north strip](runs/pmon-route.png)
+![pmon after routing (run clean-7, mended RTL): four partitions in a row along the south edge, top logic and memories in the north strip](runs/pmon-route.png)
 
 Release 1.0 is the design of commit 34e6745, and it is signed off: one
 `make signoff` from an empty `build/` at that commit (run clean-1) gave
@@ -39,21 +39,30 @@ before the top's ECO was current by its content key
 (runs/trunk-route.rst, runs/signoff.rst).
 
 The RTL of this checkout differs from release 1.1 by two mends (commit
-cb85793, see RTL freeze below). Its top is now routed: with the strip's
-west end kept free during global placement (commit dfa4b64), run clean-6,
-`make signoff` from an empty `build/` at that commit, routed the top
-globally without overflow and in detail to 0 violations
-(runs/top-route-corner.rst). The run is not signed off. The top's ECO route
-left 330 violations (M1 and M2 spacing between the supply rails and the
-root nets of the ring clock gates' branches), and the clock reports show an
-insertion delay up to 731.5 ps flat against 600 ps and a window of
-194.9 ps against 100 ps, where release 1.1 had 357.3 ps and 82.4 ps; flat
-timing fails at SS and FF in `func`. The cause of the longer insertion
-delay has not been found. The figures below are those of release 1.1 (run
-clean-3), before the mends.
+cb85793, see RTL freeze below). Run clean-7 laid out the mended design:
+`make signoff` in a copy of run clean-6's build folder, where the
+partition and the top up to its placement were current by their content
+keys, rebuilt the top from its clock tree stage at commit 81edf16 (the
+root balance of the clock tree, whose loop had made run clean-6's flat
+insertion delay 731.5 ps), and from its ECO route again at commits
+dadcaa6, 32ad1d4 and 7511d44 (runs/top-route-corner.rst). On the last
+build the sign-off command passes every check of both levels but the top's
+record, whose wire length is 2.1% below the figure recorded from run
+clean-3; with the top's figures recorded again from that build, `signoff
+run` on the top gives `SIGNOFF PASS` (29 passed) (runs/signoff.rst). Flat timing
+passes at SS and FF in both modes (setup +8.6 ps at SS, hold +3.3 ps at FF), the flat
+clock window with OCV is 95.9 ps against 100 ps, and the falling edge at
+every partition pin lies within its budget at SS and FF. One own check
+fails: the four-state run on the final netlists reads bit 0 of
+`WINDOW_COUNT` unknown at its first read, a pessimism of the gate-level
+simulation that only a new netlist can remove (runs/own-checks.rst). It
+stands in `signoff/pending`, so the mended design is not signed off. Run
+clean-7 is not one build from an empty folder. The figures below are
+those of run clean-7.
 
 | release | commit | run | state |
 |---|---|---|---|
+| (1.1 with the bridge and `hold` mends) | 7511d44 (top from its ECO route); 81edf16 (top from its clock tree); dfa4b64 up to the top's placement | clean-7 | `SIGNOFF PASS` at the partition; the top failed only its record until the record was renewed (then `SIGNOFF PASS` at the top too); flat timing met, window 95.9 ps; not signed off: four-state run on the final netlists, and not built in one run from an empty folder |
 | (1.1 with the bridge and `hold` mends) | dfa4b64 | clean-6 | routed, not signed off: 330 violations after the top's ECO route, flat insertion delay 731.5 ps, window 194.9 ps, flat timing fails; partition as release 1.1 |
 | (1.1 with the bridge and `hold` mends) | cb85793 (RTL); 66e437a, f136308, 69bef40 (flow) | clean-4 | not laid out: the top's global route overflowed in the north-west corner (padding of its hold buffers since 7aacccc, tried to global route only); partition `SIGNOFF PASS`; bench, coverage and mutants of the mended RTL pass |
 | 1.0 | 34e6745 | clean-1 | signed off |
@@ -73,40 +82,41 @@ one sample of `hold` (runs/bridge-hold-mends.rst).
 Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty,
 hold at FF, with propagated clocks and extracted parasitics unless a row
 says otherwise. Run names refer to `runs/runs.csv` and the records beside it.
-The figures of release 1.1 are those of run clean-3, whose design is not
-signed off (one own check fails, see above).
+The figures are those of run clean-7 (the mended RTL), whose design is
+not signed off (one own check fails, see above); release 1.1 (run clean-3)
+is given where it differs.
 
-| target | required | measured, release 1.1 (run clean-3) | release 1.0 (run clean-1), where different |
+| target | required | measured, run clean-7 | release 1.1 (run clean-3), where different |
 |---|---|---|---|
-| main clock, partition | 1.0 GHz, slack >= 0 | setup +8.4 ps, hold +10.1 ps (sign-off) | +8.0 ps, +8.4 ps |
-| main clock, top | 1.0 GHz, slack >= 0 | setup +0.6 ps, hold +2.9 ps (sign-off, partitions by their views) | +7.6 ps, +3.2 ps |
-| flat timing, both levels | slack >= 0 | setup +0.6 ps at SS; hold +4.4 ps (`func`) and +8.4 ps (`shift`) at FF; symbol-bus hops into L0: hold +25.8, +27.1, +27.9, +27.5 ps at FF for `u_accum0` to `u_accum3` (`scripts/flat_timing.py`) | +7.6 ps; +3.2 ps, +3.2 ps; hops +4.2, +4.5, +3.2, +5.2 ps |
+| main clock, partition | 1.0 GHz, slack >= 0 | setup +8.4 ps, hold +10.1 ps (sign-off) | |
+| main clock, top | 1.0 GHz, slack >= 0 | setup +9.5 ps, hold +3.3 ps (sign-off, partitions by their views) | +0.6 ps, +2.9 ps |
+| flat timing, both levels | slack >= 0 | setup +8.6 ps at SS; hold +3.3 ps (`func`) and +5.5 ps (`shift`) at FF; symbol-bus hops into L0: hold +25.7, +24.6, +24.6, +22.2 ps at FF for `u_accum0` to `u_accum3` (`scripts/flat_timing.py`) | +0.6 ps; +4.4 ps, +8.4 ps; hops +25.8, +27.1, +27.9, +27.5 ps |
 | sustained throughput | 16 symbols per cycle at least | 16.000 (16 lanes) (bench, workload) | |
 | window close to `rate_valid` | at most 1,000 cycles | 660 from the X close with every ring valid, from the pipeline depths of the RTL (specification, section Rate latency); 634 in the bench's workload | |
 | symbol bus, pin to lane register | at most 4 cycles | 3 on all 417 bits (capture, hop, L0) (`scripts/check_targets.py symbol-bus`) | |
-| partition utilization | 54% | 54.0% at the floorplan, 58.3% routed (without fill) | 58.4% routed |
-| top outline | at most 58,000 um2, 1.3:1, channels at most 12 um | 267.46 x 205.74 um (55,028 um2), 1.300:1, channels 11.87 to 11.92 um (`scripts/check_floorplan.py`) | |
+| partition utilization | 54% | 54.0% at the floorplan, 58.3% routed (without fill) | |
+| top outline | at most 58,000 um2, 1.3:1, channels at most 12 um | 267.84 x 206.01 um (55,178 um2), 1.300:1, channels 11.874 um (`scripts/check_floorplan.py`) | 267.46 x 205.74 um (55,028 um2), channels 11.87 to 11.92 um |
 | layers | partitions M1 to M6, top to M7, M8 and M9 power | held by `scripts/check_floorplan.py` and sign-off's routing layers | |
-| SLVT share | at most 28% of cells | 17.6% partition, 13.5% top, 15.8% flat (`scripts/check_targets.py slvt`) | 17.5%, 13.5%, 15.8% |
+| SLVT share | at most 28% of cells | 17.6% partition, 8.8% top, 13.8% flat (`scripts/check_targets.py slvt`) | 17.6%, 13.5%, 15.8% |
 | full scan | every flop but the two synchronizers | 32 chains (14 rising-edge columns, one falling-edge and one `reg_clk` chain of the top, four in each partition) shifted end to end on the final netlists (`scripts/scan_shift.py`) | |
-| static IR drop | 2.5% (0.5% partition, 2.0% top) | partition 0.37% VDD, top 1.64% VDD; 2.00% VDD and 1.68% VSS together, of 0.63 V (`scripts/check_targets.py ir`; the memories' power is the specification's estimate) | 2.00% VDD, 1.68% VSS |
-| insertion delay | at most 600 ps | 357.3 ps latest sink, flat (`scripts/clock_report.tcl`) | 370.4 ps |
-| skew with OCV | at most 100 ps | 82.4 ps flat and at the top with each partition from its own report; 39.5 ps over the partition alone; port registers 7.8 ps partition, 25.2 ps top (sign-off, at most 50 ps) | 94.8 ps, 95.5 ps, 55.5 ps; 10.0 ps, 15.2 ps |
-| partition tree | 25 ps nominal from its pin, boundary registers within 10 ps | 13.4 ps and 5.9 ps alone, against the trunk's clock at the pin; 13.4 ps behind the trunk, flat | 24.5 ps and 8.1 ps alone with a BUFx4 on the pin; 28.7 to 30.7 ps behind the trunk |
-| partition pin clock | transition 27 / 25 ps at SS, 20 / 19 ps at FF, +-10 ps; falling edge 4.0 +-2.5 ps late | at the pins (top level): at SS 29.6 to 33.4 ps rising, 26.7 to 29.6 ps falling, falling edge 1.9 to 2.2 ps late; at FF 21.0 to 22.1 and 19.9 to 21.0 ps, 1.7 to 2.5 ps late. **Not met** flat at FF, where the first loads of `u_accum0` and `u_accum1` see the falling edge 1.5 ps late, under the bound as the flat report applies it (`scripts/clock_report.tcl`) | not judged |
-| hold buffers | at most 10% of cell area, flat | 5.50% (999.2 of 18,171.4 um2) (`scripts/check_targets.py hold`, from the lists that every hold repair writes and logs) | 5.42% |
-| size | partition 16,000 cells, top 48,000 (estimates) | partition 15,170 at synthesis, 18,824 placed; top 46,199 at synthesis, 56,390 placed; 131,686 flat (`scripts/check_targets.py slvt`) | 18,826 and 55,958 placed; 131,262 flat |
+| static IR drop | 2.5% (0.5% partition, 2.0% top) | partition 0.37% VDD, top 1.64% VDD; 2.00% VDD and 1.67% VSS together, of 0.63 V (`scripts/check_targets.py ir`; the memories' power is the specification's estimate) | 2.00% VDD, 1.68% VSS |
+| insertion delay | at most 600 ps | 366.7 ps latest sink, flat (`scripts/clock_report.tcl`) | 357.3 ps |
+| skew with OCV | at most 100 ps | 95.9 ps flat, 88.9 ps at the top with each partition from its own report; 39.5 ps over the partition alone; port registers 7.8 ps partition, 15.0 ps top (sign-off, at most 50 ps) | 82.4 ps, 82.4 ps; port registers of the top 25.2 ps |
+| partition tree | 25 ps nominal from its pin, boundary registers within 10 ps | 13.4 ps and 5.9 ps alone, against the trunk's clock at the pin; 13.4 ps behind the trunk, flat | |
+| partition pin clock | transition 27 / 25 ps at SS, 20 / 19 ps at FF, +-10 ps; falling edge 4.0 +-2.5 ps late | at the pins (top level): at SS 28.6 to 33.3 ps rising, 25.7 to 29.4 ps falling, falling edge 3.8 to 3.9 ps late; at FF 20.7 to 22.0 and 19.4 to 20.9 ps, 4.2 to 4.6 ps late; flat at the first loads 3.5 to 3.7 ps late at SS and 3.9 to 4.4 ps at FF (`scripts/clock_report.tcl`) | falling edge 1.9 to 2.2 ps late at SS and 1.7 to 2.5 ps at FF at the pins; 1.5 ps flat at FF at two first loads, under the bound |
+| hold buffers | at most 10% of cell area, flat | 5.64% (1,029.1 of 18,245.0 um2) (`scripts/check_targets.py hold`, from the lists that every hold repair writes and logs) | 5.50% |
+| size | partition 16,000 cells, top 48,000 (estimates) | partition 15,170 at synthesis, 18,824 placed; top 46,440 at synthesis, 57,159 placed; 132,455 flat (`scripts/check_targets.py slvt`) | top 46,199 and 56,390; 131,686 flat |
 | line and branch coverage | 90% | pmon 99.91% lines, 99.78% branches; pmon_accum 100% (sign-off) | |
-| mutants | 85% caught, 70% of control | pmon 28 of 30, 17 of 20; pmon_accum 27 of 30, 18 of 20 (sign-off) | pmon 27 of 30 |
+| mutants | 85% caught, 70% of control | pmon 28 of 30, 17 of 20; pmon_accum 27 of 30, 18 of 20 (sign-off) | |
 | reset runs on netlists | every bench run | the bench runs, the reset runs among them, pass on the synthesized and the final netlists with three random starting states each (`scripts/netlist_bench.py`) | |
-| no unknown control output after reset | four-state simulation | the RTL passes, and the long run on the final netlists to the first `rate_valid` passes (15,020 `clk` cycles, 3,252 s) (`scripts/xcheck.py`) | |
+| no unknown control output after reset | four-state simulation | the RTL passes; **not met** on the final netlists: bit 0 of `WINDOW_COUNT` is unknown at its first read (clk cycle 1,130), gate-level pessimism (runs/own-checks.rst) (`scripts/xcheck.py`) | passed, 15,020 `clk` cycles |
 
 `LANES` is 4: the decision stage hands over 16 lanes, and four lanes a
 partition give exactly 16 symbols a cycle with the 35 macros that the
-requirements state. The design has 15,170 cells a partition and 46,199 of
-the top's own at synthesis, 106,879 in all, and 131,686 standard cells as
+requirements state. The design has 15,170 cells a partition and 46,440 of
+the top's own at synthesis, 107,120 in all, and 132,455 standard cells as
 placed and routed with the clock trees and hold buffers (taps and fill not
-counted, run clean-3; 131,262 in run clean-1), above the stated estimate of
+counted, run clean-7; 131,686 in run clean-3), above the stated estimate of
 111,000 (runs/lanes.rst).
 
 ## Test command
@@ -158,29 +168,27 @@ registers and their behaviour, `doc/budgets.rst` the partition budgets,
 
 ## Open
 
-The mended design is routed (run clean-6) but not signed off: the top's
-ECO route leaves 330 violations, and its clock insertion delay and window,
-flat timing and the pin clock offset fail (see above). The failing steps
-of that run stand in `signoff/pending`.
+The mended design is laid out (run clean-7) but not signed off: the
+four-state run on the final netlists reads bit 0 of `WINDOW_COUNT` unknown
+at its first read. Its next state under the main reset is built as
+`QN AND NOT QN` of its own output, which is 0 from either start and unknown
+from an unknown one; with random starting values the synthesized netlists
+pass. Only a new netlist can remove it (runs/own-checks.rst). It stands in
+`signoff/pending`.
 
-Flat at FF, the falling edge at the first load inside `u_accum0` and
-`u_accum1` (`delaybuf_0_clk/A`, about 1 ps of wire inside the pin) trails
-the rising one by 1.5 ps in run clean-3, under the lower bound of 1.5 ps
-that the flat clock report takes from the pin's budget (4.0 +-2.5 ps). At
-the pins the top's report measures 1.7 to 2.5 ps at FF and 1.9 to 2.2 ps
-at SS. The trunk routed on its planned guides brings both edges closer
-together than the trunk of run clean-1 (2.7 to 4.6 ps at FF), and the
-ECO picks the trunk's arm and leaf inverters for the least spread between
-the pins, not for the offset. The flat report also holds that first load
-to the pin's figure, while the partition alone sees 3.6 ps at the same
-load for 4.0 ps at its pin. It stands in `signoff/pending`.
+Run clean-7 is not one build from an empty `build/` at one commit: it
+started from a copy of run clean-6's build folder and rebuilt the top from
+its clock tree stage and, three times, from its ECO route, each time in
+the same folder with every earlier stage current by its content key
+(runs/top-route-corner.rst, runs/signoff.rst).
 
-Setup at the top is met by 0.6 ps, on one statistics path whose gates and
-flops are all of the super-low threshold voltage (runs/trunk-route.rst).
+The top's ECO route moves a register clock pin that stands more than 40 um
+from its leaf buffer to the nearest leaf of the same tree; in run clean-7
+two registers of `u_reg_main` stood 100 um from their leaf after the clock
+tree stage, and how the tree or the flow's leaf steps put them there was
+not traced.
 
-Release 1.1 has not been built in one run from an empty `build/` at one
-commit: run clean-3 rebuilt the top's ECO stages after a change, in the
-same folder.
+Setup at the top is met by 9.5 ps and flat hold at FF by 3.3 ps.
 
 The memories have only typical timing views and no layout, so paths,
 power and drop that rest on them are estimates.
