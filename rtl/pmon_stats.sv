@@ -68,6 +68,7 @@ module pmon_stats (
   logic        hold_x;
   logic        hold_y;
   logic        discard_done;
+  (* keep *) logic [31:0] window_count_free;
 
   // merge, stage 1
   logic        merge_valid;
@@ -417,7 +418,6 @@ module pmon_stats (
       rate_x <= '0;
       rate_y <= '0;
       rate_reg <= '0;
-      window_count <= '0;
     end else if (rate_done) begin
       if (!rate_pol) begin
         rate_x_next <= rate;
@@ -426,10 +426,18 @@ module pmon_stats (
         rate_y <= rate;
         if (!rate_hold) begin
           rate_reg <= {rate, rate_x_next};
-          window_count <= window_count + 32'd1;
         end
       end
     end
+  end
+
+  // window count
+  assign window_count_free = (rate_done & rate_pol & ~rate_hold) ? window_count + 32'd1 : window_count;
+
+  // the reset is kept as the last gate before the count, because synthesis otherwise folds it
+  // into the increment as QN AND NOT QN, which a four-state netlist run never clears
+  always_ff @(posedge pipe_clk) begin
+    window_count <= window_count_free & {32{rst_n}};
   end
 
   // pulses run on the free clock so that they end when the gate closes
