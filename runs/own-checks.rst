@@ -312,9 +312,23 @@ through the reset. With every cell register starting from ``$random``
 (136 s, one random start). The counter's RTL is that of release 1.1; the
 mend changed the logic that synthesis merged around it. The unknown is
 pessimism of the gate-level simulation, shown by reading the gates and by
-one random start, not a register that the reset misses. Only a new netlist
-can remove it, so the long run on the final netlists fails and stands in
+one random start, not a register that the reset misses. It made the long
+run on the final netlists of run clean-7 fail, so it stood in
 ``signoff/pending``.
+
+Commit b09b922 changes the RTL for this failing check. The count's next
+value, reset aside, is a kept net (``window_count_free``), and the register
+takes it ANDed with ``rst_n``, so the reset drives the last gate before
+each bit. Synthesis maps that gate for bit 0 as an ``AND2x2`` of the buffered
+``rst_n`` and ``window_count_free[0]``, which gives 0 under the reset from any
+start. The short run on the synthesized netlists of that commit passes:
+
+.. code-block:: text
+
+   $ python3 scripts/xcheck.py --netlist --cycles 1200 --top-netlist <b09b922>/pmon/synth/pmon.v ...
+     XCHECK reg_ack checked in 118 reg_clk cycles, 20 with reg_ack high, 10 accesses
+     XCHECK PASS
+   PASS netlist control outputs known after reset: ...; 93 s
 
 Forced failures
 ---------------

@@ -75,7 +75,10 @@ in its commit message. Commit cb85793 changed it for two reported faults:
 the register side of the bridge now acknowledges a read on `xrdy` as
 sampled one `reg_clk` edge after the read capture, so that a main reset
 that damaged the captured word is retried, and both passes of a pair follow
-one sample of `hold` (runs/bridge-hold-mends.rst).
+one sample of `hold` (runs/bridge-hold-mends.rst). Commit b09b922 changed
+it for a failing own check: the window count's reset is the last gate
+before its registers, since synthesis had folded it into the increment in a
+form that a four-state netlist run never clears (runs/own-checks.rst).
 
 ## Targets and results
 
