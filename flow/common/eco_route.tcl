@@ -52,58 +52,6 @@ proc eco_driver {pin} {
   return [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
 }
 
-# Register clock pins farther than limit um from the buffer of their leaf net (clkbuf_leaf_*)
-# move to the nearest leaf buffer of the same tree, when that one is within the limit.
-proc eco_move_far_clock_sinks {limit} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set leaves [dict create]
-  foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
-      dict lappend leaves $root $inst
-    }
-  }
-  set moved 0
-  dict for {root drivers} $leaves {
-    foreach driver $drivers {
-      lassign [$driver getLocation] dx dy
-      set net [[$driver findITerm Y] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] sx sy
-        set distance [expr {(abs($sx - $dx) + abs($sy - $dy)) / double($dbu)}]
-        if {$distance <= $limit} {
-          continue
-        }
-        set best ""
-        set best_distance $limit
-        foreach other $drivers {
-          lassign [$other getLocation] ox oy
-          set other_distance [expr {(abs($sx - $ox) + abs($sy - $oy)) / double($dbu)}]
-          if {$other != $driver && $other_distance < $best_distance} {
-            set best $other
-            set best_distance $other_distance
-          }
-        }
-        if {$best == ""} {
-          puts [format "eco: %s/%s is %.1f um from %s, and no leaf of %s is within %.1f um" \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance [$driver getName] $root $limit]
-          continue
-        }
-        $iterm disconnect
-        $iterm connect [[$best findITerm Y] getNet]
-        puts [format "eco: %s/%s moves from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
-          [[$iterm getMTerm] getName] [$driver getName] $distance [$best getName] $best_distance]
-        incr moved
-      }
-    }
-  }
-  puts "eco: $moved clock sinks moved to a nearer leaf"
-  return $moved
-}
-
 # load pins over the slew limit
 proc eco_slew_violators {corner} {
   tee -quiet -variable report [list report_check_types -max_slew -violators -corner $corner]

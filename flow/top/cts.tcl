@@ -21,6 +21,11 @@ set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $buffers -sink_clustering_enable
 attach_macro_clocks $memory_clock_pins clk
 
+# The tree builder's clusters can reach far: in run clean-8 a leaf in the middle of the strip also
+# clocked a symbol capture register at the west edge, 25 ps behind the rest through a repeater of
+# its own. Such sinks move to the nearest leaf before balancing.
+move_far_clock_sinks 40.0
+
 set port_net [[$block findBTerm clk] getNet]
 
 # Partitions' tree, built by hand: a root beside the port, a repeater, then a centre buffer above
@@ -107,6 +112,21 @@ proc partition_head {} {
   return $iterm
 }
 
+# a side's balance buffer at the port
+proc root_balance_buffer {side} {
+  global block
+  set head [partition_head]
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {![regexp {^clock_balance_[0-9]+$} [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {($side == "partitions") == ([$iterm getId] == [$head getId])} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # A buffer at the port in front of the early side: the partitions' chain, or every other load of
 # the port. The partitions' side is found from its root, so that a buffer put in front of it
 # earlier is not taken for a top load. The loop stops when the two sides meet within 8 ps or when
@@ -114,12 +134,48 @@ proc partition_head {} {
 # were before it is taken out again, so the buffers never climb on both sides in turn.
 proc balance_roots {} {
   global block dbu x y
-  set added [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_balance_*]]
-  set start $added
   set top [top_arrival]
   set partitions [partition_arrival]
+
+  # A late side first gives back a balance buffer of its own, nearest the port. In run clean-8 the
+  # top was late after its leaves were balanced, and a buffer in front of the partitions moved
+  # every sink 25 ps later, which the leaves could no longer follow.
+  while {abs($top - $partitions) >= 8.0} {
+    set before [expr {$top - $partitions}]
+    set late_side [expr {$before > 0 ? "top" : "partitions"}]
+    set buffer [root_balance_buffer $late_side]
+    if {$buffer == ""} {
+      break
+    }
+    set name [$buffer getName]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] != $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    set top [top_arrival]
+    set partitions [partition_arrival]
+    puts [format "clock: %s taken out before the %s, top sinks %.1f ps, partition sinks %.1f ps" \
+      $name $late_side $top $partitions]
+    if {$before * ($top - $partitions) < 0} {
+      break
+    }
+  }
+
+  set added [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clock_balance_[0-9]+$}]]
+  set start $added
+  set index 0
   set early_side [expr {$top < $partitions ? "top" : "partitions"}]
   while {$added < $start + 20 && abs($top - $partitions) >= 8.0} {
+    while {[$block findInst clock_balance_$index] != "NULL"} {
+      incr index
+    }
     set head [partition_head]
     if {$early_side == "top"} {
       set loads {}
@@ -132,7 +188,7 @@ proc balance_roots {} {
       set loads [list $head]
     }
     set input [[lindex $loads 0] getNet]
-    set output [clock_buffer clock_balance_$added [expr {$x / double($dbu) + 2.0 * ($added % 10)}] [expr {$y / double($dbu) + 1.0 * ($added / 10)}] $input]
+    set output [clock_buffer clock_balance_$index [expr {$x / double($dbu) + 2.0 * ($index % 10)}] [expr {$y / double($dbu) + 1.0 * ($index / 10)}] $input]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $output
@@ -143,10 +199,10 @@ proc balance_roots {} {
     set partitions [partition_arrival]
     set after [expr {$top - $partitions}]
     puts [format "clock: balance buffer clock_balance_%d before the %s, top sinks %.1f ps, partition sinks %.1f ps" \
-      $added $early_side $top $partitions]
+      $index $early_side $top $partitions]
     if {$before * $after < 0} {
       if {abs($after) > abs($before)} {
-        set buffer [$block findInst clock_balance_$added]
+        set buffer [$block findInst clock_balance_$index]
         foreach iterm [$output getITerms] {
           if {[$iterm getInst] != $buffer} {
             $iterm disconnect
@@ -159,7 +215,7 @@ proc balance_roots {} {
         set top [top_arrival]
         set partitions [partition_arrival]
         puts [format "clock: clock_balance_%d taken out again, it overshot; top sinks %.1f ps, partition sinks %.1f ps" \
-          $added $top $partitions]
+          $index $top $partitions]
       } else {
         incr added
       }

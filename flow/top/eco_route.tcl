@@ -1,5 +1,6 @@
 source flow/top/level.tcl
 source flow/common/eco_route.tcl
+source flow/top/clock.tcl
 source flow/common/repair.tcl
 source flow/top/trunk.tcl
 
@@ -57,7 +58,7 @@ eco_insert_delay $long HB1xp67_ASAP7_75t_R
 # capture registers, also clocked u_reg_main.read_select[8] and [29] at x = 130 um, and sign-off
 # read 83 ps of clock slew there at TT, against 60 ps. The leaves are balanced to one arrival, so
 # the moved sink keeps about the arrival it had, without the long wire.
-eco_move_far_clock_sinks 40.0
+move_far_clock_sinks 40.0
 
 # Load pins over the slew limit get a repeater halfway along their wire. Both corners are read:
 # in run clean-2 ten loads of one net near the trunk's root were over at FF alone (0.336 ns).
