@@ -82,3 +82,6 @@ eco-retry-1,pmon,ECO route of commit dadcaa6 on a copy of run clean-6's ECO data
 clean-7,pmon,make signoff restarted in the same folder at commit dadcaa6 from the top's ECO route: 5 cells inserted; routed in the second attempt to 0 violations; flat timing and clock checks pass; sign-off of the top fails on one slew load at SS and two clock pins at TT,8.7,0.0,3.1,,0,8105.2,269113
 clean-7,pmon,make signoff restarted in the same folder at commit 32ad1d4 from the top's ECO route: 2 clock sinks moved to a nearer leaf; 25 cells inserted; 0 violations; finish stage hold -8.9 ps at u_accum1/scan_in[1] behind a slew repeater; stopped after the finish stage,9.5,0.0,-8.9,,0,,268954
 clean-7,pmon,make signoff restarted in the same folder at commit 7511d44 from the top's ECO route: 20 cells inserted; 0 violations; flat timing and clock checks pass (window 95.9 ps); sign-off of the top fails only its record (wire length 2.1% under run clean-3's); four-state run on the final netlists fails; not signed off,9.5,0.0,3.3,,0,8109.1,268993
+clean-8,pmon_accum,make signoff from an empty build folder at commit b09b922 (window count reset mend); netlist and DEF identical to run clean-7's,8.4,0.0,10.1,0,0,2534,18824
+clean-8,pmon,clock tree stage of the same run: top sinks 336.4 to 402.1 ps (spread 65.7 ps) and partition pins at 207 ps after a third root balance buffer went in front of the partitions; global route without overflow; stopped in detailed route,5.1,0.0,12.0,0,,8006.3,56146
+clean-9,pmon,make signoff in a copy of run clean-8's build folder at commit b8c984b (far clock sinks moved and root buffers given back at the clock tree stage): top rebuilt from its clock tree stage; top sinks 314.5 to 350.5 ps (spread 36.0 ps); partition pins at 182.0 ps; global route without overflow,5.0,0.0,12.0,0,,7988.8,55913
