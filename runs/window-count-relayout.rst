@@ -1,0 +1,109 @@
+Layout of the window count mend (runs clean-8 and clean-9)
+==========================================================
+
+Commit b09b922 changes the RTL of the window count so that its reset is the
+last gate before its registers (runs/own-checks.rst, section Unknown window
+count in the mended netlists). The top's netlist changes with it, so the top
+is laid out again. The partition's RTL did not change.
+
+Before the layout, the four-state runs on the synthesized netlists of that
+commit passed, the short one and the long one that loads the tables and
+runs until the first ``rate_valid``:
+
+.. code-block:: text
+
+   PASS netlist control outputs known after reset: rate_valid and scan_out checked in 16150 clk cycles,
+     1 rate_valid pulses; reg_ack checked in 1613 reg_clk cycles, 228 with reg_ack high, 114 accesses; 1468 s
+
+The test command passed on a clean checkout of b09b922 (644 s with four
+threads).
+
+Run clean-8
+-----------
+
+Run clean-8 is ``make signoff THREADS=10`` from an empty build folder at
+commit b09b922. The partition's netlist and DEF came out identical to those
+of run clean-7. The top's placement met setup by 0.6 ps. Its clock tree
+stage ended with the top's sinks spread over 65.7 ps, twice the 32.3 ps of
+run clean-7, and 25 ps later on the whole:
+
+.. code-block:: text
+
+   clock: 3 balance buffers, top sinks 340.4 ps, partition sinks 332.4 ps
+   clock: after balancing, 7953 sinks from 327.2 to 384.7 ps late at the slow corner, spread 57.4 ps
+   clock: 3 delay buffers of the tree builder taken out against 332.3 ps and 6.0 ps margin
+   clock: balance buffer clock_balance_7 before the partitions, top sinks 347.2 ps, partition sinks 357.3 ps
+   clock: after balancing, 7953 sinks from 336.4 to 402.1 ps late at the slow corner, spread 65.7 ps
+   clock: u_accum0/clk late arrival 208.0 ps
+
+The stage balances the top against the partitions three times at the port.
+After the leaves were balanced and the tree builder's late delay buffers
+were taken out, the top side was 15 ps late, and the third balance put a
+buffer in front of the partitions. That moved the target of the last leaf
+pass 25 ps later, and that pass may not add buffers, so the early leaves
+could not follow. The top side still had three balance buffers of its own
+at the port. Two outliers came from the tree builder's clusters: the leaf
+``clkbuf_leaf_19_clk_regs`` in the middle of the strip also clocked
+``capture_point[5]`` at the west edge, 104.5 um away, through a repeater of
+its own, at 402.1 ps, and ``rate_valid`` on the same repeater at 382.2 ps.
+
+The flat window of run clean-7 was 95.9 ps, from the latest partition sink
+to the earliest top sink. With 25 ps more insertion delay and 10 ps more
+spread at the top the window was estimated to pass 100 ps, so the run was
+stopped in the top's detailed route. Its flat window was not measured.
+
+Fix and run clean-9
+-------------------
+
+Commit b8c984b changes the top's clock tree stage in two ways. A side that
+is late at the port first gives back a balance buffer of its own, nearest
+the port, before the other side gets one. Register clock pins more than
+40 um from their leaf buffer move to the nearest leaf of the same tree
+right after the tree is built, as the ECO route already did after routing.
+
+Run clean-9 is ``make signoff THREADS=10`` in a copy of run clean-8's build
+folder at commit b8c984b, where the partition and the top up to its
+placement were current by their content keys. The top was rebuilt from its
+clock tree stage:
+
+.. code-block:: text
+
+   clock: capture_point\[5\]$_SDFF_PN0_/CLK moves from clkbuf_leaf_19_clk_regs (104.5 um) to clkbuf_leaf_18_clk_regs (14.4 um)
+   clock: u_reg_main.read_select\[10\]$_SDFF_PN0_/CLK moves from clkbuf_leaf_69_clk_regs (79.4 um) to clkbuf_leaf_39_clk_regs (9.6 um)
+   clock: 5 clock sinks moved to a nearer leaf
+   clock: clock_balance_2 taken out before the top, top sinks 324.5 ps, partition sinks 331.4 ps
+   clock: after balancing, 7953 sinks from 314.5 to 350.5 ps late at the slow corner, spread 36.0 ps
+   clock: 2 balance buffers, top sinks 332.3 ps, partition sinks 331.4 ps
+   clock: u_accum0/clk late arrival 182.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage
+     - run clean-7
+     - run clean-8
+     - run clean-9
+   * - root balance buffers
+     - 2
+     - 3 before the top, 1 before the partitions
+     - 2
+   * - top sinks, late at SS
+     - 316.0 to 348.3 ps
+     - 336.4 to 402.1 ps
+     - 314.5 to 350.5 ps
+   * - spread
+     - 32.3 ps
+     - 65.7 ps
+     - 36.0 ps
+   * - partition pins
+     - 182.1 ps
+     - 208.0 ps
+     - 182.0 ps
+   * - setup, hold after the stage
+     - +10.0 ps, +9.7 ps
+     - +10.2 ps, +9.6 ps
+     - +9.2 ps, +9.7 ps
+
+The spread is 3.7 ps wider than in run clean-7, at the early end. The last
+leaf pass still adds no buffers, so a leaf that no size of its own makes
+late enough stays early.
