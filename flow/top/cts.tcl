@@ -245,6 +245,13 @@ remove_late_delay_buffers [partition_arrival] 6.0
 set added [balance_roots]
 detailed_placement
 estimate_parasitics -placement
+
+# A root buffer given back moves the whole top earlier, and in run clean-9 the leaves that were
+# already early (symbol hops and captures at 314 ps against 331 ps) could not follow without a
+# delay buffer. One more pass may add them, and they are legalized before the last pass.
+balance_top_tree [partition_arrival]
+detailed_placement
+estimate_parasitics -placement
 set clock_balance_insert 0
 balance_top_tree [partition_arrival]
 detailed_placement
