@@ -85,3 +85,4 @@ clean-7,pmon,make signoff restarted in the same folder at commit 7511d44 from th
 clean-8,pmon_accum,make signoff from an empty build folder at commit b09b922 (window count reset mend); netlist and DEF identical to run clean-7's,8.4,0.0,10.1,0,0,2534,18824
 clean-8,pmon,clock tree stage of the same run: top sinks 336.4 to 402.1 ps (spread 65.7 ps) and partition pins at 207 ps after a third root balance buffer went in front of the partitions; global route without overflow; stopped in detailed route,5.1,0.0,12.0,0,,8006.3,56146
 clean-9,pmon,make signoff in a copy of run clean-8's build folder at commit b8c984b (far clock sinks moved and root buffers given back at the clock tree stage): top rebuilt from its clock tree stage; top sinks 314.5 to 350.5 ps (spread 36.0 ps); partition pins at 182.0 ps; global route without overflow,5.0,0.0,12.0,0,,7988.8,55913
+clean-9,pmon,detailed route of the same run: 0 violations; ECO route 356 cells (350 hold) and 0 violations; finish hold -5.7 ps at FF on the hops into the partitions; sign-off of the top fails slack and one slew pin; flat window 108.0 ps; flat hold -10.9 ps at FF; not signed off,9.1,0.0,-5.7,,0,8010.5,269113

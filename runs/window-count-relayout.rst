@@ -107,3 +107,52 @@ clock tree stage:
 The spread is 3.7 ps wider than in run clean-7, at the early end. The last
 leaf pass still adds no buffers, so a leaf that no size of its own makes
 late enough stays early.
+
+Run clean-9 after the clock tree
+--------------------------------
+
+The global route had no overflow, the detailed route ended with 0
+violations and the ECO route routed in its first attempt. The ECO route's
+hold repair found the symbol-bus hops into the partitions short, which it
+had not in run clean-7:
+
+.. code-block:: text
+
+   eco hold: func mode at FF, 350 endpoints short of their margin, worst hold -19.0 ps
+   eco route: 356 cells inserted, 721 nets rerouted, 0 violations, 1101 s
+
+One delay cell in front of each endpoint did not give the worst of them
+the 28 to 29 ps that they lacked, and the finish stage reported hold
+-5.7 ps at FF. The checks of ``make signoff`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS pmon_accum: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   fail hold/func/FF: -0.005705 ns (at least 0), u_hop3.partition_rst_n$_DFF_P_/QN to u_accum3/rst_n; 60 of 16786 endpoints miss, by 0.1302 ns in all
+   fail slew/func/SS: 1 pins over; worst eco_hold_14610/A 0.4738 ns (at most 0.32)
+   SIGNOFF FAIL pmon (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+   FAIL skew window with OCV: 108.0 ps against 100 ps (late 376.6 ps at u_accum2/g_lane[0].u_lane.u_word_a.wdata[57]$_SDFF_NP0_/CLK, early 268.6 ps at u_reg_main.read_data[27]$_SDFF_PN0_/CLK)
+   func   FF             221.9           0.0                0        -10.9       -707.1             160                  791.1                 -10.9                 0        spef
+   flat timing: FAIL, negative slack in func FF, shift FF
+
+The worst flat hold path runs from the hop's ``partition_rst_n`` register,
+clocked at 183.1 ps at FF, to the lane's reset register inside
+``u_accum3``, clocked at 264.1 ps. The symbol-bus hops start at 181.8 ps.
+In run clean-7 the hops held by +22.2 to +25.7 ps flat. The third root
+balance of the clock tree stage gave a buffer back in front of the top,
+which moved the top 7 ps earlier than the partitions, and the last leaf
+pass, which adds no buffers, could not slow the leaves that were already
+early, the hops and captures among them. The partitions' pins also came
+out later than in run clean-7 (178.5 ps nominal flat at SS, against
+171.7 ps), for a cause not traced; the window's late end is a partition
+sink 9.9 ps later than in run clean-7.
+
+The rest passed: the partition's clock, the top's clock at the partition
+pins, the floorplans, the targets (IR drop 2.003% VDD and 1.676% VSS
+together), both scan shifts, the four-state run of the RTL and the bench on
+the synthesized and final netlists.
+
+Commit 141d1ae adds one more leaf pass that may add delay buffers after the
+last root balance, legalized before the last pass. Run clean-10 is
+``make signoff THREADS=12`` in a copy of run clean-8's build folder at that
+commit, rebuilding the top from its clock tree stage.
