@@ -150,9 +150,24 @@ sink 9.9 ps later than in run clean-7.
 The rest passed: the partition's clock, the top's clock at the partition
 pins, the floorplans, the targets (IR drop 2.003% VDD and 1.676% VSS
 together), both scan shifts, the four-state run of the RTL and the bench on
-the synthesized and final netlists.
+the synthesized and final netlists. The long four-state run on the final
+netlists, which failed on run clean-7's, passed:
+
+.. code-block:: text
+
+   PASS netlist control outputs known after reset: rate_valid and scan_out checked in 16150 clk cycles, 1 rate_valid pulses;
+     reg_ack checked in 1613 reg_clk cycles, 228 with reg_ack high, 114 accesses; 1846 s
 
 Commit 141d1ae adds one more leaf pass that may add delay buffers after the
 last root balance, legalized before the last pass. Run clean-10 is
 ``make signoff THREADS=12`` in a copy of run clean-8's build folder at that
 commit, rebuilding the top from its clock tree stage.
+
+Run clean-10's clock tree stage:
+
+.. code-block:: text
+
+   clock: after balancing, 7953 sinks from 327.3 to 358.3 ps late at the slow corner, spread 31.0 ps
+   clock: tree held, 7953 sinks from 327.2 to 358.4 ps late at the slow corner, spread 31.1 ps
+   clock: 2 balance buffers, top sinks 334.3 ps, partition sinks 331.4 ps
+   clock: u_accum0/clk late arrival 182.0 ps
