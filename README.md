@@ -38,30 +38,36 @@ trunk-1) had shown a setup and a hold miss; after the ECO change (commit
 before the top's ECO was current by its content key
 (runs/trunk-route.rst, runs/signoff.rst).
 
-The RTL of this checkout differs from release 1.1 by two mends (commit
-cb85793, see RTL freeze below). Run clean-7 laid out the mended design:
-`make signoff` in a copy of run clean-6's build folder, where the
-partition and the top up to its placement were current by their content
-keys, rebuilt the top from its clock tree stage at commit 81edf16 (the
-root balance of the clock tree, whose loop had made run clean-6's flat
-insertion delay 731.5 ps), and from its ECO route again at commits
-dadcaa6, 32ad1d4 and 7511d44 (runs/top-route-corner.rst). On the last
-build the sign-off command passes every check of both levels but the top's
-record, whose wire length is 2.1% below the figure recorded from run
-clean-3; with the top's figures recorded again from that build, `signoff
-run` on the top gives `SIGNOFF PASS` (29 passed) (runs/signoff.rst). Flat timing
-passes at SS and FF in both modes (setup +8.6 ps at SS, hold +3.3 ps at FF), the flat
-clock window with OCV is 95.9 ps against 100 ps, and the falling edge at
-every partition pin lies within its budget at SS and FF. One own check
-fails: the four-state run on the final netlists reads bit 0 of
-`WINDOW_COUNT` unknown at its first read, a pessimism of the gate-level
-simulation that only a new netlist can remove (runs/own-checks.rst). It
-stands in `signoff/pending`, so the mended design is not signed off. Run
-clean-7 is not one build from an empty folder. The figures below are
-those of run clean-7.
+The RTL of this checkout differs from release 1.1 by three changes
+(see RTL freeze below): the register bridge and `hold` mends of commit
+cb85793, and the window count's reset of commit b09b922, which removes an
+unknown that the four-state run on run clean-7's final netlists read in
+`WINDOW_COUNT` (runs/own-checks.rst). Run clean-7 laid out the RTL of
+cb85793 and is described in runs/signoff.rst: `SIGNOFF PASS` at both
+levels once the top's record was renewed, flat timing met, window 95.9 ps,
+and the four-state run on its final netlists failed. The figures in the
+table of targets below are those of run clean-7, so they describe the RTL
+before b09b922.
+
+The RTL of this checkout is laid out in run clean-9, which is not signed
+off (runs/window-count-relayout.rst). `make signoff` from an empty `build/`
+at b09b922 (run clean-8) built the partition, identical to run clean-7's,
+and was stopped after the top's clock tree stage spread the top's sinks
+over 65.7 ps. Run clean-9 rebuilt the top from its clock tree stage in a
+copy of that folder at commit b8c984b. It routes with 0 violations, the
+partition gives `SIGNOFF PASS`, and the long four-state run passes on its
+final netlists, but the top's clock tree left the symbol-bus hops early:
+the top's sign-off fails on hold at FF (-5.7 ps into `u_accum3/rst_n`,
+60 endpoints) and on the slew at one ECO hold cell, flat hold at FF is
+-10.9 ps, and the flat clock window with OCV is 108.0 ps against 100 ps.
+Commit 141d1ae changes the top's clock tree stage again; its clock tree
+(run clean-10) spreads the top's sinks over 31.1 ps, and no later stage of
+it is recorded here.
 
 | release | commit | run | state |
 |---|---|---|---|
+| (1.1 with both mends and the window count reset) | b8c984b (top from its clock tree); b09b922 up to the top's placement | clean-9 | `SIGNOFF PASS` at the partition; not signed off: top hold -5.7 ps at FF and one slew pin at sign-off, flat hold -10.9 ps at FF, window 108.0 ps |
+| (1.1 with both mends and the window count reset) | b09b922 | clean-8 | from an empty folder; partition as run clean-7; stopped after the top's clock tree (spread 65.7 ps) |
 | (1.1 with the bridge and `hold` mends) | 7511d44 (top from its ECO route); 81edf16 (top from its clock tree); dfa4b64 up to the top's placement | clean-7 | `SIGNOFF PASS` at the partition; the top failed only its record until the record was renewed (then `SIGNOFF PASS` at the top too); flat timing met, window 95.9 ps; not signed off: four-state run on the final netlists, and not built in one run from an empty folder |
 | (1.1 with the bridge and `hold` mends) | dfa4b64 | clean-6 | routed, not signed off: 330 violations after the top's ECO route, flat insertion delay 731.5 ps, window 194.9 ps, flat timing fails; partition as release 1.1 |
 | (1.1 with the bridge and `hold` mends) | cb85793 (RTL); 66e437a, f136308, 69bef40 (flow) | clean-4 | not laid out: the top's global route overflowed in the north-west corner (padding of its hold buffers since 7aacccc, tried to global route only); partition `SIGNOFF PASS`; bench, coverage and mutants of the mended RTL pass |
@@ -85,9 +91,9 @@ form that a four-state netlist run never clears (runs/own-checks.rst).
 Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty,
 hold at FF, with propagated clocks and extracted parasitics unless a row
 says otherwise. Run names refer to `runs/runs.csv` and the records beside it.
-The figures are those of run clean-7 (the mended RTL), whose design is
-not signed off (one own check fails, see above); release 1.1 (run clean-3)
-is given where it differs.
+The figures are those of run clean-7 (the RTL of cb85793, before the
+window count reset), whose design is not signed off (one own check fails,
+see above); release 1.1 (run clean-3) is given where it differs.
 
 | target | required | measured, run clean-7 | release 1.1 (run clean-3), where different |
 |---|---|---|---|
@@ -112,7 +118,7 @@ is given where it differs.
 | line and branch coverage | 90% | pmon 99.91% lines, 99.78% branches; pmon_accum 100% (sign-off) | |
 | mutants | 85% caught, 70% of control | pmon 28 of 30, 17 of 20; pmon_accum 27 of 30, 18 of 20 (sign-off) | |
 | reset runs on netlists | every bench run | the bench runs, the reset runs among them, pass on the synthesized and the final netlists with three random starting states each (`scripts/netlist_bench.py`) | |
-| no unknown control output after reset | four-state simulation | the RTL passes; **not met** on the final netlists: bit 0 of `WINDOW_COUNT` is unknown at its first read (clk cycle 1,130), gate-level pessimism (runs/own-checks.rst) (`scripts/xcheck.py`) | passed, 15,020 `clk` cycles |
+| no unknown control output after reset | four-state simulation | the RTL passes; **not met** on the final netlists: bit 0 of `WINDOW_COUNT` is unknown at its first read (clk cycle 1,130), gate-level pessimism (runs/own-checks.rst) (`scripts/xcheck.py`); met on the final netlists of run clean-9 (RTL of b09b922), 16,150 `clk` cycles | passed, 15,020 `clk` cycles |
 
 `LANES` is 4: the decision stage hands over 16 lanes, and four lanes a
 partition give exactly 16 symbols a cycle with the 35 macros that the
@@ -171,27 +177,22 @@ registers and their behaviour, `doc/budgets.rst` the partition budgets,
 
 ## Open
 
-The mended design is laid out (run clean-7) but not signed off: the
-four-state run on the final netlists reads bit 0 of `WINDOW_COUNT` unknown
-at its first read. Its next state under the main reset is built as
-`QN AND NOT QN` of its own output, which is 0 from either start and unknown
-from an unknown one; with random starting values the synthesized netlists
-pass. Only a new netlist can remove it (runs/own-checks.rst). It stands in
-`signoff/pending`.
+The RTL of this checkout is not signed off. Its layout, run clean-9, fails
+the top's sign-off on hold at FF and on the slew at one ECO hold cell, and
+flat timing and the flat clock window fail (runs/window-count-relayout.rst).
+Each miss stands in `signoff/pending`. Run clean-9 is not one build from an
+empty `build/` at one commit: it rebuilt the top from its clock tree stage
+in a copy of run clean-8's build folder, where the partition and the top up
+to its placement were current by their content keys.
 
-Run clean-7 is not one build from an empty `build/` at one commit: it
-started from a copy of run clean-6's build folder and rebuilt the top from
-its clock tree stage and, three times, from its ECO route, each time in
-the same folder with every earlier stage current by its content key
-(runs/top-route-corner.rst, runs/signoff.rst).
+In run clean-9 the partitions' clock pins arrive 6.8 ps later in the flat
+report than in run clean-7 (178.5 ps against 171.7 ps nominal at SS), with
+the same estimate at the clock tree stage; the cause was not traced.
 
-The top's ECO route moves a register clock pin that stands more than 40 um
-from its leaf buffer to the nearest leaf of the same tree; in run clean-7
-two registers of `u_reg_main` stood 100 um from their leaf after the clock
-tree stage, and how the tree or the flow's leaf steps put them there was
-not traced.
-
-Setup at the top is met by 9.5 ps and flat hold at FF by 3.3 ps.
+The top's clock tree and ECO route move a register clock pin that stands
+more than 40 um from its leaf buffer to the nearest leaf of the same tree.
+How the tree builder's clusters reach that far (five sinks in run clean-9,
+up to 104.5 um) was not traced.
 
 The memories have only typical timing views and no layout, so paths,
 power and drop that rest on them are estimates.
