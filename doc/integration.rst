@@ -10,14 +10,18 @@ edge, gives the two rates and the register port on its north edge, and has
 its test pins on the east edge. Signals route on M1 to M7, and M8 and M9
 carry only the block's power grid.
 
-The RTL of this checkout carries two mends to release 1.1 (the register
-bridge acknowledges a read on ``xrdy`` as sampled one ``reg_clk`` edge after
-the capture, and both passes of a pair follow one sample of ``hold``). Its
-layout is that of run clean-7, which is not signed off (README, section
-Open): its die is 267.84 by 206.01 um (55,178 um2, 1.300:1), flat timing is
-met at SS and FF in both modes (setup +8.6 ps at SS, hold +3.3 ps in
-``func`` and +5.5 ps in ``shift`` at FF), and the clock window with OCV
-across both levels is 95.9 ps, with the latest sink at 366.7 ps. The rest
+The RTL of this checkout carries three changes to release 1.1. The
+register bridge acknowledges a read on ``xrdy`` as sampled one ``reg_clk``
+edge after the capture, both passes of a pair follow one sample of
+``hold``, and the window count's reset is the last gate before its
+registers, so that a four-state netlist simulation reads ``WINDOW_COUNT``
+known after reset. Its latest layout, run clean-9, is not signed off
+(README, section Open). Its die is that of run clean-7, 267.84 by 206.01 um
+(55,178 um2, 1.300:1). Flat hold at FF misses by 10.9 ps on the symbol-bus
+hops and partition resets into the partitions, and the clock window with
+OCV across both levels is 108.0 ps. Run clean-7 laid out the first two
+changes with flat timing met (setup +8.6 ps at SS, hold +3.3 ps in
+``func`` and +5.5 ps in ``shift`` at FF) and a window of 95.9 ps. The rest
 of these notes gives release 1.1, whose figures were not measured again.
 
 The final layout of release 1.1 is that of run clean-3. ``make signoff`` built the
