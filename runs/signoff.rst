@@ -371,3 +371,9 @@ The four-state run on the final netlists fails on bit 0 of
 ``WINDOW_COUNT`` (runs/own-checks.rst); its row stands in
 ``signoff/pending``, so the design of run clean-7 is not signed off.
 ``signoff run --release`` was not run on this build.
+
+Runs clean-8 to clean-10
+------------------------
+
+The layouts of the window count reset (commit b09b922) and their checks are
+recorded in runs/window-count-relayout.rst.

@@ -144,8 +144,34 @@ which moved the top 7 ps earlier than the partitions, and the last leaf
 pass, which adds no buffers, could not slow the leaves that were already
 early, the hops and captures among them. The partitions' pins also came
 out later than in run clean-7 (178.5 ps nominal flat at SS, against
-171.7 ps), for a cause not traced; the window's late end is a partition
-sink 9.9 ps later than in run clean-7.
+171.7 ps), and the window's late end is a partition sink 9.9 ps later than
+in run clean-7. The trunk's arrivals on the routed databases of both runs
+(late, SS) show where:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk point
+     - run clean-7
+     - run clean-9
+   * - ``clock_partition_repeater/A``
+     - 60.5 ps, slew 80.5 ps
+     - 63.9 ps, slew 90.8 ps
+   * - arms (``INVx13`` west, east)
+     - ``INVx13``, ``INVx11``
+     - ``INVx13``, ``INVx13``
+   * - leaves
+     - ``INVx8``
+     - ``INVx13``
+   * - ``u_accum0/clk``, ``u_accum3/clk``
+     - 188.3 ps, 187.2 ps
+     - 196.2 ps, 195.8 ps
+
+The ECO stage sizes the trunk's inverters for the least spread between the
+four pins, not for their delay, and in run clean-9 it chose larger leaves,
+which load the arms more. The wire from the root to the repeater has the
+same planned guides in both runs but a slower edge in run clean-9; why was
+not traced.
 
 The rest passed: the partition's clock, the top's clock at the partition
 pins, the floorplans, the targets (IR drop 2.003% VDD and 1.676% VSS
