@@ -187,7 +187,10 @@ to its placement were current by their content keys.
 
 In run clean-9 the partitions' clock pins arrive 6.8 ps later in the flat
 report than in run clean-7 (178.5 ps against 171.7 ps nominal at SS), with
-the same estimate at the clock tree stage; the cause was not traced.
+the same estimate at the clock tree stage. The ECO stage, which sizes the
+trunk's inverters for the least spread between the pins, chose larger leaf
+inverters, and the root's wire has a slower edge on the same guides, for a
+reason not traced (runs/window-count-relayout.rst).
 
 The top's clock tree and ECO route move a register clock pin that stands
 more than 40 um from its leaf buffer to the nearest leaf of the same tree.
