@@ -197,3 +197,70 @@ Run clean-10's clock tree stage:
    clock: tree held, 7953 sinks from 327.2 to 358.4 ps late at the slow corner, spread 31.1 ps
    clock: 2 balance buffers, top sinks 334.3 ps, partition sinks 331.4 ps
    clock: u_accum0/clk late arrival 182.0 ps
+
+The global route had no overflow and the detailed route ended with 0
+violations. At the ECO stage the trunk's inverters were again sized for the
+least spread between the pins, which moved them to the latest of the four:
+
+.. code-block:: text
+
+   clock: u_accum0/clk rise 193.3 ps, fall 198.3 ps after the inverters
+   clock: u_accum3/clk rise 185.1 ps, fall 190.1 ps after the inverters
+   clock: partition pins spread 8.2 ps
+   clock: partition pins spread 1.3 ps after the swaps
+
+The ECO route's hold repair found 283 endpoints short at FF, most of them
+hops into the partitions, needing at most 17.6 ps; it routed in its third
+attempt (287 cells, 0 violations, 2,269 s), and the finish stage reported
+setup +6.8 ps and hold -1.7 ps at FF. The checks of ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS pmon_accum: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   FAIL u_accum3 clk pin transition at SS: rise 46.3 ps, fall 44.1 ps at u_accum3/delaybuf_0_clk/A against 36.3 and 34.8 +-10 ps, the partition's own first load
+   FAIL skew window with OCV: 104.9 ps against 100 ps (late 380.1 ps at u_accum2/g_lane[0].u_lane.u_word_a.wdata[57]$_SDFF_NP0_/CLK, early 275.2 ps at mem_rdata[56]$_SDFFCE_PN0P_/CLK)
+   func   FF             221.8           0.0                0         -7.5       -100.2              48                  787.5                  -7.5                 0        spef
+   flat timing: FAIL, negative slack in func FF, shift FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - final figure
+     - run clean-7
+     - run clean-9
+     - run clean-10
+   * - top sinks after the clock tree stage
+     - 316.0 to 348.3 ps
+     - 314.5 to 350.5 ps
+     - 327.2 to 358.4 ps
+   * - flat window with OCV
+     - 95.9 ps
+     - 108.0 ps
+     - 104.9 ps
+   * - window's late end (a partition register)
+     - 366.7 ps
+     - 376.6 ps
+     - 380.1 ps
+   * - window's early end (a top register)
+     - 270.9 ps
+     - 268.6 ps
+     - 275.2 ps
+   * - flat hold at FF
+     - +3.3 ps
+     - -10.9 ps
+     - -7.5 ps
+   * - flat setup at SS
+     - +8.6 ps
+     - +9.1 ps
+     - +6.8 ps
+
+The extra leaf pass brought the top's early leaves in, and the window's
+early end moved 6.6 ps later. The partitions' registers moved later still,
+because the ECO stage equalizes the four pins at the latest one and its
+inverters came out slower than in run clean-7, so the window and the hops'
+hold at FF still fail. The top's clock tree is balanced to the partitions'
+arrival as estimated at that stage (182 ps at the pins in all three runs),
+and the routed trunk in runs clean-9 and clean-10 arrives 8 to 11 ps later.
+A fix would size the trunk's inverters for the pins' arrival as well as for
+their spread, or balance the top against the routed trunk; neither was
+tried.
