@@ -7,7 +7,7 @@ per-point noise, nine ring SNRs and an achievable rate for each
 polarization. It is built in ASAP7 as the top level `pmon` around four copies
 of the hardened partition `pmon_accum` (four lanes each), with 35 SRAM macros.
 
-![pmon after routing (run clean-7, mended RTL): four partitions in a row along the south edge, top logic and memories in the north strip](runs/pmon-route.png)
+![pmon after routing (run clean-10, the RTL of this checkout, not signed off): four partitions in a row along the south edge, top logic and memories in the north strip](runs/pmon-route.png)
 
 Release 1.0 is the design of commit 34e6745, and it is signed off: one
 `make signoff` from an empty `build/` at that commit (run clean-1) gave
@@ -49,23 +49,26 @@ and the four-state run on its final netlists failed. The figures in the
 table of targets below are those of run clean-7, so they describe the RTL
 before b09b922.
 
-The RTL of this checkout is laid out in run clean-9, which is not signed
-off (runs/window-count-relayout.rst). `make signoff` from an empty `build/`
-at b09b922 (run clean-8) built the partition, identical to run clean-7's,
-and was stopped after the top's clock tree stage spread the top's sinks
-over 65.7 ps. Run clean-9 rebuilt the top from its clock tree stage in a
-copy of that folder at commit b8c984b. It routes with 0 violations, the
-partition gives `SIGNOFF PASS`, and the long four-state run passes on its
-final netlists, but the top's clock tree left the symbol-bus hops early:
-the top's sign-off fails on hold at FF (-5.7 ps into `u_accum3/rst_n`,
-60 endpoints) and on the slew at one ECO hold cell, flat hold at FF is
--10.9 ps, and the flat clock window with OCV is 108.0 ps against 100 ps.
-Commit 141d1ae changes the top's clock tree stage again; its clock tree
-(run clean-10) spreads the top's sinks over 31.1 ps, and no later stage of
-it is recorded here.
+The RTL of this checkout is laid out in runs clean-9 and clean-10, neither
+of which is signed off (runs/window-count-relayout.rst). `make signoff` from
+an empty `build/` at b09b922 (run clean-8) built the partition, identical
+to run clean-7's, and was stopped after the top's clock tree stage spread
+the top's sinks over 65.7 ps. Runs clean-9 (commit b8c984b) and clean-10
+(commit 141d1ae) rebuilt the top from its clock tree stage in copies of
+that folder. Both route with 0 violations, the partition gives
+`SIGNOFF PASS`, and the long four-state run passes on run clean-9's final
+netlists. In both the routed trunk brings the partitions' clock 8 to 11 ps
+later than the top's tree was balanced for, so the symbol-bus hops into the
+partitions miss hold at FF and the flat window is too wide. Run clean-10,
+the layout of this checkout's flow: the top's sign-off fails on hold at FF
+(-1.7 ps, 3 endpoints) and on the slew at one ECO hold cell (372 ps against
+320 ps), flat hold at FF is -7.5 ps, the flat clock window with OCV is
+104.9 ps against 100 ps, and the clock transition at the first load inside
+`u_accum3` is 46.3 ps against 46.3 ps at most.
 
 | release | commit | run | state |
 |---|---|---|---|
+| (1.1 with both mends and the window count reset) | 141d1ae (top from its clock tree); b09b922 up to the top's placement | clean-10 | `SIGNOFF PASS` at the partition; not signed off: top hold -1.7 ps at FF and one slew pin at sign-off, flat hold -7.5 ps at FF, window 104.9 ps, one partition pin's clock transition |
 | (1.1 with both mends and the window count reset) | b8c984b (top from its clock tree); b09b922 up to the top's placement | clean-9 | `SIGNOFF PASS` at the partition; not signed off: top hold -5.7 ps at FF and one slew pin at sign-off, flat hold -10.9 ps at FF, window 108.0 ps |
 | (1.1 with both mends and the window count reset) | b09b922 | clean-8 | from an empty folder; partition as run clean-7; stopped after the top's clock tree (spread 65.7 ps) |
 | (1.1 with the bridge and `hold` mends) | 7511d44 (top from its ECO route); 81edf16 (top from its clock tree); dfa4b64 up to the top's placement | clean-7 | `SIGNOFF PASS` at the partition; the top failed only its record until the record was renewed (then `SIGNOFF PASS` at the top too); flat timing met, window 95.9 ps; not signed off: four-state run on the final netlists, and not built in one run from an empty folder |
@@ -118,7 +121,7 @@ see above); release 1.1 (run clean-3) is given where it differs.
 | line and branch coverage | 90% | pmon 99.91% lines, 99.78% branches; pmon_accum 100% (sign-off) | |
 | mutants | 85% caught, 70% of control | pmon 28 of 30, 17 of 20; pmon_accum 27 of 30, 18 of 20 (sign-off) | |
 | reset runs on netlists | every bench run | the bench runs, the reset runs among them, pass on the synthesized and the final netlists with three random starting states each (`scripts/netlist_bench.py`) | |
-| no unknown control output after reset | four-state simulation | the RTL passes; **not met** on the final netlists: bit 0 of `WINDOW_COUNT` is unknown at its first read (clk cycle 1,130), gate-level pessimism (runs/own-checks.rst) (`scripts/xcheck.py`); met on the final netlists of run clean-9 (RTL of b09b922), 16,150 `clk` cycles | passed, 15,020 `clk` cycles |
+| no unknown control output after reset | four-state simulation | the RTL passes; **not met** on the final netlists: bit 0 of `WINDOW_COUNT` is unknown at its first read (clk cycle 1,130), gate-level pessimism (runs/own-checks.rst) (`scripts/xcheck.py`); met on the final netlists of run clean-9 (RTL of b09b922), 16,150 `clk` cycles, 1,846 s | passed, 15,020 `clk` cycles |
 
 `LANES` is 4: the decision stage hands over 16 lanes, and four lanes a
 partition give exactly 16 symbols a cycle with the 35 macros that the
@@ -177,25 +180,29 @@ registers and their behaviour, `doc/budgets.rst` the partition budgets,
 
 ## Open
 
-The RTL of this checkout is not signed off. Its layout, run clean-9, fails
-the top's sign-off on hold at FF and on the slew at one ECO hold cell, and
-flat timing and the flat clock window fail (runs/window-count-relayout.rst).
-Each miss stands in `signoff/pending`. Run clean-9 is not one build from an
-empty `build/` at one commit: it rebuilt the top from its clock tree stage
-in a copy of run clean-8's build folder, where the partition and the top up
-to its placement were current by their content keys.
+The RTL of this checkout is not signed off. Its latest layout, run
+clean-10, fails the top's sign-off on hold at FF and on the slew at one ECO
+hold cell, and flat timing, the flat clock window and one partition pin's
+clock transition fail (runs/window-count-relayout.rst). Each miss stands in
+`signoff/pending`. Runs clean-9 and clean-10 are not builds from an empty
+`build/` at one commit: each rebuilt the top from its clock tree stage in a
+copy of run clean-8's build folder, where the partition and the top up to
+its placement were current by their content keys.
 
-In run clean-9 the partitions' clock pins arrive 6.8 ps later in the flat
-report than in run clean-7 (178.5 ps against 171.7 ps nominal at SS), with
-the same estimate at the clock tree stage. The ECO stage, which sizes the
-trunk's inverters for the least spread between the pins, chose larger leaf
-inverters, and the root's wire has a slower edge on the same guides, for a
-reason not traced (runs/window-count-relayout.rst).
+The top's clock tree is balanced against the partitions' pins as
+estimated at the clock tree stage (182 ps late at SS in runs clean-7,
+clean-9 and clean-10). After routing, the ECO stage sizes the trunk's
+inverters for the least spread between the four pins, which sets them to
+the latest one, and in runs clean-9 and clean-10 the pins came 8 to 11 ps
+later than in run clean-7. In run clean-9 larger leaf inverters and a
+slower edge on the root's wire account for it; why the wire is slower on
+the same guides was not traced. Sizing the trunk for the pins' arrival too,
+or balancing the top against the routed trunk, was not tried.
 
 The top's clock tree and ECO route move a register clock pin that stands
 more than 40 um from its leaf buffer to the nearest leaf of the same tree.
-How the tree builder's clusters reach that far (five sinks in run clean-9,
-up to 104.5 um) was not traced.
+How the tree builder's clusters reach that far (five sinks in runs
+clean-9 and clean-10, up to 104.5 um) was not traced.
 
 The memories have only typical timing views and no layout, so paths,
 power and drop that rest on them are estimates.
