@@ -64,7 +64,7 @@ the layout of this checkout's flow: the top's sign-off fails on hold at FF
 (-1.7 ps, 3 endpoints) and on the slew at one ECO hold cell (372 ps against
 320 ps), flat hold at FF is -7.5 ps, the flat clock window with OCV is
 104.9 ps against 100 ps, and the clock transition at the first load inside
-`u_accum3` is 46.3 ps against 46.3 ps at most.
+`u_accum3` is over its budget of 36.3 +-10 ps (46.3 ps as printed, rounded).
 
 | release | commit | run | state |
 |---|---|---|---|
