@@ -98,6 +98,21 @@ The figures are those of run clean-7 (the RTL of cb85793, before the
 window count reset), whose design is not signed off (one own check fails,
 see above); release 1.1 (run clean-3) is given where it differs.
 
+Run clean-10 lays out the RTL of this checkout and is not signed off. Where
+its figures differ from run clean-7's:
+
+| target | required | run clean-10 |
+|---|---|---|
+| main clock, top | 1.0 GHz, slack >= 0 | setup +6.8 ps at SS, hold **-1.7 ps** at FF (finish stage; sign-off fails on hold, 3 endpoints) |
+| flat timing, both levels | slack >= 0 | setup +6.8 ps at SS; hold **-7.5 ps** at FF in both modes (48 endpoints, symbol-bus hops into L0) |
+| skew with OCV | at most 100 ps | **104.9 ps** flat, latest sink 380.1 ps; port registers of the top 14.6 ps (sign-off) |
+| partition pin clock | transition 36.3 +-10 ps at the first load at SS | **over** at `u_accum3` (46.3 ps as printed) |
+| top outline | at most 58,000 um2, 1.3:1, channels at most 12 um | 267.46 x 205.74 um (55,028 um2), 1.300:1, channels 11.874 to 11.922 um |
+| SLVT share | at most 28% of cells | 17.6% partition, 8.2% top, 13.6% flat |
+| hold buffers | at most 10% of cell area, flat | 5.52% |
+| static IR drop | 2.5% | 2.003% VDD and 1.676% VSS together |
+| no unknown control output after reset | four-state simulation | met on the final netlists of run clean-9 (same RTL; not run on run clean-10's at the time of writing) |
+
 | target | required | measured, run clean-7 | release 1.1 (run clean-3), where different |
 |---|---|---|---|
 | main clock, partition | 1.0 GHz, slack >= 0 | setup +8.4 ps, hold +10.1 ps (sign-off) | |
