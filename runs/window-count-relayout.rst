@@ -221,6 +221,15 @@ setup +6.8 ps and hold -1.7 ps at FF. The checks of ``make signoff``:
    FAIL skew window with OCV: 104.9 ps against 100 ps (late 380.1 ps at u_accum2/g_lane[0].u_lane.u_word_a.wdata[57]$_SDFF_NP0_/CLK, early 275.2 ps at mem_rdata[56]$_SDFFCE_PN0P_/CLK)
    func   FF             221.8           0.0                0         -7.5       -100.2              48                  787.5                  -7.5                 0        spef
    flat timing: FAIL, negative slack in func FF, shift FF
+   fail hold/func/FF: -0.001656 ns (at least 0), hop_point[70]$_SDFF_PN0_/QN to u_accum2/sym_point[22]; 3 of 16786 endpoints miss, by 0.003567 ns in all
+   fail slew/func/SS: 1 pins over; worst eco_hold_15118/A 0.372 ns (at most 0.32)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL pmon (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS netlist control outputs known after reset: ... 114 accesses; 2046 s
+
+The rest of the project's checks passed, among them the targets (SLVT
+13.6% flat, hold buffers 5.52%, IR drop 2.003% VDD together), both scan
+shifts and the bench on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
