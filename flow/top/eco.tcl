@@ -49,9 +49,16 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pmon_accum" *]
 }
 
 # The partitions' clock pins hang on a symmetric tree, but routing leaves the eastern pair some
-# ps before the western one. The arm and leaf inverters of that tree take, one at a time and in
-# two rounds, the size and threshold voltage that give the four pins the least spread on either
-# edge. Their nets are routed again anyway, so the size is free.
+# ps before the western one. Sized for the least spread alone, the inverters brought all four
+# pins to the latest of them, 8 to 11 ps later than the arrival that the top's tree was balanced
+# for (runs clean-9 and clean-10), which left the symbol-bus hops into the partitions short of
+# hold and the flat clock window over its limit. So the trunk's inverters take, one at a time and
+# in rounds, the size and threshold voltage that bring both edges at all four pins nearest to the
+# arrival that puts the partitions' registers, on the mean of their timing view's clock tree
+# paths, at the mean of the top's own sinks. The falling edge is aimed at the partition's clock
+# budget (4 ps after the rising one), and a pin whose transition or falling-edge offset leaves
+# the budget's range with a few ps to spare for the new routes costs in proportion. Their nets
+# are routed again anyway, so the size is free.
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == pmon_accum" *] -filter "name == clk"]
 proc partition_pin_spread {} {
   set rises [lmap pin $::partition_pins {get_property $pin arrival_max_rise}]
@@ -59,30 +66,73 @@ proc partition_pin_spread {} {
   return [expr {max([tcl::mathfunc::max {*}$rises] - [tcl::mathfunc::min {*}$rises], \
     [tcl::mathfunc::max {*}$falls] - [tcl::mathfunc::min {*}$falls])}]
 }
-puts [format "clock: partition pins spread %.1f ps" [partition_pin_spread]]
+# the budget at SS: transition 27 ps rising and 25 ps falling, +-10 ps, and the falling edge
+# 4 +-2.5 ps after the rising one (nominal; the arrivals here carry the 5% late derate)
+set pin_fall_offset 4.0
+set pin_rise_transition_cap 33.0
+set pin_fall_transition_cap 31.0
+set pin_offset_range {2.5 5.5}
+set pin_target [expr {[mean_sink_arrival] - [partition_insertion $::env(ABSTRACT_DIR)/pmon_accum_SS.lib]}]
+proc partition_pin_cost {} {
+  set deviation 0.0
+  set excess 0.0
+  foreach pin $::partition_pins {
+    set rise [get_property $pin arrival_max_rise]
+    set fall [expr {[get_property $pin arrival_max_fall] - $::half_period}]
+    set deviation [expr {max($deviation, abs($rise - $::pin_target), abs($fall - $::pin_fall_offset - $::pin_target))}]
+    set excess [expr {$excess + max(0.0, [get_property $pin slew_max_rise] - $::pin_rise_transition_cap) \
+      + max(0.0, [get_property $pin slew_max_fall] - $::pin_fall_transition_cap) \
+      + max(0.0, [lindex $::pin_offset_range 0] - ($fall - $rise)) + max(0.0, ($fall - $rise) - [lindex $::pin_offset_range 1])}]
+  }
+  return [expr {$deviation + 5.0 * $excess}]
+}
+proc report_partition_pins {label} {
+  foreach pin $::partition_pins {
+    puts [format "clock: %s rise %.1f ps, fall %.1f ps, transition %.1f and %.1f ps %s" [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_fall] - $::half_period}] \
+      [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] $label]
+  }
+  puts [format "clock: partition pins spread %.1f ps, cost %.1f ps against a target of %.1f ps %s" \
+    [partition_pin_spread] [partition_pin_cost] $::pin_target $label]
+}
+report_partition_pins "before the sizing"
 set trunk_masters {}
 foreach size {INVx8 INVx11 INVx13} {
   foreach vt {SL R L} {
     lappend trunk_masters [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
   }
 }
-foreach name [lrepeat 2 clock_partition_west clock_partition_east clock_partition_leaf_0 clock_partition_leaf_1 \
-    clock_partition_leaf_2 clock_partition_leaf_3] {
-  set inst [[ord::get_db_block] findInst $name]
-  set best [$inst getMaster]
-  set best_spread [partition_pin_spread]
-  foreach master $trunk_masters {
-    set previous [$inst getMaster]
-    $inst swapMaster $master
-    if {[partition_pin_spread] < $best_spread - 0.2} {
-      set best $master
-      set best_spread [partition_pin_spread]
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach name {clock_partition_repeater clock_partition_centre clock_partition_west clock_partition_east \
+      clock_partition_leaf_0 clock_partition_leaf_1 clock_partition_leaf_2 clock_partition_leaf_3} {
+    set inst [[ord::get_db_block] findInst $name]
+    set best [$inst getMaster]
+    set best_cost [partition_pin_cost]
+    foreach master $trunk_masters {
+      set previous [$inst getMaster]
+      $inst swapMaster $master
+      if {[partition_pin_cost] < $best_cost - 0.2} {
+        set best $master
+        set best_cost [partition_pin_cost]
+      }
+      $inst swapMaster $previous
     }
-    $inst swapMaster $previous
+    if {$best != [$inst getMaster]} {
+      $inst swapMaster $best
+      incr changed
+    }
   }
-  $inst swapMaster $best
+  puts [format "clock: trunk sizing round %d, %d inverters changed, cost %.1f ps" $round $changed [partition_pin_cost]]
+  if {!$changed} {
+    break
+  }
 }
-puts [format "clock: partition pins spread %.1f ps after the swaps" [partition_pin_spread]]
+foreach name {clock_partition_repeater clock_partition_centre clock_partition_west clock_partition_east \
+    clock_partition_leaf_0 clock_partition_leaf_1 clock_partition_leaf_2 clock_partition_leaf_3} {
+  puts "clock: $name is [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+}
+report_partition_pins "after the sizing"
 
 # The top's leaves are balanced towards the partitions' registers, but never towards a target
 # below their own mean. The trunk of inverters brings the partitions about 10 ps earlier, and

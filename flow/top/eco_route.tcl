@@ -38,20 +38,40 @@ set started [clock seconds]
 
 eco_begin
 
-# A small buffer where a few ps are missing and a delay cell where more are, each in front of the
-# endpoint, so that no other load of the net is slowed. At FF the buffer adds about 8 ps and the
-# delay cell 12 to 15 ps with their wiring.
-set short {}
-set long {}
-dict for {pin need} $needs {
-  if {$need <= 6.0} {
-    lappend short $pin
-  } else {
-    lappend long $pin
-  }
+# A cell in front of each endpoint, so that no other load of the net is slowed: the smallest that
+# gives the delay the endpoint lacks. At FF a small buffer adds about 8 ps and the first hold
+# buffer 12 to 15 ps with their wiring; each larger hold buffer adds 6 to 8 ps more (the kit's
+# Liberty at FF: 11.6, 18.2, 25.6 and 33.8 ps at the lightest load). In runs clean-9 and clean-10
+# the first hold buffer alone left the symbol-bus hops that lacked 18 to 29 ps short at sign-off.
+# These cells are about twice as slow at SS, so a hold buffer larger than the first is taken only
+# where the endpoint's setup slack holds twice its delay at FF and 10 ps more. Each row: the cell,
+# the largest need it serves and the setup slack it asks for.
+set delay_cells {
+  BUFx2_ASAP7_75t_R 6.0 -1e9
+  HB1xp67_ASAP7_75t_R 12.0 -1e9
+  HB2xp67_ASAP7_75t_R 18.0 50.0
+  HB3xp67_ASAP7_75t_R 25.0 64.0
+  HB4xp67_ASAP7_75t_R 1e9 80.0
 }
-eco_insert_delay $short BUFx2_ASAP7_75t_R
-eco_insert_delay $long HB1xp67_ASAP7_75t_R
+set by_cell [dict create]
+dict for {pin need} $needs {
+  set setup [get_property [get_pins $pin] slack_max]
+  set chosen ""
+  foreach {master bound setup_asked} $delay_cells {
+    if {$setup < $setup_asked} {
+      break
+    }
+    set chosen $master
+    if {$need <= $bound} {
+      break
+    }
+  }
+  dict lappend by_cell $chosen $pin
+}
+dict for {master pins} $by_cell {
+  puts "eco route: [llength $pins] endpoints get $master"
+  eco_insert_delay $pins $master
+}
 
 # A clock sink far from its leaf buffer moves to the nearest leaf of the same tree. In runs clean-6
 # and clean-7 the leaf clknet_leaf_13_clk_regs, whose buffer stands at x = 33 um among the symbol
@@ -75,10 +95,19 @@ foreach pin [concat [eco_slew_violators slow] [eco_slew_violators fast]] {
     lappend slew_loads $pin
   }
 }
+# The inputs of the new delay cells lie on wires that the parasitics read so far do not reach:
+# in run clean-10 a hold buffer at the end of a long wire to a partition input read 372 ps at SS
+# in sign-off. Their nets are estimated from the placement and checked as well.
+estimate_parasitics -placement
+foreach pin [concat [eco_slew_violators slow] [eco_slew_violators fast]] {
+  if {[string match eco_hold_* [get_full_name [get_cells -of_objects [get_pins $pin]]]]} {
+    lappend slew_loads $pin
+  }
+}
 eco_buffer_slew $slew_loads BUFx12f_ASAP7_75t_SL
 
 eco_legalize
-puts [format "eco route: worst setup %.1f ps at SS before routing, new wires not yet estimated" [worst_slack -max -corner slow]]
+puts [format "eco route: worst setup %.1f ps at SS before routing, on placement estimates" [worst_slack -max -corner slow]]
 set changed [eco_changed_nets]
 
 # the trunk's inverters took the buffers' places in the last stage, so their nets are routed again
