@@ -48,17 +48,15 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pmon_accum" *]
     [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_fall] - $half_period}]]
 }
 
-# The partitions' clock pins hang on a symmetric tree, but routing leaves the eastern pair some
-# ps before the western one. Sized for the least spread alone, the inverters brought all four
-# pins to the latest of them, 8 to 11 ps later than the arrival that the top's tree was balanced
-# for (runs clean-9 and clean-10), which left the symbol-bus hops into the partitions short of
-# hold and the flat clock window over its limit. So the trunk's inverters take, one at a time and
-# in rounds, the size and threshold voltage that bring both edges at all four pins nearest to the
-# arrival that puts the partitions' registers, on the mean of their timing view's clock tree
-# paths, at the mean of the top's own sinks. The falling edge is aimed at the partition's clock
-# budget (4 ps after the rising one), and a pin whose transition or falling-edge offset leaves
-# the budget's range with a few ps to spare for the new routes costs in proportion. Their nets
-# are routed again anyway, so the size is free.
+# Routing leaves the four partition pins a few ps apart. The trunk's inverters take, one at a
+# time and in rounds, the size and threshold voltage that bring both edges at all four pins nearest
+# to the arrival that puts the partitions' registers (the mean of their timing view's clock tree
+# paths) at the mean of the top's own sinks. Sizing for the least spread alone settles every pin
+# at the latest one, which moves the partitions late against the top and costs the symbol-bus hops
+# their hold. The falling edge is aimed 4 ps after the rising one, as the partition's clock budget
+# states, and a pin whose transition or falling-edge offset comes within a few ps of the budget's
+# range costs in proportion, to leave room for the new routes. Their nets are routed again anyway,
+# so the size is free.
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == pmon_accum" *] -filter "name == clk"]
 proc partition_pin_spread {} {
   set rises [lmap pin $::partition_pins {get_property $pin arrival_max_rise}]

@@ -40,12 +40,11 @@ eco_begin
 
 # A cell in front of each endpoint, so that no other load of the net is slowed: the smallest that
 # gives the delay the endpoint lacks. At FF a small buffer adds about 8 ps and the first hold
-# buffer 12 to 15 ps with their wiring; each larger hold buffer adds 6 to 8 ps more (the kit's
-# Liberty at FF: 11.6, 18.2, 25.6 and 33.8 ps at the lightest load). In runs clean-9 and clean-10
-# the first hold buffer alone left the symbol-bus hops that lacked 18 to 29 ps short at sign-off.
-# These cells are about twice as slow at SS, so a hold buffer larger than the first is taken only
-# where the endpoint's setup slack holds twice its delay at FF and 10 ps more. Each row: the cell,
-# the largest need it serves and the setup slack it asks for.
+# buffer 12 to 15 ps with their wiring, and each larger hold buffer 6 to 8 ps more (the kit's
+# Liberty at FF: 11.6, 18.2, 25.6 and 33.8 ps at the lightest load). These cells are about twice as
+# slow at SS, so a hold buffer larger than the first is taken only where the endpoint's setup slack
+# holds twice its delay at FF and 10 ps more. Each row: the cell, the largest need it serves and
+# the setup slack it asks for.
 set delay_cells {
   BUFx2_ASAP7_75t_R 6.0 -1e9
   HB1xp67_ASAP7_75t_R 12.0 -1e9
@@ -95,9 +94,8 @@ foreach pin [concat [eco_slew_violators slow] [eco_slew_violators fast]] {
     lappend slew_loads $pin
   }
 }
-# The inputs of the new delay cells lie on wires that the parasitics read so far do not reach:
-# in run clean-10 a hold buffer at the end of a long wire to a partition input read 372 ps at SS
-# in sign-off. Their nets are estimated from the placement and checked as well.
+# The inputs of the new delay cells lie on wires that the parasitics read so far do not reach, so
+# their nets are estimated from the placement and checked as well.
 estimate_parasitics -placement
 foreach pin [concat [eco_slew_violators slow] [eco_slew_violators fast]] {
   if {[string match eco_hold_* [get_full_name [get_cells -of_objects [get_pins $pin]]]]} {
