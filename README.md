@@ -59,8 +59,10 @@ that folder. Both route with 0 violations, the partition gives
 `SIGNOFF PASS`, and the long four-state run passes on run clean-9's final
 netlists. In both the routed trunk brings the partitions' clock 8 to 11 ps
 later than the top's tree was balanced for, so the symbol-bus hops into the
-partitions miss hold at FF and the flat window is too wide. Run clean-10,
-the layout of this checkout's flow: the top's sign-off fails on hold at FF
+partitions miss hold at FF and the flat window is too wide. Run clean-10
+is the last finished layout, and the top's ECO stage of this checkout
+differs from its flow (commit 1d1542a), so no layout of this checkout's
+flow has finished. In run clean-10 the top's sign-off fails on hold at FF
 (-1.7 ps, 3 endpoints) and on the slew at one ECO hold cell (372 ps against
 320 ps), flat hold at FF is -7.5 ps, the flat clock window with OCV is
 104.9 ps against 100 ps, and the clock transition at the first load inside
@@ -206,13 +208,14 @@ its placement were current by their content keys.
 
 The top's clock tree is balanced against the partitions' pins as
 estimated at the clock tree stage (182 ps late at SS in runs clean-7,
-clean-9 and clean-10). After routing, the ECO stage sizes the trunk's
-inverters for the least spread between the four pins, which sets them to
-the latest one, and in runs clean-9 and clean-10 the pins came 8 to 11 ps
-later than in run clean-7. In run clean-9 larger leaf inverters and a
-slower edge on the root's wire account for it; why the wire is slower on
-the same guides was not traced. Sizing the trunk for the pins' arrival too,
-or balancing the top against the routed trunk, was not tried.
+clean-9 and clean-10). After routing, the ECO stage of this checkout sizes
+the trunk's inverters to bring both edges at the four pins to the arrival
+that puts the partitions' registers at the mean of the top's sinks, within
+the pin clock budget, and gives a hold endpoint a larger hold buffer where
+the delay it lacks and its setup slack call for one. No layout of this
+ECO stage has finished. In run clean-9 larger leaf inverters and a slower
+edge on the root's wire moved the pins later than in run clean-7; why the
+wire is slower on the same guides was not traced.
 
 The top's clock tree and ECO route move a register clock pin that stands
 more than 40 um from its leaf buffer to the nearest leaf of the same tree.
