@@ -132,12 +132,63 @@ foreach name {clock_partition_repeater clock_partition_centre clock_partition_we
 }
 report_partition_pins "after the sizing"
 
+# The partitions' registers as flat timing sees them: their view's clock tree paths carry no
+# derate, so the late derate goes on them here, as it does on the top's own sinks. Routed, the
+# trunk leaves them later than the top's tree was balanced for at the clock tree stage, which
+# costs the symbol-bus hops their hold and widens the clock window. The buffers between the port
+# and the top's first fork then take slower threshold voltages of the same outline, nearest the
+# port first, one step at a time, until the top's mean late arrival reaches that arrival or the
+# next step would leave it further away. Every top sink moves together, and no wire changes.
+set partition_registers [partition_sink_arrival [expr {1.05 * [partition_insertion $::env(ABSTRACT_DIR)/pmon_accum_SS.lib]}]]
+set block [ord::get_db_block]
+set top_root ""
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^clock_balance_[0-9]+$} [[$iterm getInst] getName]]} {
+    set top_root [$iterm getInst]
+  }
+}
+set root_chain {}
+set inst $top_root
+while {$inst != ""} {
+  lappend root_chain $inst
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set inst ""
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    set inst [lindex $loads 0]
+  }
+}
+set mean [mean_sink_arrival]
+puts [format "clock: top sinks %.1f ps, partition registers %.1f ps with the late derate inside, %d buffers before the top's fork" \
+  $mean $partition_registers [llength $root_chain]]
+foreach inst $root_chain {
+  foreach vt {L R} {
+    if {$mean >= $partition_registers} {
+      break
+    }
+    set previous [$inst getMaster]
+    if {![regsub {_(SL|L|R)$} [$previous getName] _$vt name] || [$previous getName] == $name} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    set shifted [mean_sink_arrival]
+    if {$shifted - $partition_registers > $partition_registers - $mean} {
+      $inst swapMaster $previous
+      puts [format "clock: %s as %s overshoots, top sinks would be %.1f ps" [$inst getName] $name $shifted]
+      break
+    }
+    set mean $shifted
+    puts [format "clock: %s is %s, top sinks %.1f ps" [$inst getName] $name $mean]
+  }
+}
+
 # The top's leaves are balanced towards the partitions' registers, but never towards a target
-# below their own mean. The trunk of inverters brings the partitions about 10 ps earlier, and
-# speeding the top's leaves to follow them lowered its earliest sinks by 3 ps while its latest,
-# already of the fastest cells, stayed, and it left 229 hop endpoints short of hold instead of 94.
-balance_top_tree [expr {max([partition_sink_arrival [partition_insertion $::env(ABSTRACT_DIR)/pmon_accum_SS.lib]], \
-  [mean_sink_arrival])}]
+# below their own mean.
+balance_top_tree [expr {max($partition_registers, [mean_sink_arrival])}]
 
 # The global router is told of every cell swap, so it is set up first. On each of the worst
 # setup paths every cell that is not yet of the super-low threshold voltage takes that flavour,
