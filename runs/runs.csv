@@ -87,3 +87,5 @@ clean-8,pmon,clock tree stage of the same run: top sinks 336.4 to 402.1 ps (spre
 clean-9,pmon,make signoff in a copy of run clean-8's build folder at commit b8c984b (far clock sinks moved and root buffers given back at the clock tree stage): top rebuilt from its clock tree stage; top sinks 314.5 to 350.5 ps (spread 36.0 ps); partition pins at 182.0 ps; global route without overflow,5.0,0.0,12.0,0,,7988.8,55913
 clean-9,pmon,detailed route of the same run: 0 violations; ECO route 356 cells (350 hold) and 0 violations; finish hold -5.7 ps at FF on the hops into the partitions; sign-off of the top fails slack and one slew pin; flat window 108.0 ps; flat hold -10.9 ps at FF; not signed off,9.1,0.0,-5.7,,0,8010.5,269113
 clean-10,pmon,make signoff in a copy of run clean-8's build folder at commit 141d1ae (one more leaf pass that may add delay buffers): top rebuilt from its clock tree stage; top sinks 327.2 to 358.4 ps; detailed route 0 violations; ECO route 287 cells and 0 violations; finish hold -1.7 ps at FF; flat window 104.9 ps; flat hold -7.5 ps at FF; not signed off,6.8,0.0,-1.7,0,0,,268109
+clean-11,pmon_accum,make signoff from an empty build folder at commit 18d2799 (partition built first by make gds-accum views-accum in the same folder); SIGNOFF PASS; partition as run clean-8,8.4,0.0,10.1,0,0,2534,18824
+clean-11,pmon,same run: top up to its detailed route as run clean-10 (0 violations); trunk sized for the pins' arrival left them at 189.2 to 191.3 ps against 181.4 ps; ECO route 195 cells and 0 violations; finish setup +7.0 ps and hold +2.6 ps at FF; sign-off of the top passes slack and slew and fails only on two pending rows with nothing left to cover; flat hold -1.9 ps at FF (15 endpoints); flat window 103.0 ps; four-state run on the final netlists passes; not signed off,7.0,0.0,2.6,0,0,8054.3,56724

@@ -59,14 +59,13 @@ that folder. Both route with 0 violations, the partition gives
 `SIGNOFF PASS`, and the long four-state run passes on run clean-9's final
 netlists. In both the routed trunk brings the partitions' clock 8 to 11 ps
 later than the top's tree was balanced for, so the symbol-bus hops into the
-partitions miss hold at FF and the flat window is too wide. Run clean-10
-is the last finished layout, and the top's ECO stage of this checkout
-differs from its flow (commit 1d1542a), so no layout of this checkout's
-flow has finished. In run clean-10 the top's sign-off fails on hold at FF
-(-1.7 ps, 3 endpoints) and on the slew at one ECO hold cell (372 ps against
-320 ps), flat hold at FF is -7.5 ps, the flat clock window with OCV is
-104.9 ps against 100 ps, and the clock transition at the first load inside
-`u_accum3` is over its budget of 36.3 +-10 ps (46.3 ps as printed, rounded).
+partitions miss hold at FF and the flat window is too wide. Run clean-11,
+`make signoff` from an empty `build/` at commit 18d2799, is the last
+finished layout (runs/trunk-arrival-relayout.rst): the top's sign-off
+passes its slack and slew, the partition pin clock passes, and flat hold at
+FF (-1.9 ps, 15 endpoints) and the flat clock window with OCV (103.0 ps)
+fail. The top's ECO stage of this checkout (commit e171801) differs from
+run clean-11's, and no layout of it has finished.
 
 | release | commit | run | state |
 |---|---|---|---|
@@ -197,14 +196,9 @@ registers and their behaviour, `doc/budgets.rst` the partition budgets,
 
 ## Open
 
-The RTL of this checkout is not signed off. Its latest layout, run
-clean-10, fails the top's sign-off on hold at FF and on the slew at one ECO
-hold cell, and flat timing, the flat clock window and one partition pin's
-clock transition fail (runs/window-count-relayout.rst). Each miss stands in
-`signoff/pending`. Runs clean-9 and clean-10 are not builds from an empty
-`build/` at one commit: each rebuilt the top from its clock tree stage in a
-copy of run clean-8's build folder, where the partition and the top up to
-its placement were current by their content keys.
+The RTL of this checkout is not signed off. Its last finished layout, run
+clean-11, fails flat hold at FF and the flat clock window
+(runs/trunk-arrival-relayout.rst). Each miss stands in `signoff/pending`.
 
 The top's clock tree is balanced against the partitions' pins as
 estimated at the clock tree stage (182 ps late at SS in runs clean-7,
