@@ -15,13 +15,15 @@ register bridge acknowledges a read on ``xrdy`` as sampled one ``reg_clk``
 edge after the capture, both passes of a pair follow one sample of
 ``hold``, and the window count's reset is the last gate before its
 registers, so that a four-state netlist simulation reads ``WINDOW_COUNT``
-known after reset. Its latest layout, run clean-10, is not signed off
+known after reset. Its latest layout, run clean-12, is not signed off
 (README, section Open). Its die is 267.46 by 205.74 um (55,028 um2,
-1.300:1). Flat hold at FF misses by 7.5 ps on the symbol-bus hops into the
-partitions, and the clock window with OCV across both levels is 104.9 ps. Run clean-7 laid out the first two
-changes with flat timing met (setup +8.6 ps at SS, hold +3.3 ps in
-``func`` and +5.5 ps in ``shift`` at FF) and a window of 95.9 ps. The rest
-of these notes gives release 1.1, whose figures were not measured again.
+1.300:1). The sign-off command passes at both levels, and the clock window
+with OCV across both levels is 89.2 ps. Flat hold at FF misses by 2.2 ps on
+13 symbol-bus hops into the partitions. The top's ECO stage of that layout
+slows the two buffers between the ``clk`` port and the top's first fork,
+so the top's registers are clocked about 9 ps later than in run clean-11's
+flow. The rest of these notes gives release 1.1, whose figures were not
+measured again.
 
 The final layout of release 1.1 is that of run clean-3. ``make signoff`` built the
 partition and the top from an empty build folder up to the top's routed

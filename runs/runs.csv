@@ -89,3 +89,4 @@ clean-9,pmon,detailed route of the same run: 0 violations; ECO route 356 cells (
 clean-10,pmon,make signoff in a copy of run clean-8's build folder at commit 141d1ae (one more leaf pass that may add delay buffers): top rebuilt from its clock tree stage; top sinks 327.2 to 358.4 ps; detailed route 0 violations; ECO route 287 cells and 0 violations; finish hold -1.7 ps at FF; flat window 104.9 ps; flat hold -7.5 ps at FF; not signed off,6.8,0.0,-1.7,0,0,,268109
 clean-11,pmon_accum,make signoff from an empty build folder at commit 18d2799 (partition built first by make gds-accum views-accum in the same folder); SIGNOFF PASS; partition as run clean-8,8.4,0.0,10.1,0,0,2534,18824
 clean-11,pmon,same run: top up to its detailed route as run clean-10 (0 violations); trunk sized for the pins' arrival left them at 189.2 to 191.3 ps against 181.4 ps; ECO route 195 cells and 0 violations; finish setup +7.0 ps and hold +2.6 ps at FF; sign-off of the top passes slack and slew and fails only on two pending rows with nothing left to cover; flat hold -1.9 ps at FF (15 endpoints); flat window 103.0 ps; four-state run on the final netlists passes; not signed off,7.0,0.0,2.6,0,0,8054.3,56724
+clean-12,pmon,make signoff at commit e171801 in a copy of run clean-11's build folder: top rebuilt from its ECO stage; two root buffers slowed by threshold voltage move the top's sinks 15.5 ps later; ECO route 130 cells and 0 violations; SIGNOFF PASS at both levels; flat window 89.2 ps; flat hold -2.2 ps at FF (13 endpoints); not signed off,8.1,0.0,3.7,0,0,8050,56659

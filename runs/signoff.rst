@@ -372,8 +372,9 @@ The four-state run on the final netlists fails on bit 0 of
 ``signoff/pending``, so the design of run clean-7 is not signed off.
 ``signoff run --release`` was not run on this build.
 
-Runs clean-8 to clean-10
+Runs clean-8 to clean-12
 ------------------------
 
 The layouts of the window count reset (commit b09b922) and their checks are
-recorded in runs/window-count-relayout.rst.
+recorded in runs/window-count-relayout.rst (runs clean-8 to clean-10) and
+runs/trunk-arrival-relayout.rst (runs clean-11 and clean-12).

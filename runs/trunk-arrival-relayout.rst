@@ -125,3 +125,79 @@ from its ECO stage:
    clock: clock_balance_1 is BUFx16f_ASAP7_75t_R, top sinks 342.9 ps
    clock: clock_balance_0 is BUFx16f_ASAP7_75t_L, top sinks 346.8 ps
    clock: clock_balance_0 as BUFx16f_ASAP7_75t_R overshoots, top sinks would be 353.9 ps
+   clock: after balancing, 7953 sinks from 339.0 to 369.7 ps late at the slow corner, spread 30.6 ps
+
+The two buffers moved the top's mean 15.5 ps later at SS. The ECO route
+found 124 hold endpoints (94 got a ``BUFx2``, 30 an ``HB1xp67``) and
+routed in its second attempt (130 cells, 267 nets, 0 violations, 1,833 s).
+The build step took 2,619 s. The finish stage reported setup +8.1 ps at SS
+and hold -2.8 ps at FF at ``u_accum3/scan_in[2]``, with both corners in
+one session; timed at FF alone, as sign-off and the ECO route time it, that
+endpoint holds by +3.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final figure
+     - run clean-10
+     - run clean-11
+     - run clean-12
+   * - top registers, flat nominal mean at SS
+     -
+     - 314.3 ps
+     - 323.1 ps
+   * - flat window with OCV
+     - 104.9 ps
+     - 103.0 ps
+     - 89.2 ps
+   * - window's late end (a partition register)
+     - 380.1 ps
+     - 378.2 ps
+     - 377.8 ps
+   * - window's early end (a top register)
+     - 275.2 ps
+     - 275.3 ps
+     - 288.6 ps
+   * - flat hold at FF
+     - -7.5 ps (48 endpoints)
+     - -1.9 ps (15 endpoints)
+     - -2.2 ps (13 endpoints)
+   * - flat setup at SS
+     - +6.8 ps
+     - +7.0 ps
+     - +8.1 ps
+   * - top's sign-off, slack and slew
+     - fail
+     - pass
+     - pass
+   * - ECO route hold endpoints
+     - 283
+     - 189
+     - 124
+
+The window passes with 10.8 ps to spare. Flat hold at FF still fails on
+the symbol-bus hops into L0, by about as much as in run clean-11: the ECO
+route gives each endpoint the delay that brings it to 10 ps of hold in the
+top's own timing with the partitions' views, and times the trunk on the
+parasitics from before its inverters were routed, which leaves the
+partitions' clock 6.7 ps earlier at FF than it ends. Once the trunk is
+routed these hops keep about 3 ps of hold in the top's timing, and flat
+timing finds them about 5 ps worse than that, as in run clean-11. A later
+top clock gave the hops more hold before the ECO route, and the ECO route
+then put in fewer cells for the same margin. The next fix is for the ECO
+route to time the trunk as routed (route its nets before the hold
+endpoints are collected, or collect them again after the route); it was
+not tried.
+
+The checks of ``make signoff`` in run clean-12:
+
+.. code-block:: text
+
+   SIGNOFF PASS pmon_accum: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  slack        42 of 42 items passed, 145 s
+   PASS  electrical   13 of 13 items passed, 142 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pmon: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS skew window with OCV: 89.2 ps against 100 ps (late 377.8 ps at u_accum2/g_lane[0].u_lane.u_word_a.wdata[57]$_SDFF_NP0_/CLK, early 288.6 ps at mem_rdata[56]$_SDFFCE_PN0P_/CLK)
+   func   FF             220.8           0.0                0         -2.2        -14.8              13                  780.4                  -2.2                 0        spef
+   flat timing: FAIL, negative slack in func FF, shift FF
