@@ -330,9 +330,10 @@ start. The short run on the synthesized netlists of that commit passes:
      XCHECK PASS
    PASS netlist control outputs known after reset: ...; 93 s
 
-The long run passes on the final netlists of runs clean-9 (1,846 s) and
-clean-10 (2,046 s), 16,150 ``clk`` cycles and 114 register accesses each
-(runs/window-count-relayout.rst).
+The long run passes on the final netlists of runs clean-9 (1,846 s),
+clean-10 (2,046 s), clean-11 (2,976 s) and clean-12 (2,277 s), 16,150
+``clk`` cycles and 114 register accesses each (runs/window-count-relayout.rst,
+runs/trunk-arrival-relayout.rst).
 
 Forced failures
 ---------------

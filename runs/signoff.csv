@@ -1,19 +1,19 @@
 name,figure,value
 pmon,bench_rate_latency_cycles,634
 pmon,bench_symbols_per_cycle,16
-pmon,cell_area_um2,8109.15
-pmon,core_area_um2,53278.2
-pmon,die_area_um2,55177.7
+pmon,cell_area_um2,8050.01
+pmon,core_area_um2,53207.7
+pmon,die_area_um2,55027.6
 pmon,excepted_endpoints,360
 pmon,exceptions,16
-pmon,hold_slack_ns,0.00331
+pmon,hold_slack_ns,0.003673
 pmon,max_delays_ns,1
 pmon,period_ns,1
-pmon,power_mw,235.399
-pmon,setup_slack_ns,0.009474
-pmon,synth_cells,46440
+pmon,power_mw,235.16
+pmon,setup_slack_ns,0.008084
+pmon,synth_cells,46408
 pmon,timed_endpoints,33778
-pmon,wire_length_um,400610
+pmon,wire_length_um,398082
 pmon_accum,bench_rate_latency_cycles,634
 pmon_accum,bench_symbols_per_cycle,16
 pmon_accum,cell_area_um2,2533.97

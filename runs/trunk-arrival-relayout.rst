@@ -201,3 +201,16 @@ The checks of ``make signoff`` in run clean-12:
    PASS skew window with OCV: 89.2 ps against 100 ps (late 377.8 ps at u_accum2/g_lane[0].u_lane.u_word_a.wdata[57]$_SDFF_NP0_/CLK, early 288.6 ps at mem_rdata[56]$_SDFFCE_PN0P_/CLK)
    func   FF             220.8           0.0                0         -2.2        -14.8              13                  780.4                  -2.2                 0        spef
    flat timing: FAIL, negative slack in func FF, shift FF
+   PASS netlist control outputs known after reset: rate_valid and scan_out checked in 16150 clk cycles, 1 rate_valid pulses; reg_ack checked in 1613 reg_clk cycles, 228 with reg_ack high, 114 accesses; 2277 s
+   signoff: 18 passed, 1 failed
+
+The long four-state run passed on the final netlists of run clean-11 as
+well (2,976 s). ``signoff run signoff/pmon.toml --record`` with the checks
+that give figures (bench, size, placement, routing, power, slack,
+constrained, exceptions and sdc; 9 passed) then renewed the top's figures
+in ``runs/signoff.csv`` from run clean-12's build, in an output folder of
+its own. The partition's figures are those already recorded, which its
+record check in run clean-12 matched (16 of 16).
+
+Not run on these layouts: ``make handoff`` and ``signoff run --release``.
+The design of run clean-12 is not signed off while flat hold at FF fails.
