@@ -111,9 +111,9 @@ levels with `signoff`, the partition flow through detailed placement with
 its landing checks (`make ci-flow`), the early sign-off of both levels, the
 floorplan and scan target check, the scan shift simulation of the partition,
 the bench of the bridge's register side (`scripts/reg_front_bench.py`) and
-the four-state reset check of the RTL. It took 904 s on a clean
-checkout of commit 9863e85 with three threads, beside a detailed route of
-the top.
+the four-state reset check of the RTL. It took about 660 s on a clean
+checkout of commit 0401d0a with four threads and an empty `HOME`, beside
+the last checks of run clean-12.
 
 ## Building
 
