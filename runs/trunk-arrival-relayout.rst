@@ -34,8 +34,9 @@ The ECO stage's trunk sizing:
    clock: u_accum3/clk rise 189.2 ps, fall 193.4 ps, transition 30.2 and 27.7 ps after the sizing
    clock: partition pins spread 2.4 ps, cost 10.4 ps against a target of 181.4 ps after the sizing
 
-No choice of sizes brought the pins nearer than 10 ps to the target, so the
-trunk ended at its fastest arrangement, 2 ps earlier than in run clean-10.
+The sizing, one inverter at a time, brought no pin nearer than 10 ps to
+the target and left the pins 2 ps earlier than in run clean-10. Sizes of
+several inverters changed together were not searched.
 The ECO route found 189 hold endpoints (119 got a ``BUFx2``, 63 an
 ``HB1xp67`` and 7 an ``HB2xp67``), put repeaters before two hold cells'
 inputs that the placement estimate found over the slew limit, and routed in

@@ -162,10 +162,12 @@ the top's timing, and flat timing, whose partitions carry the 5% derate,
 finds them 5 ps worse. Timing the routed trunk before the hold endpoints are
 collected was not tried.
 
-The trunk's inverters cannot bring the partition pins as early as the
-arrival that would put the partitions' registers at the mean of the top's
-sinks (189.2 to 191.3 ps late at SS against 181.4 ps in runs clean-11 and
-clean-12), so the ECO stage moves the top's sinks later instead. Why the
+The ECO stage's sizing of the trunk's inverters, one at a time, leaves the
+partition pins later than the arrival that would put the partitions'
+registers at the mean of the top's sinks (189.2 to 191.3 ps late at SS
+against 181.4 ps in runs clean-11 and clean-12), and the stage then moves
+the top's sinks later to meet them. Sizes of several inverters changed
+together were not searched. Why the
 root's wire is slower on the same guides than in run clean-7 was not
 traced.
 
