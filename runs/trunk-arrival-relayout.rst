@@ -68,13 +68,13 @@ bench on the synthesized netlists passed.
 Cause
 -----
 
-The failing hold endpoints were not among the ECO route's 189: in the
-top's own timing with the partitions' FF view they had 10.0 ps and more at
-the ECO stage (``5_3_eco.odb`` with the detailed route's parasitics), and
-3.4 ps on the final database. The trunk's nets are routed again in the ECO
-route, since its inverters replace the buffers that the detailed route saw,
-and the routed inverters are slower than the parasitics that the ECO stage
-timed them with:
+The partition inputs of four of the five worst flat hold endpoints were
+not among the ECO route's 189. In the top's own timing with the
+partitions' FF view they had 10.0 to 10.8 ps of hold at the ECO stage
+(``5_3_eco.odb`` with the detailed route's parasitics) and 3.4 to 4.8 ps on
+the final database. The trunk's nets are routed again in the ECO route,
+since its inverters replace the buffers that the detailed route saw, and
+the routed trunk is slower than the ECO stage timed it:
 
 .. list-table::
    :header-rows: 1
